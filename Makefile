@@ -155,4 +155,49 @@ ci: bench reset-x ci-tile early-tile early-top
 clean-tile:
 	rm -rf $(TILE)
 
+# ------------------------------------------------------------------------------
+# Sign-off of both levels and the project's own checks (outside CI; hours).
+# Run as `make -k signoff`, so that one failing check does not stop the rest.
+
+.PHONY: signoff signoff-tile signoff-top checks flat-timing slvt-share utilization \
+  scan-flush reset-x-netlist power-ratios
+signoff: signoff-tile signoff-top checks handoff
+
+signoff-tile: $(TILE)/6_final.odb $(TILE)/6_final.gds
+	mkdir -p build/signoff
+	signoff run signoff/cpe_tile.toml -j 4 2>&1 | tee build/signoff/cpe_tile.log
+
+# The top's level check reads the tile's own run
+signoff-top: signoff-tile $(TOP)/6_final.odb $(TOP)/6_final.gds tile-views
+	mkdir -p build/signoff
+	signoff run signoff/juliet_cpe.toml -j 4 2>&1 | tee build/signoff/juliet_cpe.log
+
+ROUTED := $(TILE)/6_final.v $(TILE)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.spef
+
+checks: flat-timing slvt-share utilization scan-flush reset-x-netlist power-ratios
+
+flat-timing: $(ROUTED)
+	status=0; for mode in func shift; do for corner in SS TT FF; do \
+	  scripts/flat_timing.sh $$corner $$mode > /dev/null || status=1; \
+	  tail -n 12 build/flat_timing/flat_timing_$${mode}_$$corner.log | grep -E '^(ok|FAIL|PASS)'; \
+	done; done; exit $$status
+
+slvt-share: $(TILE)/6_final.odb $(TOP)/6_final.odb
+	mkdir -p build/signoff
+	$(OPENROAD) scripts/slvt_share.tcl 2>&1 | tee build/signoff/slvt_share.log
+
+utilization: $(TILE)/6_final.odb $(TOP)/6_final.odb
+	mkdir -p build/signoff
+	$(OPENROAD) scripts/utilization.tcl 2>&1 | tee build/signoff/utilization.log
+
+scan-flush: $(TILE)/6_final.v $(TOP)/6_final.v
+	scripts/scan_flush.sh $(TILE)/6_final.v $(TOP)/6_final.v
+
+reset-x-netlist: $(TILE)/6_final.v $(TOP)/6_final.v
+	scripts/reset_x_check.sh --netlist $(TILE)/6_final.v $(TOP)/6_final.v
+
+power-ratios: $(ROUTED)
+	scripts/power_ratios.sh $(TOP)/6_final.v $(TILE)/6_final.v $(TOP)/6_final.spef $(TILE)/6_final.spef
+
+include flow/cpe_tile/backend.mk
 include flow/juliet_cpe/juliet_cpe.mk

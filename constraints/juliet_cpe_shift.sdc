@@ -20,6 +20,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The tiles' timing views carry no transition limit on their pins, so the
+# cells' own 320 ps is set for the whole design. Without it, a wire over a
+# tile to the mirrored top row's pins was left unbuffered (1.46 ns at a
+# cfg_cos pin in a trial global route).
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fab_clk]

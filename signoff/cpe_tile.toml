@@ -4,6 +4,8 @@ design = "designs/cpe_tile.json"
 
 [files]
 synth = "build/cpe_tile/orfs/results/asap7/cpe_tile/base/1_2_yosys.v"
+odb = "build/cpe_tile/6_final.odb"
+gds = "build/cpe_tile/6_final.gds"
 
 [[mode]]
 name = "func"

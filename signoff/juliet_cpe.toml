@@ -4,6 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/juliet_cpe/orfs/results/asap7/juliet_cpe/base/1_2_yosys.v"
+odb = "build/juliet_cpe/6_final.odb"
+gds = "build/juliet_cpe/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -13,8 +15,19 @@ sdc = ["constraints/juliet_cpe_func.sdc"]
 name = "shift"
 sdc = ["constraints/juliet_cpe_shift.sdc"]
 
+# The tile's views are written from its routed database, the Liberty one
+# corner to a session.
 [[macro]]
 name = "cpe_tile"
+lef = "build/juliet_cpe/tile/cpe_tile.lef"
+gds = "build/cpe_tile/6_final.gds"
+lib = { slow = "build/juliet_cpe/tile/cpe_tile_slow.lib", typical = "build/juliet_cpe/tile/cpe_tile_typ.lib", fast = "build/juliet_cpe/tile/cpe_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the top's chains by location after global placement; the tiles' chains go straight between their scan ports and the top's"
 
 [[timing.port]]
 name = ["core_rst_n"]

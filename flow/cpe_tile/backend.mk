@@ -1,9 +1,10 @@
 # cpe_tile stages after placement: clock tree, routing, finishing.
-# Read with the root Makefile, whose hash-inputs, FORCE and run_openroad it uses.
+# Included by the root Makefile, whose hash-inputs, FORCE and run_openroad it uses.
 
-.PHONY: cts route finish
+.PHONY: cts grt route finish
 
 cts: $(TILE)/5_cts.odb
+grt: $(TILE)/6_1_grt.odb
 route: $(TILE)/6_route.odb
 finish: $(TILE)/6_final.gds
 
@@ -14,8 +15,14 @@ $(TILE)/cts.stamp: $(TILE)/4_place.odb constraints/cpe_tile_func.sdc flow/cpe_ti
 $(TILE)/5_cts.odb: $(TILE)/cts.stamp
 	$(call run_openroad,flow/cpe_tile/cts.tcl,$(TILE)/logs/5_cts.log)
 
-$(TILE)/route.stamp: $(TILE)/5_cts.odb constraints/cpe_tile_func.sdc flow/cpe_tile/route.tcl \
-    $(STAGE_COMMON) FORCE
+$(TILE)/grt.stamp: $(TILE)/5_cts.odb constraints/cpe_tile_func.sdc flow/cpe_tile/grt.tcl \
+    flow/common/corners.tcl $(STAGE_COMMON) FORCE
+	$(hash-inputs)
+
+$(TILE)/6_1_grt.odb: $(TILE)/grt.stamp
+	$(call run_openroad,flow/cpe_tile/grt.tcl,$(TILE)/logs/6_1_grt.log)
+
+$(TILE)/route.stamp: $(TILE)/6_1_grt.odb flow/cpe_tile/route.tcl $(STAGE_COMMON) FORCE
 	$(hash-inputs)
 
 $(TILE)/6_route.odb: $(TILE)/route.stamp
@@ -33,7 +40,7 @@ TILE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v &: $(TILE)/finish.stamp
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef &: $(TILE)/finish.stamp
 	$(call run_openroad,flow/cpe_tile/finish.tcl,$(TILE)/logs/6_finish.log)
 
 $(KLAYOUT_TECH): $(ASAP7)/KLayout/asap7.lyt

@@ -31,3 +31,10 @@ report_design_area
 save_stage build/cpe_tile/6_final.odb
 write_def build/cpe_tile/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} build/cpe_tile/6_final.v
+
+# Parasitics for the tile's timing views
+# Extraction drops the router's patches from the database, so it comes after
+# the database and DEF are written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/cpe_tile/6_final.spef

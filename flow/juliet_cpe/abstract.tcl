@@ -1,6 +1,6 @@
 # cpe_tile views for the top: the Liberty of one corner, and in the slow
-# corner's session the abstract LEF. ABSTRACT_SOURCE names the tile database
-# and CORNER is slow, fast or typ.
+# corner's session the abstract LEF. ABSTRACT_SOURCE names the tile database,
+# ABSTRACT_SPEF its parasitics, and CORNER is slow, fast or typ.
 
 # With several corners loaded, every view gets the slow clock-to-output,
 # which hides hold misses at the top, so each corner has a session of its own.
@@ -39,9 +39,9 @@ set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $sdc
 source $platform_dir/setRC.tcl
 
-set spef [file rootname $::env(ABSTRACT_SOURCE)].spef
-if {[file exists $spef]} {
-  read_spef $spef
+# Trials from an unrouted tile run without ABSTRACT_SPEF, on estimates
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
 } else {
   estimate_parasitics -placement
 }

@@ -4,12 +4,14 @@
 TOP ?= build/juliet_cpe
 TOP_SYNTH ?= build/juliet_cpe/orfs/results/asap7/juliet_cpe/base
 TILE_VIEWS := $(TOP)/tile
-TOP_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+TOP_OPENROAD := openroad -no_init -no_splash -exit
 run_top_openroad = $(TOP_OPENROAD) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
-# The views come from the tile's furthest stage so far
-ABSTRACT_SOURCE ?= $(lastword $(wildcard build/cpe_tile/4_place.odb build/cpe_tile/5_cts.odb \
-  build/cpe_tile/6_route.odb build/cpe_tile/6_final.odb build/cpe_tile/7_final.odb))
+# The views come from the routed tile and its extracted parasitics. For an
+# early trial, another database of the tile can stand in, with ABSTRACT_SPEF
+# left empty.
+ABSTRACT_SOURCE ?= build/cpe_tile/6_final.odb
+ABSTRACT_SPEF ?= build/cpe_tile/6_final.spef
 
 .PHONY: tile-views floorplan-top pdn-top scan-top place-top
 
@@ -19,10 +21,11 @@ ABSTRACT_SOURCE ?= $(lastword $(wildcard build/cpe_tile/4_place.odb build/cpe_ti
 tile-views: $(TILE_VIEWS)/cpe_tile.lef $(TILE_VIEWS)/cpe_tile_slow.lib $(TILE_VIEWS)/cpe_tile_fast.lib \
   $(TILE_VIEWS)/cpe_tile_typ.lib
 
-$(TILE_VIEWS)/views.stamp: $(ABSTRACT_SOURCE) constraints/cpe_tile_func.sdc flow/juliet_cpe/abstract.tcl FORCE
+$(TILE_VIEWS)/views.stamp: $(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) constraints/cpe_tile_func.sdc \
+    flow/juliet_cpe/abstract.tcl FORCE
 	$(call hash-inputs,$(ABSTRACT_SOURCE))
 
-tile_view = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNER=$(1) \
+tile_view = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_SPEF=$(ABSTRACT_SPEF) CORNER=$(1) \
   $(call run_top_openroad,flow/juliet_cpe/abstract.tcl,$(TILE_VIEWS)/logs/abstract_$(1).log)
 
 $(TILE_VIEWS)/cpe_tile_slow.lib $(TILE_VIEWS)/cpe_tile.lef &: $(TILE_VIEWS)/views.stamp
@@ -70,3 +73,99 @@ $(TOP)/4_place.odb: $(TOP)/place.stamp
 	$(call run_top_openroad,flow/juliet_cpe/place.tcl,$(TOP)/logs/4_place.log)
 	IMAGE_ODB=$@ IMAGE_PNG=$(TOP)/4_place.png QT_QPA_PLATFORM=offscreen \
 	  $(call run_top_openroad,-gui flow/common/layout_image.tcl,$(TOP)/logs/4_place_image.log)
+
+# ------------------------------------------------------------------------------
+# Top stages after placement: clock trees, routing, finishing
+
+.PHONY: cts-top grt-top route-top finish-top
+cts-top: $(TOP)/5_cts.odb
+grt-top: $(TOP)/6_1_grt.odb
+route-top: $(TOP)/6_route.odb
+finish-top: $(TOP)/6_final.gds
+
+TOP_TILE_LIBS := $(TILE_VIEWS)/cpe_tile_slow.lib $(TILE_VIEWS)/cpe_tile_fast.lib
+
+$(TOP)/cts_band.stamp: $(TOP)/4_place.odb $(TOP_TILE_LIBS) constraints/juliet_cpe_func.sdc \
+    flow/juliet_cpe/cts_band.tcl flow/common/corners.tcl flow/common/stage.tcl FORCE
+	$(hash-inputs)
+
+$(TOP)/5_1_cts.odb: $(TOP)/cts_band.stamp
+	$(call run_top_openroad,flow/juliet_cpe/cts_band.tcl,$(TOP)/logs/5_1_cts.log)
+
+$(TOP)/cts.stamp: $(TOP)/5_1_cts.odb $(TOP_TILE_LIBS) constraints/juliet_cpe_func.sdc \
+    flow/juliet_cpe/cts.tcl flow/common/corners.tcl flow/common/stage.tcl FORCE
+	$(hash-inputs)
+
+$(TOP)/5_cts.odb: $(TOP)/cts.stamp
+	$(call run_top_openroad,flow/juliet_cpe/cts.tcl,$(TOP)/logs/5_cts.log)
+
+$(TOP)/grt.stamp: $(TOP)/5_cts.odb $(TOP_TILE_LIBS) constraints/juliet_cpe_func.sdc \
+    flow/juliet_cpe/grt.tcl flow/common/corners.tcl flow/common/stage.tcl FORCE
+	$(hash-inputs)
+
+$(TOP)/6_1_grt.odb: $(TOP)/grt.stamp
+	$(call run_top_openroad,flow/juliet_cpe/grt.tcl,$(TOP)/logs/6_1_grt.log)
+
+$(TOP)/route.stamp: $(TOP)/6_1_grt.odb flow/juliet_cpe/route.tcl flow/common/reroute.tcl flow/common/stage.tcl FORCE
+	$(hash-inputs)
+
+$(TOP)/6_route.odb: $(TOP)/route.stamp
+	$(call run_top_openroad,flow/juliet_cpe/route.tcl,$(TOP)/logs/6_route.log)
+
+$(TOP)/finish.stamp: $(TOP)/6_route.odb flow/juliet_cpe/finish.tcl flow/common/stage.tcl FORCE
+	$(hash-inputs)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/finish.stamp
+	$(call run_top_openroad,flow/juliet_cpe/finish.tcl,$(TOP)/logs/6_finish.log)
+
+# The tile's GDS goes in by cell name, beside the standard cells'
+TOP_KLAYOUT_TECH := $(TOP)/klayout.lyt
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TILE_VIEWS)/cpe_tile.lef
+TOP_GDS_IN := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/cpe_tile/6_final.gds
+
+$(TOP_KLAYOUT_TECH): $(ASAP7_DIR)/KLayout/asap7.lyt $(TILE_VIEWS)/cpe_tile.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_KLAYOUT_TECH) build/cpe_tile/6_final.gds
+	klayout -zz -rd design_name=juliet_cpe -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files="$(TOP_GDS_IN)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TOP_KLAYOUT_TECH) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Hand-off views: GDS, LEF, Liberty by corner, netlists, SPEF and SDC
+
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: $(HANDOFF)/juliet_cpe_slow.lib $(HANDOFF)/juliet_cpe_fast.lib $(HANDOFF)/juliet_cpe_typ.lib \
+    $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef build/cpe_tile/6_final.gds \
+    build/cpe_tile/6_final.v build/cpe_tile/6_final.spef tile-views
+	cp $(TOP)/6_final.gds $(HANDOFF)/juliet_cpe.gds
+	cp $(TOP)/6_final.v $(HANDOFF)/juliet_cpe.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/juliet_cpe.spef
+	cp constraints/juliet_cpe_func.sdc constraints/juliet_cpe_shift.sdc $(HANDOFF)/
+	cp build/cpe_tile/6_final.gds $(HANDOFF)/cpe_tile.gds
+	cp build/cpe_tile/6_final.v $(HANDOFF)/cpe_tile.v
+	cp build/cpe_tile/6_final.spef $(HANDOFF)/cpe_tile.spef
+	cp $(TILE_VIEWS)/cpe_tile.lef $(TILE_VIEWS)/cpe_tile_slow.lib $(TILE_VIEWS)/cpe_tile_fast.lib \
+	  $(TILE_VIEWS)/cpe_tile_typ.lib $(HANDOFF)/
+	@ls -l $(HANDOFF)
+
+$(HANDOFF)/views.stamp: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_TILE_LIBS) $(TILE_VIEWS)/cpe_tile_typ.lib \
+    constraints/juliet_cpe_func.sdc flow/juliet_cpe/views.tcl FORCE
+	$(hash-inputs)
+
+top_view = CORNER=$(1) $(call run_top_openroad,flow/juliet_cpe/views.tcl,$(TOP)/logs/views_$(1).log)
+
+$(HANDOFF)/juliet_cpe_slow.lib $(HANDOFF)/juliet_cpe.lef &: $(HANDOFF)/views.stamp
+	$(call top_view,slow)
+
+$(HANDOFF)/juliet_cpe_fast.lib: $(HANDOFF)/views.stamp
+	$(call top_view,fast)
+
+$(HANDOFF)/juliet_cpe_typ.lib: $(HANDOFF)/views.stamp
+	$(call top_view,typ)

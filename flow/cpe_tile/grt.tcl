@@ -1,0 +1,55 @@
+# cpe_tile global route on M2 to M5, repair on its parasitics, antennas
+
+source flow/common/stage.tcl
+source flow/common/corners.tcl
+set_thread_count 12
+
+read_db build/cpe_tile/5_cts.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_sdc constraints/cpe_tile_func.sdc
+set_propagated_clock [all_clocks]
+
+# scan_en is left free, as in placement, so that the shift paths get hold repair
+# as well. Sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
+
+# Signals on M2 to M5 and the clock on M4 and M5. M1 carries only the rails
+# and the cells' own pins, and nothing goes above the M5 supply pins.
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+file mkdir build/cpe_tile/reports
+
+# global route
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file build/cpe_tile/reports/6_congestion.rpt
+estimate_parasitics -global_routing
+report_corners "Global route"
+
+# repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/cpe_tile/reports/6_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/cpe_tile/reports/6_congestion_repair_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_corners "Global route after repair"
+report_clock_skew
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas -report_file build/cpe_tile/reports/6_grt_antennas.rpt
+
+save_stage build/cpe_tile/6_1_grt.odb

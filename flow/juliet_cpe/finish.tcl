@@ -1,0 +1,43 @@
+# juliet_cpe finishing: fill, supplies, final database, DEF, netlist and SPEF
+
+source flow/common/stage.tcl
+
+read_db build/juliet_cpe/6_route.odb
+
+# Plain filler only, since decap cells placed after routing can break spacing
+# to the wires above them. Each Vt's rows take their own filler.
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set block [ord::get_db_block]
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins are on no net"
+}
+report_design_area
+
+save_stage build/juliet_cpe/6_final.odb
+write_def build/juliet_cpe/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} build/juliet_cpe/6_final.v
+
+# Parasitics of the top's own nets
+# Extraction drops the router's patches from the database, so it comes after
+# the database and DEF are written.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/juliet_cpe/6_final.spef

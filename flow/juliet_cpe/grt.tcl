@@ -1,0 +1,59 @@
+# juliet_cpe global route on M2 to M7, repair on its parasitics, antennas
+
+source flow/common/stage.tcl
+source flow/common/corners.tcl
+set_thread_count 4
+
+read_db build/juliet_cpe/5_cts.odb
+read_corner_libraries
+read_liberty -corner slow build/juliet_cpe/tile/cpe_tile_slow.lib
+read_liberty -corner fast build/juliet_cpe/tile/cpe_tile_fast.lib
+set ::clock_tree_built 1
+read_sdc constraints/juliet_cpe_func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
+
+# Signals on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only power.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set reports build/juliet_cpe/reports
+file mkdir $reports
+
+# global route
+pin_access
+global_route -congestion_iterations 50 -verbose -congestion_report_file $reports/6_congestion.rpt
+estimate_parasitics -global_routing
+report_corners "Global route"
+
+# repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_congestion_repair_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_corners "Global route after repair"
+report_clock_skew
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $reports/6_grt_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $reports/6_grt_hold.rpt
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas -report_file $reports/6_grt_antennas.rpt
+
+save_stage build/juliet_cpe/6_1_grt.odb

@@ -1,0 +1,47 @@
+# juliet_cpe views for the chip: the Liberty of one corner, and in the slow
+# corner's session the abstract LEF. CORNER is slow, fast or typ.
+
+# One corner a session, so that the fast view keeps the fast clock-to-output
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(CORNER)
+set process [dict get {slow SS fast FF typ TT} $corner]
+set_thread_count 4
+
+source $platform_dir/liberty_suppressions.tcl
+foreach vt {LVT RVT SLVT} {
+  foreach {family version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_$version.lib*]
+  }
+}
+read_liberty build/juliet_cpe/tile/cpe_tile_$corner.lib
+read_db build/juliet_cpe/6_final.odb
+
+# Constraints without set_driving_cell, which write_timing_model would count
+# into every arc
+set views build/handoff
+file mkdir $views
+set channel [open constraints/juliet_cpe_func.sdc]
+set text [regsub -all {\\\n} [read $channel] " "]
+close $channel
+set sdc $views/juliet_cpe_$corner.view.sdc
+set channel [open $sdc w]
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*set_driving_cell\y} $line]} {
+    puts $channel $line
+  }
+}
+close $channel
+
+set ::clock_tree_built 1
+read_sdc $sdc
+source $platform_dir/setRC.tcl
+read_spef build/juliet_cpe/6_final.spef
+set_propagated_clock [all_clocks]
+
+# The source latency stays with the chip's tree
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name juliet_cpe_$corner -cell_name juliet_cpe $views/juliet_cpe_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/juliet_cpe.lef
+}
