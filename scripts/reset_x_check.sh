@@ -1,13 +1,16 @@
 #!/usr/bin/env bash
 # Four-state reset check of juliet_cpe in Icarus
 #
-# usage: scripts/reset_x_check.sh [NETLIST CELL_MODEL...]
+# usage: scripts/reset_x_check.sh
+#        scripts/reset_x_check.sh --netlist [TILE_NETLIST [TOP_NETLIST]]
+#        scripts/reset_x_check.sh NETLIST... CELL_MODEL...
 #
 # Without arguments the RTL of design.json is simulated with the platform's ICG
-# model. A routed netlist is checked by naming it, together with the tile's
-# netlist and every cell model that they use, all in place of the RTL. The
-# platform has behavioral models of RVT cells only, so the LVT and SLVT cells of
-# a netlist need models made from them.
+# model. With --netlist the routed netlists of the tile and the top (by default
+# build/cpe_tile/6_final.v and build/juliet_cpe/6_final.v) are simulated with
+# the cell models of scripts/cell_models.sh, which cover the LVT and SLVT
+# cells that the platform has no model of. Any other arguments name every
+# file to compile in place of the RTL.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -24,12 +27,20 @@ done
 # Sources
 if [ $# -eq 0 ]; then
   run=rtl
-  limit=300
+  limits=(300 300)
   mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json)
   sources+=("${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+elif [ "$1" = --netlist ]; then
+  run=netlist
+  limits=(900 3600)
+  models=build/cells/asap7_cells.v
+  if [ ! -f "$models" ] || [ scripts/cell_models.sh -nt "$models" ]; then
+    scripts/cell_models.sh > /dev/null || fail "cell models, run scripts/cell_models.sh"
+  fi
+  sources=("${2:-build/cpe_tile/6_final.v}" "${3:-build/juliet_cpe/6_final.v}" "$models")
 else
   run=netlist
-  limit=1800
+  limits=(900 3600)
   sources=("$@")
 fi
 [ ${#sources[@]} -gt 1 ] || fail "a netlist needs its cell models"
@@ -45,7 +56,7 @@ mkdir -p "$out"
 
 # Compile
 # The bench goes first so that its timescale covers the RTL, which has none.
-timeout 300 iverilog -g2012 -s juliet_cpe_reset_x_tb -o "$out/reset_x.vvp" \
+timeout "${limits[0]}" iverilog -g2012 -s juliet_cpe_reset_x_tb -o "$out/reset_x.vvp" \
   "$bench" "${sources[@]}" > "$out/compile.log" 2>&1 || {
   tail -20 "$out/compile.log"
   fail "compile, see $out/compile.log"
@@ -53,7 +64,7 @@ timeout 300 iverilog -g2012 -s juliet_cpe_reset_x_tb -o "$out/reset_x.vvp" \
 
 # Simulate
 status=0
-timeout "$limit" vvp -n "$out/reset_x.vvp" > "$out/sim.log" 2>&1 || status=$?
+timeout "${limits[1]}" vvp -n "$out/reset_x.vvp" > "$out/sim.log" 2>&1 || status=$?
 cat "$out/sim.log"
 [ "$status" -eq 0 ] || fail "vvp exit $status"
 grep -qx 'RESET_X PASS' "$out/sim.log" || fail "no pass line"
