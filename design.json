@@ -58,6 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=half_load",
+      "+test=idle",
       "+test=bursts",
       "+test=phase_ramp",
       "+test=extremes",

@@ -19,6 +19,10 @@ group every cycle whatever N is, and the latency is fixed at 20 cycles.
 The ports, the register map and the cycle-exact behavior of resets and
 transfers are specified in *juliet-cpe interface*.
 
+The RTL is frozen at commit 2deeff5, the RTL that the first full pass of both
+levels was built from. A later change to rtl/ needs a reason from a report, a
+review or a failing test, named in its commit.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 10 52 20
@@ -921,6 +925,16 @@ top's crossing registers and the tiles' port registers to 40 ps. The shortest
 crossing then keeps 30 ps after the skew, which is the hold budget at the
 tile's inputs. The top's tree is balanced to the routed tile's clock-pin
 insertion delay, and the channels keep room for hold buffers on the crossings.
+
+In the flow, the band and the tiles get trees of their own. The stock tree
+builder makes the band's trees for core_clk and fab_clk with the tiles' clock
+pins taken off the net, and the tiles' pins then get a tree from a root
+beside the core_clk pin. The tiles' port registers are clocked at their pin's
+arrival plus the insertion delay in the tile's Liberty (the mean of its
+minimum and maximum clock tree path at SS, 202 ps for the routed tile). Delay
+buffers go in ahead of whichever root is early until the mean arrival at the
+top's crossing registers is within 15 ps of that at the tiles' port registers,
+and the clock nets are then held against repair.
 
 Power grid
 ==========

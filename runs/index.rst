@@ -87,3 +87,14 @@ and detailed routing.
      -
      -
      - *Tile clock tree and global route*
+   * - tile-route-1
+     - cpe_tile
+     - f0ec446
+     - GDS and whole sign-off run
+     - +11.4 (extracted)
+     - 0
+     - +7.3 (func FF), -6.5 (shift FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 4,815
+     - *Tile routing, hold repair of the shift paths and finishing*

@@ -1,11 +1,12 @@
 # cpe_tile stages after placement: clock tree, routing, finishing.
 # Included by the root Makefile, whose hash-inputs, FORCE and run_openroad it uses.
 
-.PHONY: cts grt route finish
+.PHONY: cts grt route eco finish
 
 cts: $(TILE)/5_cts.odb
 grt: $(TILE)/6_1_grt.odb
 route: $(TILE)/6_route.odb
+eco: $(TILE)/6_eco.odb
 finish: $(TILE)/6_final.gds
 
 $(TILE)/cts.stamp: $(TILE)/4_place.odb constraints/cpe_tile_func.sdc flow/cpe_tile/cts.tcl \
@@ -27,6 +28,15 @@ $(TILE)/route.stamp: $(TILE)/6_1_grt.odb flow/cpe_tile/route.tcl $(STAGE_COMMON)
 
 $(TILE)/6_route.odb: $(TILE)/route.stamp
 	$(call run_openroad,flow/cpe_tile/route.tcl,$(TILE)/logs/6_route.log)
+
+# The hold repair of the shift paths is not yet part of the chain to the GDS:
+# its detailed route stopped with DRT-1231 (runs/tile_route.rst).
+$(TILE)/eco.stamp: $(TILE)/6_route.odb constraints/cpe_tile_shift.sdc flow/cpe_tile/eco.tcl \
+    flow/common/corners.tcl $(STAGE_COMMON) FORCE
+	$(hash-inputs)
+
+$(TILE)/6_eco.odb: $(TILE)/eco.stamp
+	$(call run_openroad,flow/cpe_tile/eco.tcl,$(TILE)/logs/6_eco.log)
 
 $(TILE)/finish.stamp: $(TILE)/6_route.odb flow/cpe_tile/finish.tcl $(STAGE_COMMON) FORCE
 	$(hash-inputs)

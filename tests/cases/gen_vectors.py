@@ -500,6 +500,20 @@ def run_half_load(n):
     return run
 
 
+def run_idle(n):
+    run = Run("idle", n, 112)
+    run.power_on()
+    run.idle(4)
+    run.at(run.now())
+    run.step("valid low, random in_data")
+    run.idle(600, junk=1)
+    run.at(run.now() - 300)
+    run.read(PHASE, expect=0)
+    run.read(STATUS, expect=0)
+    run.idle(LATENCY + 6)
+    return run
+
+
 def run_bursts(n):
     run = Run("bursts", n, 103)
     run.power_on()
@@ -1124,6 +1138,7 @@ def run_ahb_access(n):
 RUNS = {
     "workload": run_workload,
     "half_load": run_half_load,
+    "idle": run_idle,
     "bursts": run_bursts,
     "phase_ramp": run_phase_ramp,
     "extremes": run_extremes,

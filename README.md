@@ -10,7 +10,11 @@ hardened test-phase tile `cpe_tile`, placed NUM_TILES = 12 times, and the top
 `juliet_cpe`. The function is specified in [juliet-cpe specification](doc/specification.rst)
 and the ports and registers in [juliet-cpe interface](doc/interface.rst).
 
-![Top level after placement](runs/juliet_cpe_place.png)
+![Top level](runs/juliet_cpe_place.png)
+
+Nothing is signed off yet. The tile is routed and passes every sign-off check
+but two shift-mode hold items, which a scripted hold repair on the routed
+tile addresses; the top's status is in the table below.
 
 ## Test command
 
@@ -18,59 +22,78 @@ and the ports and registers in [juliet-cpe interface](doc/interface.rst).
 
 It runs `make ci`: the reference model's worked examples, the testbench with
 its coverage and mutants under `signoff`, a four-state reset simulation in
-Icarus, the tile through synthesis and global placement
-with its constraint, supply, floorplan and scan checks, and `signoff run
---early` on both levels. It needs the machine's OpenROAD, ORFS
-(`$FLOW_HOME`), Yosys, Verilator, Icarus and the `signoff` command, which is the
-project's sign-off tool.
+Icarus, the tile through synthesis and global placement with its constraint,
+supply, floorplan and scan checks, and `signoff run --early` on both levels.
+It needs the machine's OpenROAD, ORFS (`$FLOW_HOME`), Yosys, Verilator, Icarus
+and the `signoff` command, which is the project's sign-off tool.
+
+`make -k signoff` rebuilds both levels to GDS, runs `signoff` on the tile and
+then the top, runs the project's own checks on the routed netlists, and writes
+the hand-off views to build/handoff (GDS, LEF, Liberty for SS, TT and FF,
+netlists, SPEF and SDC). It takes several hours and is not part of CI.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given. Timing is at SS with
-scan flops, clock gates, 5% derates and 27 ps setup uncertainty, ideal clocks
-and placement-estimated parasitics: no level has a clock tree or routing yet,
-so nothing here is signed off.
+Figures come from the runs named. The tile's are from its whole sign-off run
+on the routed tile built by commit f0ec446 ([Tile routing](runs/tile_route.rst)):
+extracted parasitics, SS, TT and FF, 5% derates. The top's are from placement
+and the clock tree until its routing lands.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps) at SS | tile WNS +24.2 ps, top WNS -0.01 ps after placement | [Tile placement](runs/tile_place.rst) (7046461), [Top placement](runs/top_place.rst) (ae442a5) |
-| Fabric clock | 500 MHz (2.0 ns) | top WNS +573 ps after placement | [Top placement](runs/top_place.rst) (ae442a5) |
-| Throughput | 4 symbols per cycle | 4.0 | bench `+test=workload` (fcbd353) |
-| Latency | at most 21 cycles, fixed | 20 in every run | bench (fcbd353) |
-| Size | about 435,000 placed cells | 444,440 (12 x 34,941 + 25,148), NUM_TILES = 12 | [Tile count](runs/tile_count.rst), [Top placement](runs/top_place.rst) |
-| Tile outline | square, 58% at start | 92.88 x 92.88 um, 58.0% | `make ci-tile` (7046461) |
-| Channels | at most 12 um | 10.8 um | flow/juliet_cpe/floorplan.tcl (fcbd353) |
-| Top outline | near-square | 416.88 x 332.64 um (1.25 to 1) | [Top placement](runs/top_place.rst) |
-| Layers | tile M1 to M5, top to M7, M8 and M9 for power | set in the flow, not yet routed | `make ci-tile` |
-| Scan chains | at most 2,000 flops | tile 1,453 and 1,454, top 1,543, 1,544 and 481 | `make ci-tile`, top scan stage |
-| SLVT share | at most 28% of cells | tile 22.0%, top 18.8% after placement (no own script yet) | placed databases (7046461, ae442a5) |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | `make bench` (fcbd353) |
-| Coverage | 90% of lines and branches | 100% (391 of 391 lines, 112 of 112 branches) | `make bench` (fcbd353) |
-| Control outputs after reset | never unknown (four-state simulation) | out_valid, ahb_hreadyout, ahb_hresp and read data known after power-on and a 1-cycle core reset, on the RTL | `make reset-x` |
-| Static IR drop | 3% (top 2.25%, tile 0.75%) | not run | |
-| Skew | 100 ps across the hierarchy, 40 ps at crossings | not run (no clock tree) | |
-| Power at idle and half load | at most 15% and 60% of full load | not run | |
-| Sign-off | SIGNOFF PASS at both levels | not run; only `--only` and `--early` runs so far | |
+| Core clock | 1.125 GHz (888.9 ps) at SS | tile: setup +11.4 ps at SS (extracted), hold +7.3 ps in func at FF; top: +0.0 ps after its clock tree (estimated) | tile sign-off run, [Top clock trees](runs/top_cts.rst) |
+| Fabric clock | 500 MHz (2.0 ns) | top WNS +573 ps after placement | [Top placement](runs/top_place.rst) |
+| Scan shift | 100 MHz, hold met | tile: -6.5 ps hold at FF and -2.3 ps at TT on scan_in[0] (open) | tile sign-off run |
+| Throughput | 4 symbols per cycle | 4.0 | bench `+test=workload` |
+| Latency | at most 21 cycles, fixed | 20 in every run | bench |
+| Size | about 435,000 placed cells | 444,440 placed (12 x 34,941 + 25,148) at placement; routed tile 36,249 placed cells with taps (33,718 logic) | [Tile count](runs/tile_count.rst), [Top placement](runs/top_place.rst) |
+| Tile outline | square, 58% at start | 92.88 x 92.88 um, 58.0% at placement, 59.8% routed | `make ci-tile`, tile sign-off run |
+| Channels | at most 12 um | 10.8 um | flow/juliet_cpe/floorplan.tcl |
+| Top outline | near-square | 416.88 x 332.64 um (1.25 to 1, open) | [Top placement](runs/top_place.rst) |
+| Layers | tile M1 to M5, top to M7, M8 and M9 for power | tile routed on M2 to M5 (0 router markers, 0 DRC) | tile sign-off run |
+| Scan chains | at most 2,000 flops | tile 1,453 and 1,454, top 1,543, 1,544 and 481; all 27 flushed on the tile netlist after its clock tree and the placed top netlist | `make ci-tile`, `scripts/scan_flush.sh` |
+| SLVT share | at most 28% of cells | 21.2% of the whole block (tile 21.3%, top 18.8%), tile after its clock tree | `scripts/slvt_share.tcl` |
+| Static IR drop | 3% (top 2.25%, tile 0.75%) | tile 0.165% | tile sign-off run |
+| Skew | 100 ps across the hierarchy, 40 ps at crossings | tile alone 39.3 ps; flat figures wait for the top's routing | tile sign-off run |
+| Power at idle and half load | at most 15% and 60% of full load | tile 19.72 mW at the workload (TT); ratios wait for the top's routing | tile sign-off run |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make bench` |
+| Coverage | 90% of lines and branches | 100% of 391 lines and 112 branches | `make bench` |
+| Control outputs after reset | never unknown (four-state simulation) | known after power-on and a 1-cycle core reset, on the RTL and on the tile (after its clock tree) and placed top netlists | `make reset-x`, `scripts/reset_x_check.sh --netlist` |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL on the two shift hold items and the missing record row, every other check passed; top: not yet run | tile sign-off run |
+
+## Own checks
+
+`signoff` times each level alone and does not trace scan chains, so these
+scripts of ours cover the rest. Each prints its figures, ends in a PASS or
+FAIL line and exits non-zero on a miss or when it cannot run (a missing tool
+or file, an unread report, a crash or a time-out). Each was seen to fail on a
+bad input ([Own checks seen to fail](runs/own_checks.rst)).
+
+| Script | Checks |
+|---|---|
+| `scripts/flat_timing.sh CORNER MODE` | setup and hold of the top linked with every tile copy and its SPEF (sta, one corner a session), skew over every register of both levels (100 ps), skew between each crossing's launch and capture registers (40 ps) |
+| `scripts/slvt_share.tcl` | SLVT cells over all cells of the top and every tile copy (28%) |
+| `scripts/utilization.tcl` | cell area over core area of each level (report only) |
+| `scripts/scan_flush.sh` | a pattern through all 27 chains of the routed netlists, each chain's length, and every flop on a chain |
+| `scripts/reset_x_check.sh [--netlist]` | four-state simulation in Icarus: no control output unknown after reset, on the RTL (in CI) or the routed netlists |
+| `scripts/power_ratios.sh` | standard-cell power at idle, half and full load from the testbench's activity on the routed netlists (idle at most 15%, half load at most 60% of full load) |
 
 ## Status
 
 Closed: the specification, interface and design review table
 ([juliet-cpe design review](doc/design_review.rst)), the reference model, the
-RTL of both levels at full size, the testbench with all 11 runs passing against
-the model, mutants and coverage in CI, constraints for both modes and levels, and both
-levels placed at the full clock within 5% of the period, with the top's band
-placed by data flow.
+RTL of both levels at full size, the testbench with all 12 runs passing against
+the model, mutants and coverage in CI, constraints for both modes and levels,
+scan chains at both levels, the tile through routing and GDS, and the project's
+own checks. The RTL is frozen at commit 2deeff5; a later change to rtl/ needs a
+reason from a report, a review or a failing test.
 
-Open: routing, GDS and a whole `signoff run` of either level (the tile has a
-clock tree and a global route without overflow, and its detailed route has
-not finished: [Tile clock tree and global route](runs/tile_cts.rst)); the top's
-clock tree;
-the project's own scripts for flat timing and skew, the SLVT share, power at
-idle, half and full load and utilization, and the four-state reset simulation
-on the routed netlists;
-RTL freeze. The tile is 38% larger than the plan's estimate, so the
-distribution and return wires are longer than planned, and the top is 1.25 to 1
-rather than near-square ([Tile count](runs/tile_count.rst), and the pending list in signoff/).
+Open: the top's global and detailed routing, GDS and whole sign-off run
+([Top clock trees](runs/top_cts.rst) gives the trees and the first routing
+trials); the tile's two shift-mode hold misses, whose scripted repair on the
+routed tile stopped with DRT-1231 and is rerun next; the flat timing, skew and
+power ratios on the routed netlists of both levels; the top's outline (1.25 to
+1). Every open item stands in signoff/pending with its figure.
 
 ## Layout of the repository
 
@@ -79,9 +102,10 @@ rather than near-square ([Tile count](runs/tile_count.rst), and the pending list
 | rtl/ | SystemVerilog of both levels |
 | model/ | bit-exact reference model with its worked examples |
 | tb/, tests/cases/ | self-checking testbench and its generated vectors |
+| tests/scan/, tests/reset_x/, tests/power/ | benches of the own checks on netlists |
 | constraints/ | SDC by level and mode (func, shift) |
 | flow/ | ORFS synthesis settings and our own Tcl stages |
-| scripts/ | checks of the placed design against the floorplan and scan targets |
+| scripts/ | the own checks |
 | signoff/ | sign-off configurations, locked limits and pending items |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | runs table and the records of runs that decided something |
