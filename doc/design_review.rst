@@ -58,7 +58,8 @@ First review
      - The valid bits form their own reset pipeline on the free-running
        clock, and the delay line holds data only.
      - ``+test=core_reset`` and the four-state reset simulation
-     - passes (four-state simulation not yet run)
+     - passes, on the RTL and on the netlists of the tile after its clock
+       tree and of the placed top
    * - R5
      - Reset registers behind a valid-enabled clock gate saw no edge during
        reset, so p kept its old quadrant or stayed unknown.
@@ -67,7 +68,9 @@ First review
        stops a tile's valid pipeline or reset registers.
      - ``+test=core_reset``, ``+test=tile_mask``, netlist runs from random
        starts
-     - passes (netlist runs not yet run)
+     - passes on the RTL and, for the tile, on its synthesized and routed
+       netlists (sign-off's gate simulation); the top's netlist run waits for
+       its routing
    * - R6
      - A core reset cleared the core's configuration, which then reloaded late
        and from a register that held either unapplied defaults or random
@@ -85,8 +88,9 @@ First review
      - Gates are sized for their load, at most 32 flops on an ICGx5, and the
        gate's delay counts in the enable budget.
      - placed timing and clock-slew check of the tile
-     - placed timing of the tile passes (*Tile placement*), clock-slew
-       check not yet run
+     - passes: the routed tile's clock slew is 21.6 ps at TT against the
+       60 ps limit (*Tile routing, hold repair of the shift paths and
+       finishing*)
    * - R8
      - Clock-gate enables came straight from ports across the array, and the
        tile-side path failed by about 200 ps.
@@ -127,7 +131,9 @@ First review
        the tile's insertion delay, and the channels keep room for hold
        buffers.
      - flat timing at FF and the skew script
-     - not yet run (needs the clock tree)
+     - open: the top's trees are balanced to the routed tile's insertion
+       delay (*Top clock trees*), but flat timing waits for the top's
+       routing
    * - R13
      - Floating-point rounding gave 31 for the default coefficients that fall
        on exactly 31.5.

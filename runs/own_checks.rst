@@ -36,7 +36,42 @@ listed here. The bad inputs were temporary copies, not committed.
 The testbench also catches 27 of the 30 mutants that ``signoff`` draws; the
 three it misses cannot change any output (*Testbench*, section Mutants).
 
-Not yet written, so not yet seen to fail: the flat timing and skew script, the
-SLVT share, the power ratios and utilization. The four-state reset simulation
-runs on the RTL; its run on the routed netlists waits for them, and for models
-of the LVT and SLVT cells, which the platform does not ship.
+Checks on the netlists and databases, each run on a temporary bad copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``scripts/cell_models.sh``
+     - a copy of the platform whose SDFHx1 has a buffer in place of its SE
+       inverter
+     - ``CELLS FAIL: 16 errors`` and ``CELL_MODELS FAIL``, exit 1
+   * - ``scripts/scan_flush.sh``
+     - a tile netlist with one flop skipped in chain 1, and a top netlist
+       whose fab_clk chain starts from a constant
+     - ``cpe_tile chains 2906 of 2907 flops FAIL``, ``scan_out[26] fab_clk
+       length none FAIL`` and ``SCAN_FLUSH FAIL: 3 checks``, exit 1
+   * - ``scripts/reset_x_check.sh --netlist``
+     - a top netlist whose ``out_valid`` flop has its D pin open
+     - ``out_valid is x at core edge 4`` and ``RESET_X FAIL: 493 errors``,
+       exit 1
+   * - ``scripts/flat_timing.sh``
+     - a missing SPEF, a truncated tile SPEF, a top netlist without
+       ``g_tile[11]``, a netlist with tap cells, limits tightened by the
+       environment (and one loosened), a 20 s time-out, no ``sta`` on the
+       path
+     - a ``FAIL`` line naming the cause (for example ``23964 loaded drivers
+       have no parasitics``, ``no result after 20 s``), exit 1
+   * - ``scripts/slvt_share.tcl``
+     - a 20% limit, a loosened limit, a top database with one tile removed,
+       a missing database
+     - ``FAIL`` lines (21.2% over 20%, 11 copies where 12 are expected),
+       exit 1
+   * - ``scripts/utilization.tcl``
+     - a missing or truncated database, and the two levels swapped
+     - ``FAIL`` lines, exit 1
+
+The power ratio script is described in tests/power/README.rst with its own
+failing inputs.

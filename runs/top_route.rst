@@ -1,0 +1,48 @@
+Top routing
+===========
+
+The top was placed, given its clock trees and routed against the views of
+the routed tile (insertion delay 202 ps at SS, the mean of its minimum and
+maximum clock tree path). Its stages ran from the committed scripts in this
+order: ``place.tcl``, ``cts_band.tcl``, ``cts.tcl``, ``grt.tcl``,
+``route.tcl`` and ``finish.tcl``, the last three started by hand while the
+tile's hold repair held ``make`` back.
+
+Clock trees
+-----------
+
+The balance put 5 delay buffers ahead of the band's roots::
+
+   crossing registers: 318 of 318, tile insertion delay 202.0 ps
+   crossing registers 444.8 ps, tiles' port registers 596.8 ps
+   ...
+   crossing registers 583.4 ps, tiles' port registers 593.8 ps
+
+After repair at SS and FF on placement estimates: setup +0.0 ps and hold
++27.2 ps at SS, hold +9.8 ps at FF, with 672 hold buffers.
+
+Global route
+------------
+
+Global routing needed 16 extra passes to clear its overflow and ended with
+none (12.6% of the resources, 648,738 um of wire, against 521,369 um in the
+first trial on an earlier placement). Its parasitics left the top far short::
+
+   Global route slow: setup WNS -764.5 TNS -17393.5, hold WNS 18.7 TNS 0.0 ps
+   Global route fast: setup WNS -376.4 TNS -2116.4, hold WNS -4.9 TNS -8.0 ps
+   Global route after repair slow: setup WNS -203.0 TNS -848.7, hold WNS 27.9 TNS 0.0 ps
+   Global route after repair fast: setup WNS -11.8 TNS -11.8, hold WNS 9.0 TNS 0.0 ps
+
+The worst paths all end at tile input pins. The worst, to ``in_data[74]`` of
+tile 10 in the mirrored top row, ends in one unbuffered wire::
+
+   1   78.3   44.0  177.5 1107.6 v place6617/Y (BUFx24_ASAP7_75t_SL)
+             1382.9  459.3 1566.9 v g_tile[10].u_tile/in_data[74] (cpe_tile)
+
+so the design-wide 320 ps transition limit in the SDC did not reach the
+tiles' pins: the resizer judges transitions at pins that have a limit of
+their own, and the tiles' timing views give their inputs none. The fixes for
+the next pass are a transition limit on the tiles' input pins in their
+views, or a maximum wire length in repair, and a second balance of the trees
+on global-route parasitics. The clock arrival at the band's sample registers
+was then 45 ps after the tiles' port registers.
