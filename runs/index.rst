@@ -98,3 +98,25 @@ and detailed routing.
      - 0 router markers, 0 DRC
      - 4,815
      - *Tile routing, hold repair of the shift paths and finishing*
+   * - top-cts-1
+     - juliet_cpe
+     - f0ec446
+     - clock trees (trials on views of the tile's clock tree)
+     - +0.2 (estimated)
+     - 0
+     - +24.3 (SS), +10.0 (FF)
+     -
+     -
+     -
+     - *Top clock trees*
+   * - top-grt-1
+     - juliet_cpe
+     - f0ec446
+     - global route, against the routed tile's views
+     - -203.0 (SS, after repair)
+     - -848.7
+     - +27.9 (SS), +9.0 (FF)
+     - 0
+     -
+     - 4,317 (top cells)
+     - *Top routing*

@@ -21,6 +21,23 @@ The balance put 5 delay buffers ahead of the band's roots::
 After repair at SS and FF on placement estimates: setup +0.0 ps and hold
 +27.2 ps at SS, hold +9.8 ps at FF, with 672 hold buffers.
 
+The balance only matches the means of the two sides. Over all of the top's
+core_clk registers the arrival still spreads widely on placement estimates,
+which ``report_clock_latency`` shows on the tree's database::
+
+    321.22         network latency u_argmin.key[122]$_DFFE_PP_/CLK
+            639.88 network latency u_config.g_coef[9].coef_word[9]$_SDFF_PP0_/CLK
+   ---------------
+    321.22  639.88 latency
+            318.66 skew
+
+The stock builder's band trees (one for the clock gates and one for the
+ungated registers, which it balances by delay buffers of its own) are deep
+and uneven along the 417 um band, and this was not looked into further in
+this pass. That is far over
+the 100 ps allowed across the hierarchy, and it is the first thing to fix in
+the top's next pass, ahead of the routing fixes below.
+
 Global route
 ------------
 

@@ -10,10 +10,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set reports build/juliet_cpe/reports
 file mkdir $reports
 
-# Three passes only. The first pass alone took about 30 minutes (5,006
-# markers at 60%), and the top's first full pass is taken to a GDS however
-# many markers remain, which sign-off then counts.
-detailed_route -verbose 1 -droute_end_iter 3 -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 1
+# One pass only. The first pass took 28 minutes and left 11,918 markers,
+# and the second had reached 20% after 11 minutes, so a run of three passes
+# would not have ended in time for this pass's sign-off run. The top's first
+# full pass is taken to a GDS however many markers remain, and sign-off
+# counts them.
+detailed_route -verbose 1 -droute_end_iter 1 -output_drc $reports/6_route_drc.rpt
 puts "router markers left: [marker_count $reports/6_route_drc.rpt]"
 check_antennas -report_file $reports/6_drt_antennas.rpt
 report_design_area

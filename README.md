@@ -41,24 +41,24 @@ and the clock tree until its routing lands.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps) at SS | tile: setup +11.4 ps at SS (extracted), hold +7.3 ps in func at FF; top: +0.0 ps after its clock tree (estimated) | tile sign-off run, [Top clock trees](runs/top_cts.rst) |
+| Core clock | 1.125 GHz (888.9 ps) at SS | tile: setup +11.4 ps at SS (extracted), hold +7.3 ps in func at FF; top: -203 ps at SS after repair at global route (open) | tile sign-off run, [Top routing](runs/top_route.rst) |
 | Fabric clock | 500 MHz (2.0 ns) | top WNS +573 ps after placement | [Top placement](runs/top_place.rst) |
 | Scan shift | 100 MHz, hold met | tile: -6.5 ps hold at FF and -2.3 ps at TT on scan_in[0] (open) | tile sign-off run |
 | Throughput | 4 symbols per cycle | 4.0 | bench `+test=workload` |
 | Latency | at most 21 cycles, fixed | 20 in every run | bench |
-| Size | about 435,000 placed cells | 444,440 placed (12 x 34,941 + 25,148) at placement; routed tile 36,249 placed cells with taps (33,718 logic) | [Tile count](runs/tile_count.rst), [Top placement](runs/top_place.rst) |
+| Size | about 435,000 placed cells | 463,996 without taps and fill (12 x 36,249 routed tile + 29,008 top cells at the top's global route), +6.7%; 444,440 at placement | `scripts/slvt_share.tcl`, [Tile count](runs/tile_count.rst) |
 | Tile outline | square, 58% at start | 92.88 x 92.88 um, 58.0% at placement, 59.8% routed | `make ci-tile`, tile sign-off run |
 | Channels | at most 12 um | 10.8 um | flow/juliet_cpe/floorplan.tcl |
 | Top outline | near-square | 416.88 x 332.64 um (1.25 to 1, open) | [Top placement](runs/top_place.rst) |
 | Layers | tile M1 to M5, top to M7, M8 and M9 for power | tile routed on M2 to M5 (0 router markers, 0 DRC) | tile sign-off run |
-| Scan chains | at most 2,000 flops | tile 1,453 and 1,454, top 1,543, 1,544 and 481; all 27 flushed on the tile netlist after its clock tree and the placed top netlist | `make ci-tile`, `scripts/scan_flush.sh` |
-| SLVT share | at most 28% of cells | 21.2% of the whole block (tile 21.3%, top 18.8%), tile after its clock tree | `scripts/slvt_share.tcl` |
+| Scan chains | at most 2,000 flops | tile 1,453 and 1,454, top 1,543, 1,544 and 481; all 27 flushed through the routed tile's netlist in every copy and the top's netlist at global route, which routing does not change | `make ci-tile`, `scripts/scan_flush.sh` |
+| SLVT share | at most 28% of cells | 21.1% of the whole block (routed tile 21.4%, top 16.4% at its global route) | `scripts/slvt_share.tcl` |
 | Static IR drop | 3% (top 2.25%, tile 0.75%) | tile 0.165% | tile sign-off run |
-| Skew | 100 ps across the hierarchy, 40 ps at crossings | tile alone 39.3 ps; flat figures wait for the top's routing | tile sign-off run |
-| Power at idle and half load | at most 15% and 60% of full load | tile 19.72 mW at the workload (TT); ratios wait for the top's routing | tile sign-off run |
+| Skew | 100 ps across the hierarchy, 40 ps at crossings | tile alone 39.3 ps; the top's own core_clk registers span 321 to 640 ps on placement estimates after its trees (open); flat figures wait for the top's routing | tile sign-off run, [Top routing](runs/top_route.rst) |
+| Power at idle and half load | at most 15% and 60% of full load | idle 8.1%, half load 56.0% of 289.6 mW at full load (TT), on the routed tile and the top after its clock tree with estimated wires; tile alone 19.72 mW at the workload | `scripts/power_ratios.sh`, tile sign-off run |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make bench` |
 | Coverage | 90% of lines and branches | 100% of 391 lines and 112 branches | `make bench` |
-| Control outputs after reset | never unknown (four-state simulation) | known after power-on and a 1-cycle core reset, on the RTL and on the tile (after its clock tree) and placed top netlists | `make reset-x`, `scripts/reset_x_check.sh --netlist` |
+| Control outputs after reset | never unknown (four-state simulation) | known after power-on and a 1-cycle core reset (492 core and 218 fabric edges, 331 output groups), on the RTL and on the routed tile's netlist with the top's netlist at global route | `make reset-x`, `scripts/reset_x_check.sh --netlist` |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL on the two shift hold items and the missing record row, every other check passed; top: not yet run | tile sign-off run |
 
 ## Own checks
