@@ -12,9 +12,10 @@ and the ports and registers in [juliet-cpe interface](doc/interface.rst).
 
 ![Top level](runs/juliet_cpe_place.png)
 
-Nothing is signed off yet. The tile is routed and passes every sign-off check
-but two shift-mode hold items, which a scripted hold repair on the routed
-tile addresses; the top's status is in the table below.
+Nothing is signed off yet. The tile is routed to GDS and passes every sign-off
+check but two shift-mode hold items and its record row. The top has its clock
+trees and global route, and its first detailed route was running when this
+was written; its status is in the table below.
 
 ## Test command
 
@@ -88,12 +89,19 @@ scan chains at both levels, the tile through routing and GDS, and the project's
 own checks. The RTL is frozen at commit 2deeff5; a later change to rtl/ needs a
 reason from a report, a review or a failing test.
 
-Open: the top's global and detailed routing, GDS and whole sign-off run
-([Top clock trees](runs/top_cts.rst) gives the trees and the first routing
-trials); the tile's two shift-mode hold misses, whose scripted repair on the
-routed tile stopped with DRT-1231 and is rerun next; the flat timing, skew and
-power ratios on the routed netlists of both levels; the top's outline (1.25 to
-1). Every open item stands in signoff/pending with its figure.
+Open: the top's detailed route (one pass, started from its global route;
+the second pass of a longer try would not have ended in time), its GDS and
+its whole sign-off run; the top's timing (-203 ps at SS at global route, on
+unbuffered wires to the tiles' pins in the mirrored top row) and the spread of
+its clock arrivals (321 to 640 ps on placement estimates), both with their
+causes in [Top routing](runs/top_route.rst); the tile's two shift-mode hold
+misses, whose scripted repair on the routed tile stopped with DRT-1231; flat
+timing and skew on the routed netlists of both levels; a clean-checkout run
+of `make -k signoff` and the hand-off views; the top's outline (1.25 to 1).
+About 174 inverters in each tile drive nothing (Yosys keeps a kept register
+wire behind the QN of the flop, and the logic reads QN), 2,088 cells in the
+block; the next synthesis or floorplan stage should remove them. Every open
+item stands in signoff/pending with its figure.
 
 ## Layout of the repository
 
