@@ -63,3 +63,13 @@ the next pass are a transition limit on the tiles' input pins in their
 views, or a maximum wire length in repair, and a second balance of the trees
 on global-route parasitics. The clock arrival at the band's sample registers
 was then 45 ps after the tiles' port registers.
+
+Detailed route
+--------------
+
+A first try with three passes was stopped in its second pass: the first pass
+took 28 minutes and left 11,918 markers, and the second had reached 20% after
+11 minutes. ``route.tcl`` now stops the router after passes 0 and 1
+(``-droute_end_iter 1``; its comment says one pass, which is wrong). The rerun
+gave the same 11,918 markers after pass 0 and was in pass 1 when this record
+was written.

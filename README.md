@@ -89,9 +89,8 @@ scan chains at both levels, the tile through routing and GDS, and the project's
 own checks. The RTL is frozen at commit 2deeff5; a later change to rtl/ needs a
 reason from a report, a review or a failing test.
 
-Open: the top's detailed route (one pass, started from its global route;
-the second pass of a longer try would not have ended in time), its GDS and
-its whole sign-off run; the top's timing (-203 ps at SS at global route, on
+Open: the top's detailed route (two passes from its global route; the first
+left 11,918 markers), its GDS and its whole sign-off run; the top's timing (-203 ps at SS at global route, on
 unbuffered wires to the tiles' pins in the mirrored top row) and the spread of
 its clock arrivals (321 to 640 ps on placement estimates), both with their
 causes in [Top routing](runs/top_route.rst); the tile's two shift-mode hold
