@@ -77,10 +77,11 @@ $(TOP)/4_place.odb: $(TOP)/place.stamp
 # ------------------------------------------------------------------------------
 # Top stages after placement: clock trees, routing, finishing
 
-.PHONY: cts-top grt-top route-top finish-top
+.PHONY: cts-top grt-top route-top fix-top finish-top
 cts-top: $(TOP)/5_cts.odb
 grt-top: $(TOP)/6_1_grt.odb
 route-top: $(TOP)/6_route.odb
+fix-top: $(TOP)/6_fix.odb
 finish-top: $(TOP)/6_final.gds
 
 TOP_TILE_LIBS := $(TILE_VIEWS)/cpe_tile_slow.lib $(TILE_VIEWS)/cpe_tile_fast.lib
@@ -114,7 +115,20 @@ $(TOP)/route.stamp: $(TOP)/6_1_grt.odb flow/juliet_cpe/route.tcl flow/common/rer
 $(TOP)/6_route.odb: $(TOP)/route.stamp
 	$(call run_top_openroad,flow/juliet_cpe/route.tcl,$(TOP)/logs/6_route.log)
 
-$(TOP)/finish.stamp: $(TOP)/6_route.odb $(TOP_TILE_LIBS) constraints/juliet_cpe_func.sdc \
+# Repair on the detailed route: the route's parasitics in a session of their
+# own (extraction drops the router's patches in memory), then transition
+# repair, legalisation of what it added and routing of the touched nets and
+# of those in the router's markers.
+$(TOP)/fix.stamp: $(TOP)/6_route.odb $(TOP_TILE_LIBS) constraints/juliet_cpe_func.sdc \
+    flow/juliet_cpe/route_extract.tcl flow/juliet_cpe/fix.tcl flow/common/extraction.tcl \
+    flow/common/reroute.tcl flow/common/corners.tcl flow/common/timed_liberty.tcl flow/common/stage.tcl FORCE
+	$(hash-inputs)
+
+$(TOP)/6_fix.odb: $(TOP)/fix.stamp
+	$(call run_top_openroad,flow/juliet_cpe/route_extract.tcl,$(TOP)/logs/6_route_extract.log)
+	$(call run_top_openroad,flow/juliet_cpe/fix.tcl,$(TOP)/logs/6_fix.log)
+
+$(TOP)/finish.stamp: $(TOP)/6_fix.odb $(TOP_TILE_LIBS) constraints/juliet_cpe_func.sdc \
     flow/juliet_cpe/finish.tcl flow/juliet_cpe/eco.tcl flow/common/extraction.tcl \
     flow/common/corners.tcl flow/common/timed_liberty.tcl flow/common/stage.tcl FORCE
 	$(hash-inputs)
@@ -162,7 +176,7 @@ handoff: $(HANDOFF)/juliet_cpe_slow.lib $(HANDOFF)/juliet_cpe_fast.lib $(HANDOFF
 	@ls -l $(HANDOFF)
 
 $(HANDOFF)/views.stamp: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_TILE_LIBS) $(TILE_VIEWS)/cpe_tile_typ.lib \
-    constraints/juliet_cpe_func.sdc flow/juliet_cpe/views.tcl FORCE
+    constraints/juliet_cpe_func.sdc flow/juliet_cpe/views.tcl flow/common/timed_liberty.tcl FORCE
 	$(hash-inputs)
 
 top_view = CORNER=$(1) $(call run_top_openroad,flow/juliet_cpe/views.tcl,$(TOP)/logs/views_$(1).log)

@@ -1,0 +1,131 @@
+# juliet_cpe repair on the detailed route: transition limits, then the
+# router's markers
+
+# Sign-off of the third pass found 75 pins over their transition limit at SS,
+# 34 of them tile inputs up to 651 ps (limit 160 ps) on distribution nets of
+# up to 405 um. Global route's repair had taken out the buffers that cut
+# them, and its estimate read the nets as met. Here the limits are repaired
+# on the extracted route: new buffers go in, moved and new cells are
+# legalised with every other cell locked, and only the nets whose pins
+# changed are routed again. The nets named in the router's remaining
+# markers lose their wires too, so that the router's passes route them
+# again within their guides.
+
+source flow/common/stage.tcl
+source flow/common/corners.tcl
+source flow/common/timed_liberty.tcl
+source flow/common/reroute.tcl
+set_thread_count 12
+
+read_db build/juliet_cpe/6_route.odb
+read_timed_corner_libraries
+read_liberty -corner slow build/juliet_cpe/tile/cpe_tile_slow.lib
+read_liberty -corner fast build/juliet_cpe/tile/cpe_tile_fast.lib
+set ::clock_tree_built 1
+read_sdc constraints/juliet_cpe_func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+read_spef -corner slow build/juliet_cpe/6_route.spef
+read_spef -corner fast build/juliet_cpe/6_route.spef
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.4
+set reports build/juliet_cpe/reports
+file mkdir $reports
+
+set block [ord::get_db_block]
+
+proc slew_violations {report} {
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set count [regexp -all {\(VIOLATED\)} [read $channel]]
+  close $channel
+  return $count
+}
+
+report_corners "Detailed route, extracted"
+puts "pins over their transition limit before repair: [slew_violations $reports/6_fix_slew_before.rpt]"
+
+# Cells as they stand, to find what repair adds, resizes or moves
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+# The estimate of a new net comes from the layer RC, which read a long
+# extracted run at about half its delay, so repair keeps a margin.
+repair_design -slew_margin 25 -cap_margin 10
+
+# Legalise only what repair added or resized
+set fixed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again: those of new, resized or moved cells
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne $now} {
+    incr changed
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "repair added $added cells and resized or moved $changed; [dict size $touched] nets to route again"
+
+# Nets named in the router's markers
+set channel [open build/juliet_cpe/reports/6_route_drc.rpt]
+set text [read $channel]
+close $channel
+set marked 0
+foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+  set name [string map {\\ {}} $name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $touched $name]} {
+    continue
+  }
+  dict set touched $name $net
+  incr marked
+}
+puts "nets in the router's markers: $marked more to route again"
+
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/6_fix_congestion.rpt
+
+detailed_route -verbose 1 -droute_end_iter 8 -output_drc $reports/6_fix_drc.rpt
+puts "router markers left: [marker_count $reports/6_fix_drc.rpt]"
+check_antennas -report_file $reports/6_fix_antennas.rpt
+report_design_area
+
+save_stage build/juliet_cpe/6_fix.odb
