@@ -7,12 +7,9 @@ set corner $::env(CORNER)
 set process [dict get {slow SS fast FF typ TT} $corner]
 set_thread_count 4
 
-source $platform_dir/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  foreach {family version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_$version.lib*]
-  }
-}
+# Clock gates timed as sign-off times them (flow/common/timed_liberty.tcl)
+source flow/common/timed_liberty.tcl
+read_timed_libraries $process
 read_liberty build/juliet_cpe/tile/cpe_tile_$corner.lib
 read_db build/juliet_cpe/6_final.odb
 
@@ -32,10 +29,12 @@ foreach line [split $text "\n"] {
 }
 close $channel
 
-set ::clock_tree_built 1
-read_sdc $sdc
+# The parasitics come before the constraints, whose input and output
+# budgets refer to the clock's mean arrival at the registers
 source $platform_dir/setRC.tcl
 read_spef build/juliet_cpe/6_final.spef
+set ::clock_tree_built 1
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # The source latency stays with the chip's tree
