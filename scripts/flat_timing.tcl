@@ -382,6 +382,20 @@ dict for {pair -} $crossing_pairs {
 if {![dict size $worst]} {
   fail "no crossing pair has clock arrivals at both ends"
 }
+
+# Every pair with its clock arrivals, on request, for the clock tree's repair
+set pairs_file [setting FLAT_PAIRS_FILE ""]
+if {$pairs_file ne ""} {
+  set channel [open $pairs_file w]
+  puts $channel "launch\tcapture\tlaunch_ps\tcapture_ps\tskew_ps"
+  dict for {pair -} $crossing_pairs {
+    lassign $pair launch capture
+    if {![dict exists $arrival $launch] || ![dict exists $arrival $capture]} continue
+    puts $channel [format "%s\t%s\t%.1f\t%.1f\t%.1f" $launch $capture [dict get $arrival $launch] \
+      [dict get $arrival $capture] [expr {[dict get $arrival $capture] - [dict get $arrival $launch]}]]
+  }
+  close $channel
+}
 dict for {clock entry} $worst {
   lassign $entry skew launch capture
   set top_text [expr {[dict exists $top_range $clock] ? [format "%.1f to %.1f" {*}[lrange [dict get $top_range $clock] 0 1]] : "none"}]
