@@ -1,5 +1,5 @@
 # juliet_cpe repair on the detailed route: transition limits, then the
-# router's markers
+# detailed route again
 
 # Sign-off of the third pass found 75 pins over their transition limit at SS,
 # 34 of them tile inputs up to 651 ps (limit 160 ps) on distribution nets of
@@ -7,9 +7,8 @@
 # them, and its estimate read the nets as met. Here the limits are repaired
 # on the extracted route: new buffers go in, moved and new cells are
 # legalised with every other cell locked, and only the nets whose pins
-# changed are routed again. The nets named in the router's remaining
-# markers lose their wires too, so that the router's passes route them
-# again within their guides.
+# changed get new guides. The router then routes every net again from the
+# guides, passes 0 to 4.
 
 source flow/common/stage.tcl
 source flow/common/corners.tcl
@@ -99,31 +98,28 @@ foreach inst [$block getInsts] {
 }
 puts "repair added $added cells and resized or moved $changed; [dict size $touched] nets to route again"
 
-# Nets named in the router's markers
-set channel [open build/juliet_cpe/reports/6_route_drc.rpt]
-set text [read $channel]
-close $channel
-set marked 0
-foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-  set name [string map {\\ {}} $name]
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $touched $name]} {
+global_route -end_incremental -congestion_report_file $reports/6_fix_congestion.rpt
+
+# The router's first run on this stage, with the wires of the touched nets
+# and of the nets in its markers taken off and the rest kept, spent as long
+# on its first pass as on an empty design and then stopped in its third
+# (DRT-1231, a register's D pin without an access point on a net that
+# repair had not touched). Every signal and clock wire is therefore taken
+# off, and the router starts again from the updated global route's guides.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
-  dict set touched $name $net
-  incr marked
-}
-puts "nets in the router's markers: $marked more to route again"
-
-foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr unrouted
   }
 }
-global_route -end_incremental -congestion_report_file $reports/6_fix_congestion.rpt
+puts "wires taken off: $unrouted nets"
 
-detailed_route -verbose 1 -droute_end_iter 8 -output_drc $reports/6_fix_drc.rpt
+detailed_route -verbose 1 -droute_end_iter 5 -output_drc $reports/6_fix_drc.rpt
 puts "router markers left: [marker_count $reports/6_fix_drc.rpt]"
 check_antennas -report_file $reports/6_fix_antennas.rpt
 report_design_area
