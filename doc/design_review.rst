@@ -134,7 +134,13 @@ First review
        at TT and 56.3 ps at FF over 4,044 crossing pairs (the second gave
        38.4, 44.3 and 52.7 ps), because the top's crossing registers now
        arrive over 61 ps. Hold is met at every corner in both modes (+1.3 ps
-       at FF, flat and in sign-off). *Top, third pass to GDS*
+       at FF, flat and in sign-off). *Top, third pass to GDS*. The pairs
+       (``FLAT_PAIRS_FILE``) show each tile's port registers 35 ps apart
+       inside the tile and the tiles' clock pins 27.5 ps apart, so a
+       register that feeds all twelve tiles (138 of the top's 318
+       launching registers) has a window of 17 ps at SS. The stock band
+       tree puts the four port lanes' clock gates 64 ps apart. *Top, fourth
+       pass: repair on the detailed route*
    * - R13
      - Floating-point rounding gave 31 for the default coefficients that fall
        on exactly 31.5.

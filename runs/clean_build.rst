@@ -1,0 +1,55 @@
+Rebuild from a clean checkout
+=============================
+
+``make -k signoff`` was started on a fresh clone of commit 9160a83 in a
+folder of its own, with an empty build folder, its own HOME and make's
+default single job; the stages run at the thread counts that their scripts
+pin (8 for the tile, 4 to 12 for the top's stages). It ran beside the top's
+fourth pass at the lowest scheduling priority. A full run takes longer than
+the time this session had left for it (by the earlier build's stage logs, about
+1 h 30 min for the tile to GDS,
+30 to 40 minutes for its sign-off run, about 3 h 30 min for the top to GDS
+and about 2 h for its sign-off run, DRC most of it), so it is recorded here
+as far as it went. The stamps hold the content of every input, so the same
+command in the same folder carries on from the last finished stage.
+
+What it rebuilt, compared with the build folder that the earlier figures
+come from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Against the earlier build
+   * - Tile: floorplan, scan, placement, clock tree, global route, route,
+       Vt swaps, final database and netlist
+     - the same files, byte for byte
+   * - Tile: SPEF
+     - the same but for the date line
+   * - Tile: GDS
+     - the same layout (KLayout's layout comparison); the files differ in
+       their time stamps
+   * - Tile: sign-off run (``signoff run signoff/cpe_tile.toml -j 4``)
+     - SIGNOFF PASS, 26 checks
+   * - Tile views for the top: abstract LEF, SS and FF Liberty
+     - the same files
+   * - Top: floorplan, supply grid and scan databases
+     - the same files as the third pass's
+
+The synthesis netlists differ only in the source paths that Yosys writes
+into their attributes (the clone's folder against the working folder); the
+floorplan read them to the same database.
+
+The top's placement, clock trees and global route were rebuilt too, and then
+the run was stopped before the top's detailed route, which would have shared
+the machine's memory with the fourth pass's router. These stages differ from
+the third pass's, whose placement and clock trees had read the tile's views
+from before the tile's Vt swaps (*Top, third pass to GDS*): at global route,
+after repair, setup is -3.2 ps at SS and hold +10.1 ps at SS and +4.9 ps at
+FF (third pass -0.2, +22.3 and +10.0 ps), with 723,815 um of wire and no
+overflow. The fast tile view, which the clock-tree stage was the first to
+need, was written in a session of its own on the way and is the same file as
+before; the typical view is needed only by the hand-off and was not written.
+
+Still to run from this folder: the top's detailed route and the stages after
+it, its sign-off run, the own checks and ``make handoff``.
