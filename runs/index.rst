@@ -219,3 +219,25 @@ and detailed routing.
      - 666 router markers (569 by sign-off), 59 shorts
      - 5,196 (top cells)
      - *Top, third pass to GDS*
+   * - top-fix-1
+     - juliet_cpe
+     - 13b6182
+     - repair on the third pass's route; stopped in the router's pass 2 (DRT-1231)
+     - -51.6 (extracted, before repair)
+     - -1,220.6
+     - +16.2 (SS), -0.1 (FF)
+     -
+     - 1,054 router markers after pass 1
+     -
+     - *Top, fourth pass: repair on the detailed route*
+   * - top-route-3
+     - juliet_cpe
+     - a26bcf3
+     - repair on the third pass's route, every net routed again (passes 0 to 4), GDS, Vt swaps
+     - -47.6 (extracted, after swaps)
+     - -65.4
+     - +0.4 (FF)
+     - 0
+     - 0 router markers
+     - 
+     - *Top, fourth pass: repair on the detailed route*
