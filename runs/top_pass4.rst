@@ -159,3 +159,79 @@ database and GDS. Of its checks:
 A second run of routing, lvs, electrical and slack after the pending rows
 were brought up to date (``--out build/signoff/juliet_cpe_fix4``) gave
 electrical and slack open under their new rows.
+
+Flat timing and the other own checks
+------------------------------------
+
+``scripts/flat_timing.sh`` on both routed netlists and their SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Skew, all registers (ps, at most 100)
+     - Crossing skew (ps, at most 40)
+   * - func SS
+     - -83.8
+     - +16.1
+     - 85.4
+     - 70.6
+   * - func TT
+     - +166.4
+     - +6.7
+     - 70.9
+     - 58.0
+   * - func FF
+     - +253.0
+     - +0.4
+     - 66.5
+     - 55.1
+   * - shift SS
+     - +558.7
+     - +16.1
+     - 85.4
+     - 70.6
+   * - shift TT
+     - +651.6
+     - +6.7
+     - 70.9
+     - 58.0
+   * - shift FF
+     - +704.5
+     - +0.4
+     - 66.5
+     - 55.1
+
+The worst flat setup path is the one that sign-off finds, ending at tile
+11's ``data_port[15]``. The worst crossing pair is still from
+``u_sample_path.g_port_lane[3].lane_data[15]`` (559.2 ps at SS) to tile 0's
+``data_port[87]`` (629.8 ps). The pairs of the third pass
+(``FLAT_PAIRS_FILE``) show where the 70 ps comes from:
+
+- each tile's port registers lie 35 ps apart inside the tile (225.1 to 260.2
+  ps after the tile's clock pin at SS, by a timing session of the routed
+  tile);
+- the tiles' clock pins lie 27.5 ps apart (tiles 0 and 4 latest, tile 8
+  earliest);
+- the band's four port lanes each clock their registers through a clock gate
+  on a different leaf of the band's tree, and the gates' outputs lie 64 ps
+  apart (on the third pass, which has the same trees: lane 3 at 532.5 ps and
+  lane 0 at 596.2 ps, late arrivals at SS).
+
+138 of the top's 318 launching registers feed all twelve tiles, so they must
+sit within 40 ps of the earliest and the latest port register of every tile,
+a window of 17 ps at SS. The stock builder balances the band's tree by its
+mean only. The next pass should balance each crossing group (each lane's
+clock gate, and the leaves of ``tile_coef``, ``tile_enable``,
+``penalty_half`` and the argmin's keys) to that window at the clock-tree
+stage, and hold the tiles' clock pins closer than 27.5 ps; lane 0's late
+gate is also the cause of the setup miss above.
+
+The other own checks on the routed netlists::
+
+   SCAN_FLUSH PASS          all 27 chains, 3,568 top flops and every tile copy
+   RESET_X PASS             492 core and 218 fabric edges, 331 output groups
+   PASS slvt_share 21.2%    469,887 cells (tile 36,249 x 12 at 21.4%, top 34,899 at 17.7%)
+   utilization              top 13.7% of its core beside the tiles
