@@ -238,6 +238,6 @@ and detailed routing.
      - -65.4
      - +0.4 (FF)
      - 0
-     - 0 router markers
-     - 
+     - 0 router markers, 0 DRC markers by sign-off
+     - 5,204 (top cells)
      - *Top, fourth pass: repair on the detailed route*

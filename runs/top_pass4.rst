@@ -143,9 +143,9 @@ Sign-off
 ``signoff run signoff/juliet_cpe.toml -j 6 --record`` ran on this
 database and GDS. Of its checks:
 
-- routing and lvs found nothing; each failed only on its pending rows from
-  the third pass ("nothing fails under the pending row"), which are now
-  removed;
+- routing, lvs and drc found nothing (drc on 294 of the die's 1,470
+  windows, 1 h 53 min); each failed only on its pending rows from the third
+  pass ("nothing fails under the pending row"), which are now removed;
 - slack fails setup at SS in func by 47.6 ps at two endpoints (TNS 65.4 ps);
   hold is +16.1, +6.7 and +0.4 ps at SS, TT and FF in both modes;
 - electrical is open on two tile pins, ``g_tile[11]`` ``in_data[37]`` at
@@ -156,9 +156,13 @@ database and GDS. Of its checks:
   placement, grid, macros, power, rtl, exceptions, clocks, constrained, sdc
   and mutants.
 
-A second run of routing, lvs, electrical and slack after the pending rows
-were brought up to date (``--out build/signoff/juliet_cpe_fix4``) gave
-electrical and slack open under their new rows.
+The run wrote its 15 figures to runs/signoff.csv (0 router violations, 0 DRC
+markers). A second run of routing, lvs, electrical and slack after the
+pending rows were brought up to date (``--out build/signoff/juliet_cpe_fix4``)
+passed routing and lvs and left electrical and slack open under their new
+rows. DRC was not run again after its row was removed. Power ratios on this
+pass had not finished when these figures were recorded; the README keeps the
+third pass's.
 
 Flat timing and the other own checks
 ------------------------------------

@@ -16,8 +16,8 @@ The tile is signed off: its third whole sign-off run gave SIGNOFF PASS on the
 routed tile built by commit 1ca0101, and a rebuild from a clean checkout
 reproduced that tile byte for byte and signed it off again. The top is not
 signed off. Its fourth pass, a repair stage on the third pass's detailed
-route, routes clean (0 router markers; sign-off's routing and LVS checks find
-no violation and no short) and passes IR drop, crossings, levels and every
+route, routes clean (0 router markers; sign-off's routing, LVS and DRC checks
+find no violation and no short) and passes IR drop, crossings, levels and every
 other check run so far, and misses setup at SS by 47.6 ps on two paths into
 tile 11 and the transition limit at two tile pins by 1.8 and 0.6 ps, with
 the causes listed below and in signoff/pending.
@@ -69,7 +69,7 @@ parasitics at SS, TT and FF with 5% derates.
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make bench` |
 | Coverage | 90% of lines and branches | 100% of 391 lines and 112 branches | `make bench` |
 | Control outputs after reset | never unknown (four-state simulation) | known after power-on and a 1-cycle core reset (492 core and 218 fabric edges, 331 output groups), on the RTL and on the routed netlists of both levels | `make reset-x`, `scripts/reset_x_check.sh --netlist` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, recorded in runs/signoff.csv; top (fourth pass): open on slack (setup -47.6 ps at SS) and electrical (2 tile pins, up to 161.8 ps); routing and LVS find no violation and no short; its DRC run had not finished at this commit (the third pass had 77 markers in the sampled windows, all at its router markers) | tile and top sign-off runs |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, recorded in runs/signoff.csv; top (fourth pass): open on slack (setup -47.6 ps at SS) and electrical (2 tile pins, up to 161.8 ps); routing, LVS and DRC (294 sampled windows) find no violation and no short; every other check passes, and its figures are in runs/signoff.csv | tile and top sign-off runs |
 
 ## Own checks
 
@@ -114,7 +114,6 @@ Open, each in signoff/pending with its figure and cause:
   64 ps, so the 138 registers that feed all twelve tiles have a window of 17
   ps. The band's tree needs its crossing groups balanced to the tiles'
   window ([juliet-cpe design review](doc/design_review.rst), R12).
-- The top's DRC run on the fourth pass had not finished at this commit.
 - The top's outline (1.21 to 1).
 - A whole clean-checkout run of `make -k signoff` and `make handoff`. One
   run on a fresh clone of commit 9160a83 rebuilt the tile byte for byte and
