@@ -161,8 +161,10 @@ markers). A second run of routing, lvs, electrical and slack after the
 pending rows were brought up to date (``--out build/signoff/juliet_cpe_fix4``)
 passed routing and lvs and left electrical and slack open under their new
 rows. DRC was not run again after its row was removed. Power ratios on this
-pass had not finished when these figures were recorded; the README keeps the
-third pass's.
+pass (``scripts/power_ratios.sh`` on the fourth pass's netlists and SPEF of
+both levels) finished after the rest: POWER_RATIOS PASS, idle 8.07% and half
+load 56.02% of 294.4 mW at full load (TT), the third pass's figures to the
+tenth of a point.
 
 Flat timing and the other own checks
 ------------------------------------
