@@ -234,6 +234,9 @@ while {1} {
 puts "delay buffers ahead of a root: $delay_buffers"
 detailed_placement
 
+# Each crossing register into its tiles' window
+source flow/juliet_cpe/crossing_balance.tcl
+
 # Repair from here on leaves the clock nets as balanced. They are found from
 # the clock ports through buffers, inverters and clock gates.
 set work [list $core_net [[$block findBTerm fab_clk] getNet]]

@@ -8,7 +8,8 @@
 # on the extracted route: new buffers go in, moved and new cells are
 # legalised with every other cell locked, and only the nets whose pins
 # changed get new guides. The router then routes every net again from the
-# guides, passes 0 to 4.
+# guides, passes 0 to 4. Where repair changes nothing, the detailed route
+# is kept as it is.
 
 source flow/common/stage.tcl
 source flow/common/corners.tcl
@@ -97,6 +98,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "repair added $added cells and resized or moved $changed; [dict size $touched] nets to route again"
+
+# Nothing to repair: the route stands as it is
+if {$added == 0 && $changed == 0} {
+  global_route -end_incremental
+  puts "no repair needed: detailed route kept"
+  save_stage build/juliet_cpe/6_fix.odb
+  exit
+}
 
 global_route -end_incremental -congestion_report_file $reports/6_fix_congestion.rpt
 

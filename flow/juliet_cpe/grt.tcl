@@ -53,8 +53,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair_design.rpt
 
+# Timing repair keeps the buffers that cut long nets: on the third pass,
+# removing them left tile inputs at up to 651 ps of transition after
+# extraction, and the repair stage on the detailed route then cost a whole
+# second route on the fourth.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement

@@ -37,6 +37,21 @@ $(TILE_VIEWS)/cpe_tile_fast.lib: $(TILE_VIEWS)/views.stamp
 $(TILE_VIEWS)/cpe_tile_typ.lib: $(TILE_VIEWS)/views.stamp
 	$(call tile_view,typ)
 
+# Clock latency of the tile's port registers pin by pin (SS), which the top's
+# clock tree stage balances its crossing registers to. Made in sta from the
+# routed tile's netlist and parasitics.
+TILE_PORT_LATENCY := $(TILE_VIEWS)/cpe_tile_port_latency.tsv
+
+$(TILE_VIEWS)/port_latency.stamp: build/cpe_tile/6_final.v $(ABSTRACT_SPEF) constraints/cpe_tile_func.sdc \
+    flow/juliet_cpe/port_latency.tcl flow/common/timed_liberty.tcl FORCE
+	$(hash-inputs)
+
+$(TILE_PORT_LATENCY): $(TILE_VIEWS)/port_latency.stamp
+	PORT_LATENCY_NETLIST=build/cpe_tile/6_final.v PORT_LATENCY_SPEF=$(ABSTRACT_SPEF) \
+	  PORT_LATENCY_SDC=constraints/cpe_tile_func.sdc PORT_LATENCY_TABLE=$@ \
+	  sta -no_init -no_splash -threads 4 -exit flow/juliet_cpe/port_latency.tcl \
+	  > $(TILE_VIEWS)/logs/port_latency.log 2>&1 || { tail -20 $(TILE_VIEWS)/logs/port_latency.log; exit 1; }
+
 # ------------------------------------------------------------------------------
 # Top stages through placement
 
@@ -93,8 +108,8 @@ $(TOP)/cts_band.stamp: $(TOP)/4_place.odb $(TOP_TILE_LIBS) constraints/juliet_cp
 $(TOP)/5_1_cts.odb: $(TOP)/cts_band.stamp
 	$(call run_top_openroad,flow/juliet_cpe/cts_band.tcl,$(TOP)/logs/5_1_cts.log)
 
-$(TOP)/cts.stamp: $(TOP)/5_1_cts.odb $(TOP_TILE_LIBS) constraints/juliet_cpe_func.sdc \
-    flow/juliet_cpe/cts.tcl flow/juliet_cpe/scan_hold.tcl flow/common/corners.tcl \
+$(TOP)/cts.stamp: $(TOP)/5_1_cts.odb $(TOP_TILE_LIBS) $(TILE_PORT_LATENCY) constraints/juliet_cpe_func.sdc \
+    flow/juliet_cpe/cts.tcl flow/juliet_cpe/crossing_balance.tcl flow/juliet_cpe/scan_hold.tcl flow/common/corners.tcl \
     flow/common/timed_liberty.tcl flow/common/stage.tcl FORCE
 	$(hash-inputs)
 

@@ -11,11 +11,10 @@ set_global_routing_layer_adjustment M2 0.4
 set reports build/juliet_cpe/reports
 file mkdir $reports
 
-# Passes 0 to 2 only. On the second pass, passes 0 and 1 took 2 h 4 min and
-# left 1,300 markers in the band, so a run to convergence would not leave time
-# for a sign-off run. The top goes to a GDS however many markers remain, and
-# sign-off counts them.
-detailed_route -verbose 1 -droute_end_iter 2 -output_drc $reports/6_route_drc.rpt
+# Passes 0 to 4. The third pass stopped after pass 2 with 666 markers; on
+# the fourth, the repair stage's route took 834 markers after pass 2 to 0 in
+# passes 3 and 4, 13 minutes at 12 threads, so this stage runs them too.
+detailed_route -verbose 1 -droute_end_iter 5 -output_drc $reports/6_route_drc.rpt
 puts "router markers left: [marker_count $reports/6_route_drc.rpt]"
 check_antennas -report_file $reports/6_drt_antennas.rpt
 report_design_area
