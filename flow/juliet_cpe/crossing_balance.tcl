@@ -118,7 +118,6 @@ foreach iterm [dict keys $partners] {
 puts [format "crossing balance: %d top registers on %d tile pins, %d units" \
   [dict size $partners] $tile_pins_used [dict size $members]]
 
-# Allowed change of a unit's clock: the intersection over its registers.
 # The session's late arrivals at SS carry the SDC's late derate (1.05 on
 # every cell and net of the clock paths); they are divided by it, since the
 # tile's table holds arrivals without derate, as flat timing takes them.
@@ -127,8 +126,24 @@ proc nominal {pin} {
   global crossing_derate
   return [expr {[get_property $pin arrival_max_rise] / $crossing_derate}]
 }
+
+# The tiles' clock pins, read once with clock wires taken as M6, where
+# global route puts the tiles' tree (see the tiles' balance in cts.tcl); the
+# band's units are read with M5 in each round.
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+set tile_clock_arrival {}
+foreach tile [get_cells -filter "ref_name == cpe_tile" *] {
+  set pin [get_pins -of_objects $tile -filter "name == core_clk"]
+  dict set tile_clock_arrival [get_full_name $pin] [nominal $pin]
+}
+set_wire_rc -clock -layer M5
+puts "crossing balance: tiles' clock pins at [format %.1f [tcl::mathfunc::min {*}[dict values $tile_clock_arrival]]]\
+  to [format %.1f [tcl::mathfunc::max {*}[dict values $tile_clock_arrival]]] ps (M6 estimate, no derate)"
+
+# Allowed change of a unit's clock: the intersection over its registers.
 proc unit_range {unit} {
-  global members partners sta_clock_pin unit_sta crossing_limit crossing_margin
+  global members partners sta_clock_pin unit_sta crossing_limit crossing_margin tile_clock_arrival
   set unit_arrival [nominal [dict get $unit_sta $unit]]
   set low -1e9
   set high 1e9
@@ -139,7 +154,7 @@ proc unit_range {unit} {
     set latest -1e9
     foreach partner [dict get $partners $iterm] {
       lassign $partner tile_clock min_latency max_latency
-      set base [nominal $tile_clock]
+      set base [dict get $tile_clock_arrival [get_full_name $tile_clock]]
       set earliest [expr {min($earliest, $base + $min_latency)}]
       set latest [expr {max($latest, $base + $max_latency)}]
     }

@@ -86,6 +86,11 @@ set ::clock_tree_built 1
 read_sdc constraints/juliet_cpe_func.sdc
 set_propagated_clock [all_clocks]
 set clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cpe_tile" *] -filter "name == core_clk"]
+# The tiles' tree runs long distances, which global route puts on M6 and M7:
+# on the fifth pass's trial its pins read within 5 ps of global route's
+# estimate with clock wires taken as M6, and up to 46 ps later with M5 (the
+# band's tree matched M5). The pins are balanced with M6.
+set_wire_rc -clock -layer M6
 set pin_buffers 0
 while {1} {
   estimate_parasitics -placement
@@ -114,6 +119,7 @@ while {1} {
   detailed_placement
 }
 puts "delay buffers ahead of tiles' clock pins: $pin_buffers"
+set_wire_rc -clock -layer M5
 
 # Balance to the tiles' insertion delay
 # A tile's port registers are clocked at its pin's arrival plus the
