@@ -23,8 +23,29 @@ foreach vt {LVT RVT SLVT} {
 read_verilog $::env(PORT_LATENCY_NETLIST)
 link_design cpe_tile
 read_spef $::env(PORT_LATENCY_SPEF)
+# The tile's SDC drives every input, core_clk too, from a BUFx2, which adds
+# about 35 ps to the latency that flat timing sees behind the top's clock
+# buffers (lane 3 of the fourth pass against tile 0: 260.2 ps from the table,
+# 225.6 ps flat). A copy without set_driving_cell is read, as for the views.
+set channel [open $::env(PORT_LATENCY_SDC)]
+set lines [split [read $channel] \n]
+close $channel
+set sdc [file rootname $::env(PORT_LATENCY_TABLE)].sdc
+set channel [open $sdc w]
+set dropped 0
+foreach line $lines {
+  if {[regexp {^\s*set_driving_cell\y} $line]} {
+    incr dropped
+    continue
+  }
+  puts $channel $line
+}
+close $channel
+if {$dropped == 0} {
+  error "$::env(PORT_LATENCY_SDC): no set_driving_cell to leave out"
+}
 set ::clock_tree_built 1
-read_sdc $::env(PORT_LATENCY_SDC)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
