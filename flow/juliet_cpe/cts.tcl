@@ -121,27 +121,28 @@ while {1} {
 puts "delay buffers ahead of tiles' clock pins: $pin_buffers"
 set_wire_rc -clock -layer M5
 
-# Balance to the tiles' insertion delay
-# A tile's port registers are clocked at its pin's arrival plus the
-# insertion delay that its Liberty gives (the mean of min and max
-# clock_tree_path at SS). The top's crossing registers, which drive the
-# tiles' inputs or capture their window sums, should see the same mean
-# arrival. Delay buffers go ahead of whichever root is early.
-proc insertion_delay {liberty} {
-  set channel [open $liberty]
-  set text [read $channel]
-  close $channel
-  set values {}
-  foreach kind {min max} {
-    set pattern [string cat "timing_type : $kind" {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "no ${kind}_clock_tree_path in $liberty"
-    }
-    lappend values $value
+# Balance to the tiles' port registers
+# A tile's port registers are clocked at its pin's arrival plus the latency
+# that the tile's table gives for each pin (flow/juliet_cpe/port_latency.tcl,
+# without derate). The top's crossing registers, which drive the tiles'
+# inputs or capture their window sums, should see the same mean arrival.
+# Delay buffers go ahead of whichever root is early; the crossing balance
+# then places each register. The Liberty's clock_tree_path (the mean of all
+# the tile's registers, 197.3 ps at SS) read 13 ps below the port registers.
+set channel [open build/juliet_cpe/tile/cpe_tile_port_latency.tsv]
+set latency_sum 0.0
+set latency_count 0
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\S+\t(input|output)\t\d+\t([0-9.]+)\t([0-9.]+)$} $line -> direction low high]} {
+    set latency_sum [expr {$latency_sum + ($low + $high) / 2.0}]
+    incr latency_count
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
-set tile_insertion [insertion_delay build/juliet_cpe/tile/cpe_tile_slow.lib]
+close $channel
+if {$latency_count < 100} {
+  error "only $latency_count pins in the tile's latency table"
+}
+set tile_insertion [expr {$latency_sum / $latency_count}]
 
 # Registers behind buffers and inverters, from a net towards its driver or loads
 proc through_buffers {net direction} {
@@ -196,7 +197,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     lappend crossing_pins $pin
   }
 }
-puts [format "crossing registers: %d of %d, tile insertion delay %.1f ps" \
+puts [format "crossing registers: %d of %d, tiles' port latency %.1f ps (mean of the table)" \
   [llength $crossing_pins] [dict size $crossing] $tile_insertion]
 
 proc mean_arrival {pins} {
@@ -213,9 +214,14 @@ set delay_buffers 0
 set band_heads $band_roots
 set tile_heads [list $tile_root]
 while {1} {
+  # The tiles' pins with clock wires as M6, the band's with M5 (see the
+  # tiles' balance above); arrivals without the SDC's late derate of 1.05
+  set_wire_rc -clock -layer M6
   estimate_parasitics -placement
-  set top_arrival [mean_arrival $crossing_pins]
-  set tile_arrival [expr {[mean_arrival $tile_pins] + $tile_insertion}]
+  set tile_arrival [expr {[mean_arrival $tile_pins] / 1.05 + $tile_insertion}]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set top_arrival [expr {[mean_arrival $crossing_pins] / 1.05}]
   set offset [expr {$top_arrival - $tile_arrival}]
   puts [format "crossing registers %.1f ps, tiles' port registers %.1f ps" $top_arrival $tile_arrival]
   if {abs($offset) < 15.0 || $delay_buffers >= 40} {
