@@ -1,8 +1,10 @@
 # juliet_cpe setup and transition repair by Vt swaps on the finished top
 
 # The routed top misses setup at SS on extracted parasitics, where global
-# route's estimate read it met. Cells on the failing paths, and the drivers of
-# tile pins over their transition limit, go to SLVT. A Vt flavour keeps the
+# route's estimate read it met. Clock buffers on the failing crossing paths
+# first move their clock edges within the crossing skew limit; then cells on
+# the paths still failing, and the drivers of tile pins over their
+# transition limit, go to SLVT. A Vt flavour keeps the
 # footprint and pins, so no wire changes and the extracted parasitics still
 # hold. This second session of the finishing stage reads its database and
 # SPEF and writes the database, DEF and netlist again.
@@ -72,6 +74,279 @@ proc swap_to_slvt {inst} {
   $inst swapMaster $target
   incr swaps
 }
+
+# Clock trims: Vt swaps of clock buffers on the failing crossing paths,
+# inside the crossing skew limit (Requirements, R12)
+#
+# Before the Vt swaps of the data paths, a crossing path that fails setup at SS can gain from its
+# launching clock coming earlier or its capturing clock later. Buffers on the
+# launching branch go one Vt faster (RVT to LVT, LVT to SLVT) and those on
+# the capturing branch one Vt slower, but only buffers that serve few sinks:
+# at most 128 registers and no tile on the top's side, or the one tile alone
+# on a tile's branch. A swap stays only if it raises the worst setup slack at
+# SS (or, at equal slack, the total), leaves hold at FF at or above the
+# larger of 0 and what it was less 2 ps, and keeps every crossing register
+# within 29 ps of its tiles' port registers, or within what it had if more.
+# The limit is flat timing's 40 ps less 11: on the fourth pass, this
+# session's arrivals with the tile's table put lane 3's registers 10.2 ps
+# closer to tile 0's port registers than flat timing did (5.9 ps on the
+# top's side, 4.3 ps on the tile's). The flavours keep footprint and pins,
+# so no wire changes.
+
+set trim_limit 29.0
+set trim_derate 1.05
+
+proc trim_read_latency {path} {
+  set channel [open $path]
+  set table {}
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match "#*" $line] || [string match "pin\t*" $line]} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 5} {
+      error "$path: unparsed line '$line'"
+    }
+    dict set table [lindex $fields 0] [lrange $fields 3 4]
+  }
+  close $channel
+  if {[dict size $table] < 100} {
+    error "$path: only [dict size $table] pins"
+  }
+  return $table
+}
+set trim_latency [trim_read_latency build/juliet_cpe/tile/cpe_tile_port_latency.tsv]
+
+# Crossing registers' clock pins (sta) and their partners: a tile's clock
+# pin with the port registers' latency behind the tile pin between them
+set trim_partners {}
+set trim_pin {}
+foreach tile [get_cells -filter "ref_name == cpe_tile" *] {
+  set tile_clock [get_pins -of_objects $tile -filter "name == core_clk"]
+  foreach pin [get_pins -of_objects $tile] {
+    set name [get_property $pin lib_pin_name]
+    if {![dict exists $trim_latency $name]} continue
+    if {[get_property $pin direction] eq "input"} {
+      set ends [get_fanin -to $pin -flat -startpoints_only]
+    } else {
+      set ends [get_fanout -from $pin -flat -endpoints_only]
+    }
+    foreach end $ends {
+      set inst [$end instance]
+      set master [[sta::sta_to_db_inst $inst] getMaster]
+      if {[$master isBlock] || ![$master isSequential]} continue
+      set clock_pin [$inst find_pin CLK]
+      if {$clock_pin eq "NULL" || $clock_pin eq ""} continue
+      set key [get_full_name $clock_pin]
+      dict set trim_pin $key $clock_pin
+      dict lappend trim_partners $key [list $tile_clock {*}[dict get $trim_latency $name]]
+    }
+  }
+}
+if {[dict size $trim_partners] == 0} {
+  error "clock trims: no crossing register found"
+}
+
+proc trim_nominal {pin} {
+  global trim_derate
+  return [expr {[get_property $pin arrival_max_rise] / $trim_derate}]
+}
+
+# Each crossing register's worst difference to its tiles' port registers,
+# from arrivals without derate, as flat timing takes them
+proc trim_crossing {} {
+  global trim_partners trim_pin
+  set result {}
+  dict for {name partners} $trim_partners {
+    set arrival [trim_nominal [dict get $trim_pin $name]]
+    set worst 0.0
+    foreach partner $partners {
+      lassign $partner tile_clock low high
+      set base [trim_nominal $tile_clock]
+      set worst [expr {max($worst, abs($base + $high - $arrival), abs($arrival - $base - $low))}]
+    }
+    dict set result $name $worst
+  }
+  return $result
+}
+
+# Whether a new state keeps every register within the limit, or within
+# what it had where it was over the limit already
+proc trim_crossing_kept {before after} {
+  global trim_limit
+  dict for {name worst} $after {
+    if {$worst > max($trim_limit, [dict get $before $name]) + 0.05} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Sinks below a clock net: registers and tiles' clock pins
+proc trim_sinks {net} {
+  set registers 0
+  set tiles 0
+  set work [list $net]
+  while {[llength $work] > 0} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        incr tiles
+      } elseif {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend work [$output getNet]
+          }
+        }
+      } elseif {[$master isSequential]} {
+        incr registers
+      }
+    }
+  }
+  return [list $registers $tiles]
+}
+
+# Clock buffers up the tree from a clock pin (odb), nearest first
+proc trim_branch {iterm} {
+  set buffers {}
+  set net [$iterm getNet]
+  for {set level 0} {$level < 12 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match BUF* $name]} {
+      lappend buffers $inst
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $buffers
+}
+
+# One Vt faster or slower, or "" where there is none with the same footprint
+proc trim_flavour {master direction} {
+  global db
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem vt]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $vt] + ($direction eq "faster" ? -1 : 1)}]
+  if {$index < 0 || $index > 2} {
+    return ""
+  }
+  set target [$db findMaster $stem[lindex $order $index]]
+  if {$target eq "NULL" || ![same_footprint $master $target]} {
+    return ""
+  }
+  return $target
+}
+
+# Candidates of a failing path: {instance target} pairs
+proc trim_candidates {end} {
+  set path [$end path]
+  set capture_pin [sta::sta_to_db_pin [$end pin]]
+  set capture_inst [$capture_pin getInst]
+  set launch_inst ""
+  foreach pin [lrange [$path pins] 1 end] {
+    if {[$pin is_top_level_port]} break
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      set launch_inst $inst
+      break
+    }
+  }
+  if {$launch_inst eq ""} {
+    return {}
+  }
+  set candidates {}
+  foreach {inst direction} [list $launch_inst faster $capture_inst slower] {
+    set clock [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "core_clk" : "CLK"}]]
+    if {$clock eq "NULL"} continue
+    foreach buffer [trim_branch $clock] {
+      lassign [trim_sinks [[$buffer findITerm Y] getNet]] registers tiles
+      if {[[$inst getMaster] isBlock]} {
+        if {$tiles != 1 || $registers != 0} continue
+      } elseif {$tiles != 0 || $registers > 128} {
+        continue
+      }
+      set target [trim_flavour [$buffer getMaster] $direction]
+      if {$target ne ""} {
+        lappend candidates [list $buffer $target]
+      }
+    }
+  }
+  return $candidates
+}
+
+proc trim_state {} {
+  return [list [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+    [sta::worst_slack -corner fast -min] [trim_crossing]]
+}
+
+# A swap of a clock buffer re-times everything below it. Incremental updates
+# after repeated swaps of clock buffers stopped OpenSTA on an assertion in a
+# trial, so every swap is followed by a full update.
+proc trim_swap {inst master} {
+  $inst swapMaster $master
+  sta::delays_invalid
+}
+
+proc trim_max {values} {
+  return [tcl::mathfunc::max {*}[dict values $values]]
+}
+
+set trim_swaps 0
+set trim_stuck {}
+lassign [trim_state] wns tns hold crossing
+puts [format "clock trims: before, setup %.1f ps (TNS %.1f), hold at FF %.1f ps, crossing pairs %.1f ps" \
+  $wns $tns $hold [trim_max $crossing]]
+set hold_floor [expr {max(0.0, $hold - 2.0)}]
+for {set step 0} {$step < 40 && $wns < 0} {incr step} {
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 20 \
+    -endpoint_path_count 1 -slack_max 0]
+  set end ""
+  foreach candidate_end $ends {
+    if {[get_full_name [$candidate_end pin]] ni $trim_stuck} {
+      set end $candidate_end
+      break
+    }
+  }
+  if {$end eq ""} break
+  set end_name [get_full_name [$end pin]]
+  set candidates [trim_candidates $end]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate inst target
+    set master [$inst getMaster]
+    trim_swap $inst $target
+    lassign [trim_state] new_wns new_tns new_hold new_crossing
+    trim_swap $inst $master
+    if {$new_hold < $hold_floor || ![trim_crossing_kept $crossing $new_crossing]} continue
+    if {$new_wns > $wns + 0.1 || ($new_wns > $wns - 0.1 && $new_tns > $tns + 0.5)} {
+      if {$best eq "" || $new_wns > [lindex $best 2] + 0.1
+          || ($new_wns > [lindex $best 2] - 0.1 && $new_tns > [lindex $best 3])} {
+        set best [list $inst $target $new_wns $new_tns $new_hold $new_crossing]
+      }
+    }
+  }
+  if {$best eq ""} {
+    lappend trim_stuck $end_name
+    continue
+  }
+  lassign $best inst target wns tns hold crossing
+  puts [format "clock trim %d: %s %s -> %s; setup %.1f ps (TNS %.1f), hold %.1f, crossing %.1f" \
+    [incr trim_swaps] [$inst getName] [[$inst getMaster] getName] [$target getName] $wns $tns $hold \
+    [trim_max $crossing]]
+  trim_swap $inst $target
+}
+puts [format "clock trims: %d swaps; setup %.1f ps, hold at FF %.1f ps, crossing pairs %.1f ps; %d endpoints left as they were" \
+  $trim_swaps $wns $hold [trim_max $crossing] [llength $trim_stuck]]
 
 # Failing setup paths, a round at a time
 for {set round 1} {$round <= 10} {incr round} {
