@@ -163,14 +163,22 @@ clean-tile:
   scan-flush reset-x-netlist power-ratios
 signoff: signoff-tile signoff-top checks handoff
 
+# Parallel jobs of a sign-off run. The top's DRC runs one KLayout job per
+# sampled window (294 windows, 1 h 27 min of its run's 1 h 53 min at 6 jobs
+# on the fourth pass), so the top's run takes more.
+SIGNOFF_JOBS_TILE ?= 4
+SIGNOFF_JOBS_TOP ?= 12
+
 signoff-tile: $(TILE)/6_final.odb $(TILE)/6_final.gds
 	mkdir -p build/signoff
-	signoff run signoff/cpe_tile.toml -j 4 2>&1 | tee build/signoff/cpe_tile.log
+	signoff run signoff/cpe_tile.toml -j $(SIGNOFF_JOBS_TILE) 2>&1 | tee build/signoff/cpe_tile.log
 
-# The top's level check reads the tile's own run
-signoff-top: signoff-tile $(TOP)/6_final.odb $(TOP)/6_final.gds tile-views
+# The top's level check reads the tile's own run, which comes first.
+# SIGNOFF_TILE_RUN= leaves it out where the tile's run is already there.
+SIGNOFF_TILE_RUN ?= signoff-tile
+signoff-top: $(SIGNOFF_TILE_RUN) $(TOP)/6_final.odb $(TOP)/6_final.gds tile-views
 	mkdir -p build/signoff
-	signoff run signoff/juliet_cpe.toml -j 4 2>&1 | tee build/signoff/juliet_cpe.log
+	signoff run signoff/juliet_cpe.toml -j $(SIGNOFF_JOBS_TOP) 2>&1 | tee build/signoff/juliet_cpe.log
 
 ROUTED := $(TILE)/6_final.v $(TILE)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.spef
 
