@@ -8,8 +8,8 @@
 # on the extracted route: new buffers go in, moved and new cells are
 # legalised with every other cell locked, and only the nets whose pins
 # changed get new guides. The router then routes every net again from the
-# guides, passes 0 to 4. Where repair changes nothing, the detailed route
-# is kept as it is.
+# guides, passes 0 to 4. Where the route has no more than a few pins just
+# over their limit, or repair changes nothing, the route is kept as it is.
 
 source flow/common/stage.tcl
 source flow/common/corners.tcl
@@ -46,8 +46,38 @@ proc slew_violations {report} {
   return $count
 }
 
+# Worst transition over its limit in such a report, as a ratio
+proc slew_worst_ratio {report} {
+  set channel [open $report]
+  set worst 0.0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)} $line -> limit slew]} {
+      set worst [expr {max($worst, $slew / $limit)}]
+    } elseif {[string match "*VIOLATED*" $line]} {
+      close $channel
+      error "unparsed line in $report: $line"
+    }
+  }
+  close $channel
+  return $worst
+}
+
 report_corners "Detailed route, extracted"
-puts "pins over their transition limit before repair: [slew_violations $reports/6_fix_slew_before.rpt]"
+set slew_count [slew_violations $reports/6_fix_slew_before.rpt]
+set slew_ratio [slew_worst_ratio $reports/6_fix_slew_before.rpt]
+puts [format "pins over their transition limit before repair: %d, worst %.1f%% of its limit" \
+  $slew_count [expr {100.0 * $slew_ratio}]]
+
+# A repair here costs a whole second detailed route (2 h 6 min on the fourth
+# pass). A few pins just over their limit are left to the finishing stage,
+# which swaps their drivers to SLVT (on the fourth pass it left two, at
+# 161.8 and 160.6 ps against 160 ps, for sign-off to count): the route
+# stands when at most 20 pins are over and none by more than 10%.
+if {$slew_count <= 20 && $slew_ratio <= 1.10} {
+  puts "detailed route kept: $slew_count pins over their limit, left to the finishing stage"
+  save_stage build/juliet_cpe/6_fix.odb
+  exit
+}
 
 # Cells as they stand, to find what repair adds, resizes or moves
 set before [dict create]
