@@ -130,17 +130,21 @@ First review
        the tile's insertion delay, and the channels keep room for hold
        buffers.
      - flat timing at FF and the skew script
-     - open: flat timing of the third routed top gives 71.4 ps at SS, 58.6 ps
-       at TT and 56.3 ps at FF over 4,044 crossing pairs (the second gave
-       38.4, 44.3 and 52.7 ps), because the top's crossing registers now
-       arrive over 61 ps. Hold is met at every corner in both modes (+1.3 ps
-       at FF, flat and in sign-off). *Top, third pass to GDS*. The pairs
-       (``FLAT_PAIRS_FILE``) show each tile's port registers 35 ps apart
-       inside the tile and the tiles' clock pins 27.5 ps apart, so a
-       register that feeds all twelve tiles (138 of the top's 318
-       launching registers) has a window of 17 ps at SS. The stock band
-       tree puts the four port lanes' clock gates 64 ps apart. *Top, fourth
-       pass: repair on the detailed route*
+     - open: flat timing of the fifth routed top gives 42.6 ps at SS,
+       46.9 ps at TT and 50.8 ps at FF over 4,044 crossing pairs (the
+       fourth gave 70.6, 58.0 and 55.1 ps; the third 71.4, 58.6 and 56.3),
+       from port lane 0 to tile 11's data_port[8] at every corner. The
+       clock tree stage now places each of the 510 top registers that a
+       tile pin reaches inside its tiles' window, from a table of the
+       tile's port-register latency pin by pin, and the finishing stage
+       trims clock buffers' Vt only within that window. Hold is met at
+       every corner in both modes (+8.8, +7.8 and +4.9 ps at SS, TT and FF,
+       flat). *Top, fifth
+       pass: crossing registers balanced to the tiles' window*. Earlier:
+       each tile's port registers lie 35 ps apart inside the tile, and the
+       fourth pass had the port lanes' clock gates 64 ps apart and the
+       tiles' clock pins 27.5 ps apart. *Top, fourth pass: repair on the
+       detailed route*
    * - R13
      - Floating-point rounding gave 31 for the default coefficients that fall
        on exactly 31.5.

@@ -53,3 +53,52 @@ before; the typical view is needed only by the hand-off and was not written.
 
 Still to run from this folder: the top's detailed route and the stages after
 it, its sign-off run, the own checks and ``make handoff``.
+
+The fifth pass in the same folder
+---------------------------------
+
+The folder then carried on with the top's fifth pass (*Top, fifth pass:
+crossing registers balanced to the tiles' window*). Each restart pulled
+main into the clone and ran make again; the stamps kept every stage whose
+inputs had not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit pulled
+     - Command
+     - What ran
+   * - d2cfb2a, 8d6b72d
+     - ``make -k -j 2 signoff``
+     - the tile's typical view and latency table (new to this folder); at
+       d2cfb2a the top's clock tree stage, stopped; at 8d6b72d the clock
+       tree stage, global route and the first minutes of detailed route,
+       stopped when a trial elsewhere showed the table's 38.8 ps error, and
+       the tile's sign-off run (SIGNOFF PASS, 26 checks)
+   * - bfe176e
+     - ``make -k -j 2 signoff``
+     - the tile's latency table (new), the top's clock tree stage, global
+       route and detailed route, with the tile's sign-off run beside them
+       (SIGNOFF PASS, 26 checks)
+   * - 6979f67, 878d6f0
+     - pulled while the route ran
+     - the repair stage (878d6f0's script, which kept the route) and the
+       finishing stage with its clock trims (6979f67's script), the GDS,
+       and the first own checks
+   * - 878d6f0
+     - ``make -k -j 2 signoff-top checks handoff SIGNOFF_TILE_RUN=``
+     - the top's sign-off run at 12 jobs (2dc6a45's Makefile; the first
+       invocation's recipe had 4, and was stopped before it began), the
+       own checks and the hand-off views
+
+The tile, the top's floorplan, grid, scan, placement and band trees were
+not rebuilt in these runs: their stamps matched those written from 9160a83
+above. Every stage that ran did so from committed files, and the folder's
+stamps describe the results; at 878d6f0 make finds them up to date.
+
+The top's sign-off run in this make (``signoff run signoff/juliet_cpe.toml
+-j 12``) ended SIGNOFF FAIL on three items: slack failed only on the stale
+pending row for setup (setup passed at every mode and corner, +0.8 ps at
+SS), record on the changed setup figure, and electrical stayed open on 16
+standard-cell pins. The pending rows were brought up to date (afe46cf) and
+the run repeated with ``--record``; see *Top, fifth pass*.

@@ -241,3 +241,36 @@ and detailed routing.
      - 0 router markers, 0 DRC markers by sign-off
      - 5,204 (top cells)
      - *Top, fourth pass: repair on the detailed route*
+   * - top-cts-4
+     - juliet_cpe
+     - d2cfb2a
+     - clock tree with crossing balance (centred targets, M5 estimate, table with driving cell), global route
+     - -59.5 (global route, after repair)
+     - -854.0
+     - +9.2 (FF)
+     - 0
+     -
+     -
+     - *Top, fifth pass: crossing registers balanced to the tiles' window*
+   * - top-cts-5
+     - juliet_cpe
+     - 8d6b72d
+     - clock tree with tiles read as M6, global route; stopped in the router's pass 0
+     - -8.3 (global route, after repair)
+     - -14.6
+     - +10.0 (FF)
+     - 0
+     -
+     -
+     - *Top, fifth pass: crossing registers balanced to the tiles' window*
+   * - top-route-4
+     - juliet_cpe
+     - bfe176e to 878d6f0
+     - clean-checkout make: clock tree to GDS, clock trims and Vt swaps, sign-off run of every check
+     - +0.8 (extracted, after swaps); flat -33.8
+     - 0; flat -814.0
+     - +6.5 (FF); flat +4.9
+     - 0
+     - 0 router markers
+     - 5,246 (top cells)
+     - *Top, fifth pass: crossing registers balanced to the tiles' window*
