@@ -102,3 +102,13 @@ pending row for setup (setup passed at every mode and corner, +0.8 ps at
 SS), record on the changed setup figure, and electrical stayed open on 16
 standard-cell pins. The pending rows were brought up to date (afe46cf) and
 the run repeated with ``--record``; see *Top, fifth pass*.
+
+Hand-off views
+--------------
+
+``make handoff`` (in the last invocation) wrote build/handoff from the fifth
+pass: juliet_cpe.gds (172 MB), juliet_cpe.lef, juliet_cpe_slow.lib,
+juliet_cpe_typ.lib and juliet_cpe_fast.lib (each corner in a session of its
+own, with the SDC it was written from), juliet_cpe.v, juliet_cpe.spef, the
+func and shift SDC, and the tile's GDS, LEF, Liberty at the three corners,
+netlist and SPEF. They are build results and are not committed.
