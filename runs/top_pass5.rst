@@ -198,6 +198,14 @@ Other own checks on the fifth pass's netlists (same run):
   taps and fill (cells 5,245.6 um2; the 12 tiles take 73.1% of the core);
 * ``scripts/scan_flush.sh``: SCAN_FLUSH PASS, all 27 chains (tile 1,453
   and 1,454 in every copy, top 1,543, 1,544 and 481);
+* ``scripts/reset_x_check.sh --netlist``: RESET_X PASS on the routed
+  netlists of both levels;
+* ``scripts/power_ratios.sh``: POWER_RATIOS PASS, idle 8.07% and half load
+  56.01% of 294.5 mW at full load (TT).
+
+The make's last invocation ended with status 2, on its two failing targets:
+flat-timing (the crossing skew and flat setup above) and signoff-top (the
+sign-off run below). ``make handoff`` wrote the hand-off views.
 
 Sign-off
 --------

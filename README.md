@@ -70,7 +70,7 @@ All sign-off timing uses extracted parasitics at SS, TT and FF with 5% derates.
 | SLVT share | at most 28% of cells | 21.0% of the whole block (routed tile 21.4%, routed top 16.1%) | `scripts/slvt_share.tcl` |
 | Static IR drop | 3% (top 2.25%, tile 0.75%) | tile 0.165%; top VDD 1.83%, VSS 1.97% (fifth pass, as in the fourth) | tile and top sign-off runs |
 | Skew | 100 ps across the hierarchy, 40 ps at crossings | 86.9 ps over all 37,971 core_clk registers of both levels at SS, 78.9 ps at TT, 77.6 ps at FF; crossings 42.6, 46.9 and 50.8 ps (open; fourth pass 70.6, 58.0 and 55.1) | `scripts/flat_timing.sh` |
-| Power at idle and half load | at most 15% and 60% of full load | idle 8.1%, half load 56.0% of 294.4 mW at full load (TT), on the routed netlists and SPEF of both levels (fourth pass; the third pass gave the same figures) | `scripts/power_ratios.sh` |
+| Power at idle and half load | at most 15% and 60% of full load | idle 8.1%, half load 56.0% of 294.5 mW at full load (TT), on the routed netlists and SPEF of both levels (fifth pass; the third and fourth gave the same figures) | `scripts/power_ratios.sh` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make bench` |
 | Coverage | 90% of lines and branches | 100% of 391 lines and 112 branches | `make bench` |
 | Control outputs after reset | never unknown (four-state simulation) | known after power-on and a 1-cycle core reset (492 core and 218 fabric edges, 331 output groups), on the RTL and on the routed netlists of both levels | `make reset-x`, `scripts/reset_x_check.sh --netlist` |
