@@ -101,7 +101,8 @@ The top's sign-off run in this make (``signoff run signoff/juliet_cpe.toml
 pending row for setup (setup passed at every mode and corner, +0.8 ps at
 SS), record on the changed setup figure, and electrical stayed open on 16
 standard-cell pins. The pending rows were brought up to date (afe46cf) and
-the run repeated with ``--record``; see *Top, fifth pass*.
+the run repeated with ``--record`` in the same folder: SIGNOFF OPEN,
+electrical alone open; see *Top, fifth pass*.
 
 Hand-off views
 --------------

@@ -225,5 +225,12 @@ minutes, DRC the longest at 294 sampled windows) ended SIGNOFF FAIL:
 * routing (0 violations), LVS, DRC (nothing in 294 windows), IR drop (VDD
   1.83%, VSS 1.97%), crossings, levels and every other check passed.
 
-Figures of the run: top cell area 5,245.6 um2, 659,030 um of wire, 266.3 mW
+Figures of the run: top cell area 5,245.6 um2, 659,034 um of wire, 266.3 mW
 (sign-off's power check), 18,582 timed endpoints.
+
+With the pending rows brought up to date (afe46cf), the run was repeated in
+the same folder with ``--record`` (``signoff run signoff/juliet_cpe.toml -j
+12 --record``, 70 minutes beside the own checks): **SIGNOFF OPEN**, 27
+checks passed, electrical open under its row (the same 16 pins), slack 30 of
+30 items. Its 15 figures are in runs/signoff.csv (setup +0.8 ps at SS, hold
++6.5 ps, top cell area 5,245.64 um2, 659,034 um of wire).
