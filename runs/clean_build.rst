@@ -94,7 +94,7 @@ inputs had not changed.
 The tile, the top's floorplan, grid, scan, placement and band trees were
 not rebuilt in these runs: their stamps matched those written from 9160a83
 above. Every stage that ran did so from committed files, and the folder's
-stamps describe the results; at 878d6f0 make finds them up to date.
+stamps describe the results; the last invocation, at 878d6f0, rebuilt no stage.
 
 The top's sign-off run in this make (``signoff run signoff/juliet_cpe.toml
 -j 12``) ended SIGNOFF FAIL on three items: slack failed only on the stale

@@ -116,7 +116,7 @@ GDS, its sign-off run, the own checks and the hand-off views
 ([Rebuild from a clean checkout](runs/clean_build.rst)). The run spans
 several invocations of make in that folder, pulling the commits named there
 before the stages they changed; the content stamps record what each stage
-ran with, and make at commit 878d6f0 finds every stage up to date.
+ran with, and the last invocation, at commit 878d6f0, rebuilt no stage.
 
 Open, each in signoff/pending with its figure and cause:
 
