@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Square outline at 58% starting utilization, as of RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 8800

@@ -57,3 +57,9 @@ min = 4.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 21
+
+# Outline at RTL freeze: tiles at 58% starting utilization, channels within
+# 12 um and the band of top logic, as the floorplan derives them
+[[goal]]
+figure = "die_area_um2"
+max = 146000

@@ -3,11 +3,12 @@
 # The routed top misses setup at SS on extracted parasitics, where global
 # route's estimate read it met. Clock buffers on the failing crossing paths
 # first move their clock edges within the crossing skew limit; then cells on
-# the paths still failing, and the drivers of tile pins over their
-# transition limit, go to SLVT. A Vt flavour keeps the
-# footprint and pins, so no wire changes and the extracted parasitics still
-# hold. This second session of the finishing stage reads its database and
-# SPEF and writes the database, DEF and netlist again.
+# the paths still failing, the drivers of tile pins over their transition
+# limit, and the drivers of every other pin over its transition or
+# capacitance limit, go to SLVT. A Vt flavour keeps the footprint and pins,
+# so no wire changes and the extracted parasitics still hold. This second
+# session of the finishing stage reads its database and SPEF and writes the
+# database, DEF and netlist again.
 
 source flow/common/stage.tcl
 source flow/common/corners.tcl
@@ -405,6 +406,60 @@ foreach inst [$block getInsts] {
 }
 puts "SLVT swaps: $swaps, of which $slew_swaps at tile pins"
 
+# Every other pin over its transition or capacitance limit on the extracted
+# route: its net's driver goes to SLVT, which keeps footprint and wires.
+# Rounds end when no violator is left or none of their drivers can swap;
+# what is left stays in the stage's report for sign-off to judge.
+proc electrical_violators {} {
+  set path build/juliet_cpe/reports/6_eco_electrical_scan.rpt
+  report_check_types -max_slew -max_capacitance -violators > $path
+  set channel [open $path]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    } elseif {[string match *VIOLATED* $line]} {
+      close $channel
+      error "electrical violators: unparsed line: $line"
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+set electrical_swaps 0
+set electrical_insts {}
+for {set round 1} {$round <= 3} {incr round} {
+  set violators [electrical_violators]
+  set drivers {}
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {[swappable $inst] && ![string match *_SL [[$inst getMaster] getName]]} {
+        dict set drivers $inst 1
+      }
+    }
+  }
+  puts "electrical round $round: [llength $violators] pins over their limit, [dict size $drivers] drivers to swap"
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  foreach inst [dict keys $drivers] {
+    swap_to_slvt $inst
+    dict set electrical_insts $inst 1
+    incr electrical_swaps
+  }
+  sta::delays_invalid
+}
+puts "SLVT swaps for electrical limits: $electrical_swaps; pins left over their limit: [llength [electrical_violators]]"
+
 # Hold misses at FF, slowed the other way: logic on the path goes to RVT
 # while its setup at SS keeps 10 ps
 set hold_swaps 0
@@ -418,6 +473,9 @@ foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 20
     set master [$inst getMaster]
     if {[$master isBlock]} {
       break
+    }
+    if {[dict exists $electrical_insts $inst]} {
+      continue
     }
     if {![regexp {_ASAP7_75t_(L|SL)$} [$master getName]] || [string match ICG* [$master getName]]} {
       if {[$master isSequential]} {
