@@ -822,6 +822,16 @@ lanes 0 and 1 of the samples, the coefficients, the valid, mask bit, reset and
 scan ports with the clock near the middle, the window sum, the penalties, and
 lanes 2 and 3 of the samples. Each lane's logic then sits above its own pins.
 
+The tile's clock tree has a branch of its own for the registers at its edge,
+the port registers behind every input and the ``out_wsum`` registers. They
+sit in a strip along the pin edge, and their branch is built and balanced
+apart from the rest of the tile's tree, so that their clock arrivals lie
+within 10 ps of each other at SS. The rest of the tree keeps the stock
+builder's balance. The tile's Liberty views take each pin's insertion delay
+from this branch, and the top balances its crossing registers against it.
+Before the branch, those registers hung on the stock tree and spread 35 ps
+(186.3 to 221.3 ps at SS), most of the 40 ps that a crossing may have.
+
 Array and band
 --------------
 
@@ -829,45 +839,62 @@ The top places the N tiles as an array of four columns, three rows for 12
 tiles, above a band along the south edge that holds the top's logic. Channels
 between tiles are plain and 10.8 um wide, the largest multiple of 2.16 um
 within the 12 um that the requirement allows, so that every tile sits on the
-same grid. They carry repeaters, the clock trunk, hold buffers and pin access.
-The array of 12 tiles is
+same grid. They carry repeaters, the clock distribution, hold buffers and pin
+access. The array of 12 tiles is
 
 ::
 
    width   4 x 92.88 + 3 x 10.8  =  403.92 um
    height  3 x 92.88 + 2 x 10.8  =  300.24 um
 
-Rows 0 and 2 are mirrored (MX), so their pins face north. Rows 0 and 1 then
-face each other across one channel, and row 2 faces a whole channel kept along
-the die's north edge. The channel between rows 1 and 2 has no tile pins. The
-sample bus and the coefficients rise from the band over the array on M6 and M7
-and drop into the two pin channels. Each row fills from the die's center line
-outwards. In row r, tiles 4r and 4r + 1 take the two inner columns, and tiles
-4r + 2 and 4r + 3 the west and east columns.
+Every tile's pins face a channel between rows, never the die's edge. Row 0 is
+mirrored (MX), so its pins face north, and rows 1 and 2 keep their pins on
+their south edges. Rows 0 and 1 then face each other across the lower channel
+(C01), and row 2 faces the upper channel (C12), whose south side has no pins.
+The sample bus and the coefficients rise from the band over the array on M6
+and M7 and drop into the two channels. Each row fills from the die's center
+line outwards. In row r, tiles 4r and 4r + 1 take the two inner columns, and
+tiles 4r + 2 and 4r + 3 the west and east columns.
+
+An earlier floorplan mirrored rows 0 and 2, as the plan does for four rows.
+With three rows that turned row 2's pins to the die's north edge, about 82 um
+farther from the band than C12, and cost a whole channel along that edge. The
+longest distribution and the longest return both ran to that row, and so did
+the worst flat setup path and the worst crossing pair of the fifth pass.
 
 The band holds the top's 22,840 cells, which take 3,195.0 um2 with every flop
-counted as its scan twin. We plan the band at 25% utilization, because it
-is the most congested part of the top. It carries the 96-bit delay line east
-along its length, the sample and configuration buses and their strong drivers
-where they rise from it, and the 192 window-sum bits that return to its
-middle. Over the array's width that gives
+counted as its scan twin. It carries the 96-bit delay line east along its
+length, the sample and configuration buses and their strong drivers where they
+rise from it, and the 192 window-sum bits that return to its middle. We plan
+it at 22% utilization. That takes the 4.32 um that the north edge gives back
+when it no longer needs a channel, so the outline stays as it was.
 
 ::
 
-   3,195.0 / 0.25 / 403.92  =  31.6 um,  taken as 15 x 2.16 = 32.4 um
+   3,195.0 / 0.22 / 403.92  =  35.95 um,  taken as 17 x 2.16 = 36.72 um
 
-and the band is at 24.4%. A first band planned at 35% (21.6 um) was filled to
+and the band is at 21.5%. A first band planned at 35% (21.6 um) was filled to
 66% in its middle by the repeaters and hold buffers, and the first pass of the
 top's detailed route left 11,918 markers there, most of them on M2. A margin
-of 6.48 um (3 x 2.16) on the west and east sides keeps the tiles off the die
-edge and gives the west-edge pins room to reach the band. The north side is
-the 10.8 um channel of row 2's pins. The core keeps 1.08 um to every die edge.
-The die is then
+of 6.48 um (3 x 2.16) on the west, east and north sides keeps the tiles off
+the die edge and gives the west-edge pins room to reach the band. The core
+keeps 1.08 um to every die edge. The die is then
 
 ::
 
    width   6.48 + 403.92 + 6.48   =  416.88 um
-   height  32.4 + 300.24 + 10.8   =  343.44 um
+   height  36.72 + 300.24 + 6.48  =  343.44 um
+
+================ ============ ================ ===============
+Row              Orientation  Tile y (um)      Pins at y (um)
+================ ============ ================ ===============
+0 (tiles 0-3)    MX           36.72 to 129.60  129.60, in C01
+1 (tiles 4-7)    R0           140.40 to 233.28 140.40, in C01
+2 (tiles 8-11)   R0           244.08 to 336.96 244.08, in C12
+================ ============ ================ ===============
+
+C01 runs from 129.60 to 140.40 um and C12 from 233.28 to 244.08 um. The
+columns start at 6.48, 110.16, 213.84 and 317.52 um.
 
 In the band, data flows west to east. The register block and the fabric clock
 sit at the west end next to the AHB pins. The ``in_*`` pins are centered on the
@@ -882,39 +909,37 @@ Distribution and return
 
 The distribution stage is the longest wire in the design, with a fan-out of N
 tiles. We take its length as the Manhattan distance from the input registers,
-at the center of the ``in_*`` pins and half way up the band (104.2, 10.8 um),
+at the center of the ``in_*`` pins and half way up the band (104.22, 18.36 um),
 to the far end of the port pins of the farthest tile. That is tile 11, in the
-east column of row 2, whose pins face north at 321.84 um and end at 397.40 um.
+east column of row 2, whose pins face C12 at 244.08 um and end at 397.40 um.
 
 ::
 
    east   397.40 - 104.22  =  293.2 um
-   north  321.84 -  10.80  =  311.0 um
-   total                      604   um
+   north  244.08 -  18.36  =  225.7 um
+   total                      519   um
 
-Buffered on M6 and M7 with strong buffers in the channels, it takes about 270
-to 340 ps at SS, scaled from the plan's 250 to 310 ps for 557 um. With about 50
-ps of clock-to-output at the input register that is 320 to 390 ps, against the
-360 ps that the tile's input budget leaves the top. The tile's side of the
-crossing is a pin-to-register path with no logic. In the first top placement
-(*Top placement at the full clock* in runs) the stage closed at -0.3 ps with
-placement-estimated wires, its worst bit going to tile 11, so the split stands
-until routed wires are known.
+The floorplan with row 2 facing north gave 604 um here. Buffered on M6 and M7
+with strong buffers in the channels, 519 um takes about 235 to 290 ps at SS,
+scaled from the plan's 250 to 310 ps for 557 um. With about 50 ps of
+clock-to-output at the input register that is 285 to 340 ps, inside the 360 ps
+that the tile's input budget leaves the top. The tile's side of the crossing
+is a pin-to-register path with no logic.
 
 The window sums return from each tile to the argmin at the middle of the band
-(208.4, 10.8 um). We take the longest return as the Manhattan distance from
+(208.44, 18.36 um). We take the longest return as the Manhattan distance from
 the farthest ``out_wsum`` pin to that point. It belongs to tile 10, in the west
 column of row 2, whose ``out_wsum`` pins lie between 46.81 and 52.57 um.
 
 ::
 
    west   208.44 -  46.81  =  161.6 um
-   south  321.84 -  10.80  =  311.0 um
-   total                      473   um
+   north  244.08 -  18.36  =  225.7 um
+   total                      387   um
 
-It takes about 260 ps at SS, scaled from the plan's 230 ps for 420 um. With the
-return register's setup that is above the 260 ps that the tile's output budget
-leaves the top, so the return waits on the same placement run.
+It takes about 210 ps at SS, scaled from the plan's 230 ps for 420 um, which
+with the return register's setup of about 30 ps fits the 260 ps that the
+tile's output budget leaves the top (473 um before).
 
 Clock skew
 ----------
@@ -926,21 +951,80 @@ about 20 ps of hold time at the port register, 100 ps of skew would fail hold
 by about 58 ps on some 1,200 port bits. We therefore hold the skew between the
 top's crossing registers and the tiles' port registers to 40 ps. The shortest
 crossing then keeps 30 ps after the skew, which is the hold budget at the
-tile's inputs. The top's tree is balanced to the routed tile's clock-pin
-insertion delay, and the channels keep room for hold buffers on the crossings.
+tile's inputs.
 
-In the flow, the band and the tiles get trees of their own. The stock tree
-builder makes the band's trees for core_clk and fab_clk with the tiles' clock
-pins taken off the net, and the tiles' pins then get a tree from a root
-beside the core_clk pin. That tree reached the twelve pins up to 88 ps apart
-at SS, so each pin gets a buffer of its own and the early pins a chain of
-delay buffers, until all twelve arrive within 15 ps of each other. The tiles'
-port registers are clocked at their pin's
-arrival plus the insertion delay in the tile's Liberty (the mean of its
-minimum and maximum clock tree path at SS, 202 ps for the routed tile). Delay
-buffers go in ahead of whichever root is early until the mean arrival at the
-top's crossing registers is within 15 ps of that at the tiles' port registers,
-and the clock nets are then held against repair.
+The 40 ps are shared out as below. Each figure is the spread of arrival times
+at SS with 5% derates, as flat timing reads it.
+
+============================================= ==========
+Part                                          Budget
+============================================= ==========
+tiles' clock pins, across the twelve          5 ps
+tile's port and window-sum registers          10 ps
+top's crossing registers, within their window 15 ps
+derates on the paths that the two don't share 10 ps
+============================================= ==========
+
+Clock distribution
+------------------
+
+The tiles' clock pins sit on the tile's pin edge, 39.18 um from its west
+corner, so they face C01 and C12 at x = 45.66, 149.34, 253.02 and 356.70 um.
+The top's clock to them is an H-tree that we place ourselves, so that every
+pin sees the same buffers and the same lengths of wire and the tree needs no
+delay chains. A root buffer beside the ``core_clk`` pin drives a run east
+along the band to the die's center line, and the trunk rises from there up the
+channel between columns 1 and 2 to a split node in that channel, half way
+between C01 and C12 (186.84 um). The split node drives a branch to each pin
+channel. Along each channel a node at x = 201.18 um, the midpoint of the pins,
+feeds two quarter nodes at 97.50 and 304.86 um, and these feed a column node
+under each column's pins. In C01 a column node drives one leaf buffer for the
+row 0 pin and one for the row 1 pin, and in C12 one for the row 2 pin, so every
+pin hangs on a leaf of its own. Every buffer is a BUFx12 in LVT, as in the
+tiles' own trees, and the wires run on M6 and M7.
+
+================================ ========== ============
+Segment                          Wire (um)  Repeaters
+================================ ========== ============
+root to the band's center        about 200  1
+band's center to the split node  about 170  1
+split node to a channel's node   59         none
+channel's node to a quarter node 103.7      none
+quarter node to a column node    51.8       none
+column node to a leaf and its pin about 6   none
+================================ ========== ============
+
+From the split node to each of the twelve pins the tree is the same by
+construction, about 221 um of wire and four buffers. The band's own tree, for
+every core_clk register and clock gate of the top, hangs from a buffer beside
+the split node, which drives a run back down the same channel to a root in the
+middle of the band, where the stock tree builder grows the band's tree. The
+root, the run along the band and the trunk up to the split node are thus
+shared by every crossing, and reconvergence pessimism removal gives their
+derates back. What the two sides don't share is the branch from the split node
+to a tile's pin plus the tile's port branch, against the run down to the band
+and the band's tree. These are of a like kind, LVT buffers and mostly wire,
+so they scale alike from SS to FF.
+
+The band and the tiles are balanced at one point. Delay buffers go between the
+split node and the band's run when the band is early, or after the split node
+on both channel branches when the tiles are early, until the mean arrival at
+the top's crossing registers is within 15 ps of that at the tiles' port
+registers (the pin's arrival plus the tile's port branch, without derates).
+Each crossing register is then placed into the window of the port registers
+it talks to, and the clock nets are held against repair.
+
+====================================== ================== ===============
+Branch                                 Insertion at SS    Skew budget
+====================================== ================== ===============
+root to the split node (shared)        about 150 ps       none
+split node to a tile's clock pin       about 120 ps       5 ps
+tile's port branch                     see `Tile`_        10 ps
+split node to the band's registers     matched to above   15 ps
+====================================== ================== ===============
+
+The figures are estimates until the clock tree stage has run. The records of
+each pass give the measured ones.
 
 Power grid
 ==========
