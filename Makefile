@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 # openroad SCRIPT, its log; the log's tail is shown when the script fails
 run_openroad = $(OPENROAD) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
-.PHONY: all synth-tile synth-top floorplan pdn scan place ci-tile early-tile early-top clean-tile \
+.PHONY: all synth-tile synth-top floorplan pdn scan place ci-tile dead-cells-case early-tile early-top clean-tile \
   model-check bench reset-x ci FORCE
 all: place
 
@@ -128,6 +128,18 @@ ci-tile: $(TILE)/4_place.odb
 	grep -E '^(ok|FAIL|PASS)' $(TILE)/logs/ci_floorplan.log
 	@echo "ci-tile: placed tile passes its checks"
 
+# The dead-cell check of every stage must fail on a netlist with one
+# inverter that drives nothing, and name that inverter alone.
+dead-cells-case:
+	mkdir -p build/checks
+	if $(OPENROAD) tests/cases/dead_cell.tcl > build/checks/dead_cell.log 2>&1; then \
+	  echo "FAIL the dead-cell check passed tests/cases/dead_cell.v"; exit 1; \
+	fi
+	grep -q '^dead cell: dead_inverter ' build/checks/dead_cell.log \
+	  && grep -q '1 cells at tests/cases/dead_cell.v drive nothing' build/checks/dead_cell.log \
+	  || { tail -20 build/checks/dead_cell.log; echo "FAIL the dead-cell check did not fail on dead_inverter alone"; exit 1; }
+	@echo "dead-cells-case: the check fails on dead_inverter alone"
+
 early-tile: $(TILE)/4_place.odb
 	signoff run signoff/cpe_tile.toml --early $(TILE)/4_place.odb
 
@@ -149,7 +161,7 @@ reset-x:
 	scripts/reset_x_check.sh
 
 # Everything that CI runs, as the README gives it
-ci: bench reset-x ci-tile early-tile early-top
+ci: bench reset-x dead-cells-case ci-tile early-tile early-top
 	@echo "ci: all checks passed"
 
 clean-tile:

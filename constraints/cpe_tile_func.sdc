@@ -23,27 +23,29 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Distribution from the top's input registers. Their clock-to-output is about
-# 50 ps and the buffered M6/M7 run of up to 557 um to the farthest tile takes
-# up to 310 ps at SS, so the top keeps 360 ps and the tile the rest of the
-# cycle. The shortest crossing, about 70 ps at FF less the 40 ps of skew
-# allowed between the levels, gives the hold budget of 30 ps.
+# 71 ps at SS and the buffered M6/M7 run of up to 519 um to the farthest tile
+# takes up to 290 ps there, with about 50 ps of derate and routing detour on
+# top, so the top keeps 420 ps and the tile the rest of the cycle: the tile's
+# side is a pin-to-register path with no logic. The shortest crossing, about
+# 70 ps at FF less the 40 ps of skew allowed between the levels, gives the
+# hold budget of 30 ps.
 set distributed [get_ports {core_rst_n in_data[*] cfg_cos[*] cfg_sin[*] cfg_penalty[*] cfg_enable}]
-set_input_delay {*}$outside -max 360 $distributed
+set_input_delay {*}$outside -max 420 $distributed
 set_input_delay {*}$outside -min 30 $distributed
 
 # in_valid leaves the top's valid register in the band, which also loads the
-# band's own valid pipeline, so its clock-to-output is taken as 70 ps on the
-# same 310 ps wire.
-set_input_delay {*}$outside -max 380 [get_ports in_valid]
+# band's own valid pipeline, so it is given 20 ps more on the same wire.
+set_input_delay {*}$outside -max 440 [get_ports in_valid]
 set_input_delay {*}$outside -min 30 [get_ports in_valid]
 
-# Return of the window sums over about 420 um (230 ps at SS) into the top's
-# return register, whose setup is about 30 ps.
-set_output_delay {*}$outside -max 260 [get_ports {out_wsum[*]}]
+# Return of the window sums over up to 387 um (about 210 ps at SS, with
+# derate and detour up to 300 ps) into the top's return register, whose setup
+# is about 30 ps.
+set_output_delay {*}$outside -max 330 [get_ports {out_wsum[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {out_wsum[*]}]
 
 # scan ports, timed with the functional budgets since capture runs at speed
-set_input_delay {*}$outside -max 360 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 420 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 30 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 260 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 330 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

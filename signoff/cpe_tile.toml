@@ -24,22 +24,22 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains by l
 [[timing.port]]
 name = ["in_data*", "cfg_*", "core_rst_n", "scan_in*"]
 modes = ["func"]
-input_ns = [0.03, 0.36]
+input_ns = [0.03, 0.42]
 
 [[timing.port]]
 name = ["in_valid"]
 modes = ["func"]
-input_ns = [0.03, 0.38]
+input_ns = [0.03, 0.44]
 
 [[timing.port]]
 name = ["out_wsum*", "scan_out*"]
 modes = ["func", "shift"]
-output_ns = [0.0, 0.26]
+output_ns = [0.0, 0.33]
 
 [[timing.port]]
 name = ["in_*", "cfg_*", "core_rst_n"]
 modes = ["shift"]
-input_ns = [0.03, 0.38]
+input_ns = [0.03, 0.44]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -30,3 +30,10 @@ techmap -map +/techmap.v @replicated
 
 select -set kept_registers @replicated_outputs {%ci1:+$_DFF_P_[Q]} {t:$_DFF_P_} %i
 setattr -set keep 1 @kept_registers
+
+# The registers now carry keep and take their kept wire's name, so the wires
+# need keep no longer. A flop maps to DFFHQN, and where the logic reads QN a
+# kept wire would hold an inverter that drives nothing. Without the name, a
+# register can take that of a module input it feeds (u_rotator.coef_sin).
+yosys rename -wire @kept_registers
+setattr -unset keep @kept_wires

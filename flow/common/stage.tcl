@@ -38,3 +38,55 @@ proc save_stage {odb} {
   file mkdir [file dirname $odb]
   write_db $odb
 }
+
+# Cells whose outputs drive nothing
+# Taps, fill and decaps have no signal output. A tie cell's output may go
+# unused after repair_tie_fanout, and an output that reaches a port counts as
+# loaded.
+proc dead_cells {block} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_TIEHIGH CORE_TIELOW} || [regexp {^TIE(HI|LO)} [$master getName]]} {
+      continue
+    }
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        incr loaded
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && [$load isInputSignal]} {
+          incr loaded
+          break
+        }
+      }
+    }
+    if {$outputs && !$loaded} {
+      lappend dead $inst
+    }
+  }
+  return $dead
+}
+
+proc check_dead_cells {block stage} {
+  set dead [dead_cells $block]
+  if {[llength $dead] == 0} {
+    puts "Dead cells at $stage: none"
+    return
+  }
+  foreach inst [lrange $dead 0 9] {
+    puts "dead cell: [$inst getName] ([[$inst getMaster] getName])"
+  }
+  error "[llength $dead] cells at $stage drive nothing"
+}

@@ -74,7 +74,7 @@ report_corners "Clock tree"
 
 # Repair at both corners. The hold margin covers the block's hold loss when
 # timed flat with the top.
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement

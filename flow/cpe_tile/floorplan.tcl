@@ -9,6 +9,7 @@ read_sdc constraints/cpe_tile_func.sdc
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+check_dead_cells $block synthesis
 
 # logic area after the scan swap
 proc master_area {master} {

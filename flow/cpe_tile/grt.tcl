@@ -2,7 +2,6 @@
 
 source flow/common/stage.tcl
 source flow/common/corners.tcl
-set_thread_count 12
 
 read_db build/cpe_tile/5_cts.odb
 read_corner_libraries
@@ -30,7 +29,7 @@ estimate_parasitics -global_routing
 report_corners "Global route"
 
 # repair on global-route parasitics
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/cpe_tile/reports/6_congestion_repair_design.rpt

@@ -38,7 +38,7 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[[$block findBTerm scan_en] g
 # buffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 

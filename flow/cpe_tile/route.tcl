@@ -1,7 +1,6 @@
 # cpe_tile detailed route from the global route's guides
 
 source flow/common/stage.tcl
-set_thread_count 12
 
 read_db build/cpe_tile/6_1_grt.odb
 set_routing_layers -signal M2-M5 -clock M4-M5

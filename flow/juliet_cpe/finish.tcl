@@ -28,6 +28,7 @@ if {$unconnected} {
   error "$unconnected supply pins are on no net"
 }
 report_design_area
+check_dead_cells $block "the final database"
 
 save_stage build/juliet_cpe/6_final.odb
 write_def build/juliet_cpe/6_final.def

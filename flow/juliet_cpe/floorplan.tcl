@@ -10,6 +10,7 @@ link_design juliet_cpe
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+check_dead_cells $block synthesis
 
 proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
