@@ -24,6 +24,38 @@ are below and in signoff/pending. Its sign-off run ends SIGNOFF OPEN: all
 that fails is electrical, on 16 standard-cell pins up to 2.4% over their
 transition limit.
 
+## Closure work in progress
+
+The closure of both levels is open. What has landed since the fifth pass, at
+commit fb1fdcb, and what has not:
+
+* Synthesis no longer leaves inverters that drive nothing (the tile's
+  floorplan log reads "Dead cells at synthesis: none", 36,539 cells), and the
+  tile's and top's floorplan and finishing stages stop on any cell whose output
+  drives nothing. `make dead-cells-case`, part of `make ci`, shows the check
+  failing on tests/cases/dead_cell.v.
+* The tile's port budgets moved to the top (input 420 ps, `in_valid` 440 ps,
+  output 330 ps, hold unchanged at 30 ps), in constraints/cpe_tile_func.sdc,
+  constraints/cpe_tile_shift.sdc and signoff/cpe_tile.toml. Repair keeps
+  transition and capacitance margins of 20% and 10% at placement, clock tree
+  and global route of the tile.
+* The tile has not been routed or signed off with these changes. Its sign-off
+  figures below are from the build of commit 1ca0101 with the earlier budgets
+  (input 360 ps, output 260 ps), so they do not describe this commit's tile
+  until it is rebuilt.
+* The specification now describes the array with row 0 mirrored and rows 1
+  and 2 unmirrored, and a placed H-tree for the tiles' clock pins. The flow
+  does not build either yet: flow/juliet_cpe/floorplan.tcl still mirrors rows
+  0 and 2, and the top's clock tree stage still uses the stock tree with delay
+  chains. The top's figures below are from the fifth pass.
+* A tile clock tree with a branch of its own for the port registers was tried
+  and not kept: its first run put the main tree's mean latency at 1,599 ps at
+  SS, with the port registers spread over 180 ps.
+* Still open from the closure: the top's slew violators (signoff/pending),
+  flat setup (-33.8 ps at SS) and crossing skew (42.6 to 50.8 ps), the
+  comparison of the tile's views with flat timing, and a testbench check of
+  clock-gating activity (mutants 8 and 25 survive).
+
 ## Test command
 
     .ci/run
