@@ -51,4 +51,9 @@ report_clock_skew
 repair_antennas -iterations 5 -ratio_margin 30
 check_antennas -report_file build/cpe_tile/reports/6_grt_antennas.rpt
 
+# Netlist and parasitics of the global route, for an estimate of flat
+# timing before the detailed route (make flat-estimate)
+estimate_parasitics -global_routing -spef_file build/cpe_tile/6_1_grt.spef
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} build/cpe_tile/6_1_grt.v
+
 save_stage build/cpe_tile/6_1_grt.odb
