@@ -17,8 +17,9 @@
 
 set crossing_limit 40.0
 # Aim inside the window by this much, for the difference between the
-# placement estimate and the routed clock
-set crossing_margin 12.0
+# placement estimate and the routed clock (the first H-tree trial's global
+# route read the worst pair 15 ps worse than the estimate)
+set crossing_margin 15.0
 
 proc read_port_latency {path} {
   set channel [open $path]
@@ -127,19 +128,16 @@ proc nominal {pin} {
   return [expr {[get_property $pin arrival_max_rise] / $crossing_derate}]
 }
 
-# The tiles' clock pins, read once with clock wires taken as M6, where
-# global route puts the tiles' tree (see the tiles' balance in cts.tcl); the
-# band's units are read with M5 in each round.
-set_wire_rc -clock -layer M6
+# The tiles' clock pins, read once, and the band's units in each round, with
+# the clock wires as cts.tcl takes them
 estimate_parasitics -placement
 set tile_clock_arrival {}
 foreach tile [get_cells -filter "ref_name == cpe_tile" *] {
   set pin [get_pins -of_objects $tile -filter "name == core_clk"]
   dict set tile_clock_arrival [get_full_name $pin] [nominal $pin]
 }
-set_wire_rc -clock -layer M5
 puts "crossing balance: tiles' clock pins at [format %.1f [tcl::mathfunc::min {*}[dict values $tile_clock_arrival]]]\
-  to [format %.1f [tcl::mathfunc::max {*}[dict values $tile_clock_arrival]]] ps (M6 estimate, no derate)"
+  to [format %.1f [tcl::mathfunc::max {*}[dict values $tile_clock_arrival]]] ps (placement estimate, no derate)"
 
 # Allowed change of a unit's clock: the intersection over its registers.
 proc unit_range {unit} {

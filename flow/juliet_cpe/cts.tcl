@@ -19,9 +19,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
-# The platform estimates clock wires at 51 ohm/um, well above the M5 to M7
-# that the trunks run on.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um, well above the M4 to M7
+# that they are routed on. On the first trial of the H-tree, the resistance-
+# aware global route read the tiles' clock pins and the band's registers
+# within 3 ps of an estimate with clock wires taken as M6.
+set_wire_rc -clock -layer M6
 
 set block [ord::get_db_block]
 proc gate_drives {block} {
@@ -36,12 +38,12 @@ proc gate_drives {block} {
 }
 set gates_before [gate_drives $block]
 
-# The band's trees hang from the core_clk port, the tiles' from a root of
-# their own beside it. The builder runs once a session, since a second run
-# stops in its characterization (CTS-0065).
+# The band's tree hangs from clock_band_root, which the tiles' tree feeds
+# from its node in C01. The tiles' clock pins wait on core_clk_tiles.
 set core_net [[$block findBTerm core_clk] getNet]
 set tile_net [$block findNet core_clk_tiles]
-set band_roots [lmap iterm [$core_net getITerms] {$iterm getInst}]
+set band_root [$block findInst clock_band_root]
+set band_net [[$band_root findITerm Y] getNet]
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -49,7 +51,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tree to the tiles' clock pins, from a root beside the core_clk pin
+# H-tree to the tiles' clock pins
+# Every buffer is a BUFx12 in LVT. Positions come from the pins: the trunk
+# rises on the die's center line, the split node sits half way between the
+# two pin channels, each channel's node at the middle of the pins' x, a
+# quarter node at the middle of each pair of columns, a column node under
+# each column's pins and a leaf beside each pin. From the split node to every
+# pin the tree is the same, so it needs no delay chains.
 proc add_clock_buffer {block name master input output x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
@@ -58,68 +66,107 @@ proc add_clock_buffer {block name master input output x y} {
   [$inst findITerm Y] connect $output
   return $inst
 }
-set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
-set root_x [expr {[[$block getCoreArea] xMin] + 2000}]
-set root_y [[$clock_pin getBBox] yMin]
-set tile_root [add_clock_buffer $block clock_tiles_root BUFx12_ASAP7_75t_L $core_net $tile_net \
-  $root_x $root_y]
-clock_tree_synthesis -clk_nets core_clk_tiles -repair_clock_nets -dont_use_dummy_load \
-  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Nets take the name of their driver with _net, since Verilog holds nets
+# and instances in one name space.
+proc tree_buffer {block name input x y} {
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  add_clock_buffer $block $name BUFx12_ASAP7_75t_L $input $net $x $y
+  return $net
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set channel_width [ord::microns_to_dbu 10.8]
+set channels {}
+foreach tile $tiles {
+  set pin [$tile findITerm core_clk]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set toward [expr {[$tile getOrient] eq "MX" ? 1 : -1}]
+  set channel_y [expr {[[$tile getBBox] [expr {$toward > 0 ? "yMax" : "yMin"}]] + $toward * $channel_width / 2}]
+  dict lappend channels $channel_y [list $pin $x $toward]
+}
+if {[dict size $channels] != 2} {
+  error "the tiles' clock pins face [dict size $channels] channels, expected 2"
+}
+set channel_ys [lsort -integer [dict keys $channels]]
+set die [$block getDieArea]
+set trunk_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set split_y [expr {round([mean $channel_ys])}]
+set pin_xs [lsort -integer -unique [lmap entry [concat {*}[dict values $channels]] {lindex $entry 1}]]
+if {[llength $pin_xs] != 4} {
+  error "the tiles' clock pins lie in [llength $pin_xs] columns, expected 4"
+}
+set node_x [expr {round([mean $pin_xs])}]
+set quarter_xs [list [expr {round([mean [lrange $pin_xs 0 1]])}] [expr {round([mean [lrange $pin_xs 2 3]])}]]
+
+# Root beside the core_clk pin, a run along the band and the trunk
+set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_x [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu 2.0]}]
+set root_y [$clock_box yMin]
+set net [tree_buffer $block clock_root $core_net $root_x $root_y]
+set net [tree_buffer $block clock_run $net [expr {($root_x + $trunk_x) / 2}] $root_y]
+set net [tree_buffer $block clock_trunk_base $net $trunk_x $root_y]
+set net [tree_buffer $block clock_trunk $net $trunk_x [expr {($root_y + $split_y) / 2}]]
+set split_net [tree_buffer $block clock_split $net $trunk_x $split_y]
+
+# Channels, quarters, columns and leaves
+set leaf_offset [ord::microns_to_dbu 2.16]
+set channel_nets {}
+foreach channel_y $channel_ys index {0 1} {
+  set channel_net [tree_buffer $block clock_channel_$index $split_net $node_x $channel_y]
+  dict set channel_nets $index $channel_net
+  foreach quarter_x $quarter_xs side {west east} {
+    set quarter_net [tree_buffer $block clock_quarter_${index}_$side $channel_net $quarter_x $channel_y]
+    foreach pin_x $pin_xs {
+      if {($side eq "west") != ($pin_x < $node_x)} continue
+      set column [lsearch $pin_xs $pin_x]
+      set column_net [tree_buffer $block clock_column_${index}_$column $quarter_net $pin_x $channel_y]
+      foreach entry [dict get $channels $channel_y] {
+        lassign $entry pin x toward
+        if {$x != $pin_x} continue
+        set tile_name [[$pin getInst] getName]
+        regexp {g_tile\\?\[(\d+)\\?\]} $tile_name -> tile_index
+        set leaf_net [tree_buffer $block clock_leaf_$tile_index $column_net $pin_x \
+          [expr {$channel_y - $toward * $leaf_offset}]]
+        $pin disconnect
+        $pin connect $leaf_net
+      }
+    }
+  }
+}
+if {[llength [$tile_net getITerms]] != 0} {
+  error "tiles' clock pins left off the H-tree: [llength [$tile_net getITerms]]"
+}
+odb::dbNet_destroy $tile_net
+
+# Band feed
+# The band's root hangs from C01's node through a buffer beside it, so that
+# the root, the run, the trunk, the split node and the channel node are
+# shared by the band and every tile.
+set band_feed [tree_buffer $block clock_band_feed [dict get $channel_nets 0] $trunk_x [lindex $channel_ys 0]]
+[$band_root findITerm A] disconnect
+[$band_root findITerm A] connect $band_feed
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
-# Long clock wires get their repeaters before the balance is measured
+# Long data wires get their repeaters before the balance is measured
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 
-# Tiles' clock pins
-# The builder's tree reached the twelve pins up to 88 ps apart at SS, which
-# the crossings can't absorb. Every pin first gets a buffer of its own, so
-# that the tree's nets no longer carry the pins' 7.4 fF and keep their
-# delays when the chains grow. Delay buffers then go in front of the early
-# pins, one at a time, until every pin is within 15 ps of the latest. A
-# buffer adds about 25 ps at SS, so a tighter window overshoots and walks
-# the latest pin later with every round.
 set ::clock_tree_built 1
 read_sdc constraints/juliet_cpe_func.sdc
 set_propagated_clock [all_clocks]
 set clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cpe_tile" *] -filter "name == core_clk"]
-# The tiles' tree runs long distances, which global route puts on M6 and M7:
-# on the fifth pass's trial its pins read within 5 ps of global route's
-# estimate with clock wires taken as M6, and up to 46 ps later with M5 (the
-# band's tree matched M5). The pins are balanced with M6.
-set_wire_rc -clock -layer M6
-set pin_buffers 0
-while {1} {
-  estimate_parasitics -placement
-  set arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set early [lmap pin $clock_pins arrival $arrivals {
-    if {$pin_buffers > 0 && $latest - $arrival <= 15.0} continue
-    sta::sta_to_db_pin $pin
-  }]
-  puts [format "tiles' clock pins %.1f to %.1f ps, %d early" \
-    [tcl::mathfunc::min {*}$arrivals] $latest [llength $early]]
-  if {[llength $early] == 0 || $pin_buffers >= 60} {
-    break
-  }
-  foreach iterm $early {
-    set net [$iterm getNet]
-    set feed [odb::dbNet_create $block "clock_tile_delay_net_$pin_buffers"]
-    $feed setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $feed
-    set box [$iterm getBBox]
-    add_clock_buffer $block "clock_tile_delay_$pin_buffers" BUFx4_ASAP7_75t_L $net $feed \
-      [$box xMin] [$box yMin]
-    incr pin_buffers
-  }
-  detailed_placement
-}
-puts "delay buffers ahead of tiles' clock pins: $pin_buffers"
-set_wire_rc -clock -layer M5
+
+estimate_parasitics -placement
+set arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
+puts [format "tiles' clock pins %.1f to %.1f ps on the H-tree" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # Balance to the tiles' port registers
 # A tile's port registers are clocked at its pin's arrival plus the latency
@@ -210,44 +257,58 @@ proc mean_arrival {pins} {
 set ::clock_tree_built 1
 read_sdc constraints/juliet_cpe_func.sdc
 set_propagated_clock [all_clocks]
+# Delay buffers go between the band's feed and its root when the band is
+# early, and after both channel nodes, ahead of their quarter nodes, when the
+# tiles are early. The band feed stays on C01's node either way.
 set delay_buffers 0
-set band_heads $band_roots
-set tile_heads [list $tile_root]
 while {1} {
-  # The tiles' pins with clock wires as M6, the band's with M5 (see the
-  # tiles' balance above); arrivals without the SDC's late derate of 1.05
-  set_wire_rc -clock -layer M6
+  # Arrivals without the SDC's late derate of 1.05. Taking the band's tree
+  # as M5 against the H-tree as M6 had left the band 55 ps early in flat
+  # timing of the first trial's global route.
   estimate_parasitics -placement
   set tile_arrival [expr {[mean_arrival $tile_pins] / 1.05 + $tile_insertion}]
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
   set top_arrival [expr {[mean_arrival $crossing_pins] / 1.05}]
   set offset [expr {$top_arrival - $tile_arrival}]
   puts [format "crossing registers %.1f ps, tiles' port registers %.1f ps" $top_arrival $tile_arrival]
   if {abs($offset) < 15.0 || $delay_buffers >= 40} {
     break
   }
-
-  # One buffer between the port's net and the early side's chain
-  set side [expr {$offset > 0 ? "tile_heads" : "band_heads"}]
-  set heads {}
-  foreach head [set $side] {
-    set input [$head findITerm A]
+  if {$offset < 0} {
+    set input [$band_root findITerm A]
+    set feed [$input getNet]
     set net [odb::dbNet_create $block "clock_delay_net_$delay_buffers"]
     $net setSigType CLOCK
     $input disconnect
     $input connect $net
-    lassign [$head getLocation] x y
-    lappend heads [add_clock_buffer $block "clock_delay_$delay_buffers" BUFx4_ASAP7_75t_L $core_net $net $x $y]
+    lassign [$band_root getLocation] x y
+    add_clock_buffer $block "clock_delay_$delay_buffers" BUFx4_ASAP7_75t_L $feed $net $x $y
     incr delay_buffers
+  } else {
+    dict for {index channel_net} $channel_nets {
+      set net [odb::dbNet_create $block "clock_delay_net_$delay_buffers"]
+      $net setSigType CLOCK
+      foreach side {west east} {
+        set input [[$block findInst clock_quarter_${index}_$side] findITerm A]
+        set feed [$input getNet]
+        $input disconnect
+        $input connect $net
+      }
+      lassign [[$block findInst clock_channel_$index] getLocation] x y
+      add_clock_buffer $block "clock_delay_$delay_buffers" BUFx12_ASAP7_75t_L $feed $net $x $y
+      incr delay_buffers
+    }
   }
-  set $side $heads
+  detailed_placement
 }
-puts "delay buffers ahead of a root: $delay_buffers"
+puts "delay buffers in the band's feed or the channels: $delay_buffers"
 detailed_placement
 
-# Each crossing register into its tiles' window
+# Each crossing register into its tiles' window. The walk up the band's
+# tree stops at the band's root.
+set port_net $core_net
+set core_net $band_net
 source flow/juliet_cpe/crossing_balance.tcl
+set core_net $port_net
 
 # Repair from here on leaves the clock nets as balanced. They are found from
 # the clock ports through buffers, inverters and clock gates.
@@ -286,7 +347,7 @@ report_clock_skew
 
 # Repair at both corners. The hold margin covers the loss that flat timing
 # shows against the tiles' timing views.
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -38,6 +38,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Band root
+# The band's registers and clock gates hang from a root above the middle of
+# the band, under the channel between columns 1 and 2, which the tiles' tree
+# feeds later from its node in C01. The stock builder grows the band's tree
+# below it.
+set die [$block getDieArea]
+set band_top [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] : 1e9}
+}]]
+set band_net [odb::dbNet_create $block core_clk_band]
+$band_net setSigType CLOCK
+foreach iterm [$core_net getITerms] {
+  $iterm disconnect
+  $iterm connect $band_net
+}
+set band_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_band_root]
+$band_root setLocation [expr {([$die xMin] + [$die xMax]) / 2}] [expr {$band_top - [ord::microns_to_dbu 4.32]}]
+$band_root setPlacementStatus PLACED
+[$band_root findITerm A] connect $core_net
+[$band_root findITerm Y] connect $band_net
+
 # Band trees for core_clk and fab_clk
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \

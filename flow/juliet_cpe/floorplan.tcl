@@ -63,19 +63,17 @@ set array_width [expr {($columns - 1) * $pitch_x + $tile_width}]
 set array_height [expr {($rows - 1) * $pitch_y + $tile_height}]
 
 # West, east and north of the array, 6.48 um keeps the tiles off the die's
-# edge and lets the west pins reach the band. A mirrored top row has its pins
-# on its north edge, so it gets a whole channel there.
+# edge and lets the west pins reach the band. No tile has its pins on the
+# north edge (see the orientations below), so the north margin is the same.
 set side [expr {3 * $grid}]
 set north $side
-if {($rows - 1) % 2 == 0} {
-  set north $channel_y
-}
 
 # Band height
-# The band takes the top's cells, every flop counted as its scan twin, at 25%
+# The band takes the top's cells, every flop counted as its scan twin, at 22%
 # over the array's width, because it is the most congested part of the top.
 # At 35% (21.6 um) repair filled the band's middle to 66%, and the first
-# detailed route pass left 11,918 markers, two thirds of them on M2.
+# detailed route pass left 11,918 markers, two thirds of them on M2. The
+# north margin's spare channel pays for the step from 25% to 22%.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -87,7 +85,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set band_utilization 0.25
+set band_utilization 0.22
 set band_needed [expr {$cell_area / $band_utilization / [microns $array_width]}]
 set band [expr {max(1, round($band_needed / [microns $grid])) * $grid}]
 
@@ -125,8 +123,9 @@ foreach tile $tiles position [lrange $positions 0 [expr {$tile_count - 1}]] {
   set x [expr {$side + $column * $pitch_x}]
   set y [expr {$band + $row * $pitch_y}]
 
-  # Rows 0 and 2 are mirrored so that their pins face rows 1 and 3
-  set orientation [expr {$row % 2 == 0 ? "MX" : "R0"}]
+  # Row 0 is mirrored so that its pins face row 1's across C01. Row 2 keeps
+  # its pins on its south edge, facing C12, so no pins face the die's edge.
+  set orientation [expr {$row == 0 ? "MX" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] \
     -orientation $orientation -exact
   $inst setPlacementStatus LOCKED

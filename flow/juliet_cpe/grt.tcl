@@ -47,8 +47,8 @@ global_route -congestion_iterations 50 -resistance_aware -verbose \
 estimate_parasitics -global_routing
 report_corners "Global route"
 
-# repair on global-route parasitics
-repair_design
+# repair on global-route parasitics, with the margins of placement
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair_design.rpt
@@ -57,8 +57,11 @@ global_route -end_incremental -congestion_report_file $reports/6_congestion_repa
 # removing them left tile inputs at up to 651 ps of transition after
 # extraction, and the repair stage on the detailed route then cost a whole
 # second route on the fourth.
+# A setup margin of 20 ps, because flat timing of the first H-tree trial's
+# global route read distribution paths up to 15 ps worse than the top did
+# with the tiles' views.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
@@ -77,5 +80,10 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format full_cloc
 # antennas
 repair_antennas -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/6_grt_antennas.rpt
+
+# Netlist and parasitics of the global route, for an estimate of flat
+# timing before the detailed route (make flat-estimate)
+estimate_parasitics -global_routing -spef_file build/juliet_cpe/6_1_grt.spef
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} build/juliet_cpe/6_1_grt.v
 
 save_stage build/juliet_cpe/6_1_grt.odb

@@ -349,12 +349,15 @@ foreach {bit flops} $chains {
 buffer_ports -inputs -outputs
 
 # Repair at the slow corner
+# Margins of 20% on transition and 10% on capacitance, because on the fifth
+# pass the routed clock-gate enables of one delay-line stage ended up to 2.4%
+# over their limit.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
