@@ -229,3 +229,95 @@ Second review
      - None. The saturation is kept as the specification states.
      - ``+test=extremes``, which reaches the largest sum
      - passes
+
+Review of the closure's floorplan and clocking
+==============================================
+
+The closure turned the array so that no tile's pins face the die's edge and
+designed the top's clock to the tiles as an H-tree (*juliet-cpe
+specification*, Array and band, Clock distribution). Those sections were given
+with the requirements to a reviewer with no part in them, who worked concrete
+cases through them in the same way. R16 to R23 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 20 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R16
+     - With the band's tree hung beside the split node, the clock latency
+       that a crossing's two sides don't share was about 400 ps on each side,
+       and its 5% derates exceeded the 10 ps that the skew budget gives them.
+     - serious
+     - The band's root is fed from C01's node, so the root, run, trunk, split
+       node and C01's node are shared. The tile's port branch is matched to
+       the tile's mean clock arrival rather than left free.
+     - flat timing at SS, TT and FF
+     - RESULT_R16
+   * - R17
+     - The specification's insertion estimates were low: root to split node
+       170 to 181 ps and split node to a pin 160 to 176 ps at SS (99 to 107 ps
+       at FF), against 150 and 120 ps.
+     - moderate
+     - The specification gives no estimate any more, and each pass's record
+       gives the measured insertion of every branch.
+     - the clock tree stage's log and the pass's record
+     - RESULT_R17
+   * - R18
+     - The tile's input budget of 360 ps did not cover the longest
+       distribution (519 um, up to 388 ps with the clock-to-output, derates
+       and detour), nor the output budget of 260 ps the longest return.
+     - serious
+     - The tile keeps 420 ps at its inputs (440 ps for ``in_valid``) and
+       330 ps at its outputs for the top.
+     - the tile's port budgets in ``signoff``, flat timing
+     - RESULT_R18
+   * - R19
+     - The ``cfg_*`` buses leave the register block at the west end of the
+       band, about 575 um from tile 11's pins, which takes about 388 ps
+       against the 360 ps that the tile then left the top.
+     - serious
+     - The tile's input budget is now 420 ps (R18). Whether the route meets it
+       is judged in flat timing, and if not the configuration's source
+       registers must sit nearer the array's center.
+     - flat timing at SS
+     - RESULT_R19
+   * - R20
+     - Nothing bounded the offset between the tile's port branch and the
+       rest of the tile's tree, so the paths between port and core registers
+       could lose an unbounded share of the cycle.
+     - moderate
+     - The tile's clock tree stage matches the branch's mean to the core
+       registers' mean and stops when the branch is more than 20 ps early,
+       14 ps late or spread more than 10 ps.
+     - the tile's clock tree stage
+     - RESULT_R20
+   * - R21
+     - The two sides of a crossing may scale differently from SS to FF by 4
+       to 11 ps, which no line of the skew budget holds.
+     - moderate
+     - Both sides are built of LVT buffers and mostly wire, so that they scale
+       alike. The margin is judged at every corner in flat timing.
+     - flat timing at SS, TT and FF
+     - RESULT_R21
+   * - R22
+     - In C01 a column node drives two leaves and in C12 one, so the C12 pins
+       arrive about 1.5 ps earlier.
+     - minor
+     - None. It fits the 5 ps budget of the tiles' clock pins.
+     - the clock tree stage's log
+     - RESULT_R22
+   * - R23
+     - ``scan_en`` is held by case analysis in both modes, so no budget or
+       timing covers its own transition across the die to every tile.
+     - moderate
+     - ``scan_en`` changes only between shift cycles, at 100 MHz, and is held
+       stable for the capture cycle (launch off capture), so it has a whole
+       shift period to settle. The integration notes state the rule.
+     - none: the transition is not timed
+     - open

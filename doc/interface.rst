@@ -660,7 +660,7 @@ edge.
 
 The tile's port budgets split each crossing cycle with the top, and count
 from the mean clock arrival at the tile's registers. In ``shift`` every
-functional input takes 380 ps and 30 ps, ``out_wsum`` keeps its ``func``
+functional input takes 440 ps and 30 ps, ``out_wsum`` keeps its ``func``
 budget, and the scan ports are timed as below.
 
 .. list-table::
@@ -673,23 +673,23 @@ budget, and the scan ports are timed as below.
      - Delay outside, min
    * - core_rst_n, in_data, cfg_cos, cfg_sin, cfg_penalty, cfg_enable
      - func
-     - 360 ps input
+     - 420 ps input
      - 30 ps input
    * - in_valid
      - func
-     - 380 ps input
+     - 440 ps input
      - 30 ps input
    * - out_wsum
      - func
-     - 260 ps output
+     - 330 ps output
      - 0 ps output
    * - scan_in
      - func
-     - 360 ps input
+     - 420 ps input
      - 30 ps input
    * - scan_out
      - func
-     - 260 ps output
+     - 330 ps output
      - 0 ps output
    * - scan_in
      - shift

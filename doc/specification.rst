@@ -822,15 +822,23 @@ lanes 0 and 1 of the samples, the coefficients, the valid, mask bit, reset and
 scan ports with the clock near the middle, the window sum, the penalties, and
 lanes 2 and 3 of the samples. Each lane's logic then sits above its own pins.
 
-The tile's clock tree has a branch of its own for the registers at its edge,
-the port registers behind every input and the ``out_wsum`` registers. They
-sit in a strip along the pin edge, and their branch is built and balanced
-apart from the rest of the tile's tree, so that their clock arrivals lie
-within 10 ps of each other at SS. The rest of the tree keeps the stock
-builder's balance. The tile's Liberty views take each pin's insertion delay
-from this branch, and the top balances its crossing registers against it.
-Before the branch, those registers hung on the stock tree and spread 35 ps
-(186.3 to 221.3 ps at SS), most of the 40 ps that a crossing may have.
+The tile's clock tree has a branch of its own for the port registers behind
+every input and the ``out_wsum`` registers, 333 registers in all. They lie
+along the pin edge and in two groups about 30 and 60 um in. The branch is a
+binary tree that halves its registers at the median of the longer side until a
+leaf drives at most 20, with each buffer at the centroid of the registers below
+it. The ``out_wsum`` registers' clock gate clocks nothing else and hangs in the
+tree where its registers come nearest the leaves. Each leaf's drive is then
+chosen so that its registers' mean comes nearest the gate's, and a chain of
+delay buffers from a root beside the clock pin brings the branch's mean to
+within 20 ps early or 14 ps late of the mean over the tile's other registers,
+which the port budgets count from. The clock tree stage stops if the branch
+ends outside that or spreads more than 10 ps at SS. The rest of the tree keeps
+the stock builder's balance. The tile's Liberty views take each pin's
+insertion delay from this branch, and the top balances its crossing registers
+against it. Before the branch, those registers hung on the stock tree and
+spread 35 ps (186.3 to 221.3 ps at SS), most of the 40 ps that a crossing may
+have.
 
 Array and band
 --------------
@@ -921,10 +929,13 @@ east column of row 2, whose pins face C12 at 244.08 um and end at 397.40 um.
 
 The floorplan with row 2 facing north gave 604 um here. Buffered on M6 and M7
 with strong buffers in the channels, 519 um takes about 235 to 290 ps at SS,
-scaled from the plan's 250 to 310 ps for 557 um. With about 50 ps of
-clock-to-output at the input register that is 285 to 340 ps, inside the 360 ps
-that the tile's input budget leaves the top. The tile's side of the crossing
-is a pin-to-register path with no logic.
+scaled from the plan's 250 to 310 ps for 557 um. With about 70 ps of
+clock-to-output at the input register that is 305 to 360 ps. The 5% derates
+on the clock and data paths that the two sides don't share, and the detour of
+the route, add about 50 ps, so the tile's input budget leaves the top 420 ps
+(440 ps for ``in_valid``, whose register also loads the band's own valid
+pipeline). The tile's side of the crossing is a pin-to-register path with no
+logic, which keeps most of the remaining 469 ps as slack.
 
 The window sums return from each tile to the argmin at the middle of the band
 (208.44, 18.36 um). We take the longest return as the Manhattan distance from
@@ -937,9 +948,9 @@ column of row 2, whose ``out_wsum`` pins lie between 46.81 and 52.57 um.
    north  244.08 -  18.36  =  225.7 um
    total                      387   um
 
-It takes about 210 ps at SS, scaled from the plan's 230 ps for 420 um, which
-with the return register's setup of about 30 ps fits the 260 ps that the
-tile's output budget leaves the top (473 um before).
+It takes about 210 ps at SS, scaled from the plan's 230 ps for 420 um (473 um
+before). With the return register's setup of about 30 ps, the derates and the
+detour, up to 300 ps, the tile's output budget leaves the top 330 ps.
 
 Clock skew
 ----------
@@ -996,20 +1007,22 @@ column node to a leaf and its pin about 6   none
 
 From the split node to each of the twelve pins the tree is the same by
 construction, about 221 um of wire and four buffers. The band's own tree, for
-every core_clk register and clock gate of the top, hangs from a buffer beside
-the split node, which drives a run back down the same channel to a root in the
-middle of the band, where the stock tree builder grows the band's tree. The
-root, the run along the band and the trunk up to the split node are thus
-shared by every crossing, and reconvergence pessimism removal gives their
-derates back. What the two sides don't share is the branch from the split node
-to a tile's pin plus the tile's port branch, against the run down to the band
-and the band's tree. These are of a like kind, LVT buffers and mostly wire,
-so they scale alike from SS to FF.
+every core_clk register and clock gate of the top, hangs from a root buffer
+above the middle of the band, under the channel between columns 1 and 2,
+where the stock tree builder grows the band's tree. A feed buffer beside C01's
+node drives a run down that channel to the band's root. The root, the run
+along the band, the trunk, the split node and C01's node are thus shared by
+every crossing, and reconvergence pessimism removal gives their derates back.
+What the two sides don't share is the branch from C01's node to a tile's pin
+plus the tile's port branch, against the run down to the band and the band's
+tree. These are of a like kind, LVT buffers and mostly wire, so they scale
+alike from SS to FF. A first version fed the band from the split node, which
+left the branch from the split node to C01's node unshared as well.
 
 The band and the tiles are balanced at one point. Delay buffers go between the
-split node and the band's run when the band is early, or after the split node
-on both channel branches when the tiles are early, until the mean arrival at
-the top's crossing registers is within 15 ps of that at the tiles' port
+feed and the band's root when the band is early, or after both channel nodes,
+ahead of their quarter nodes, when the tiles are early, until the mean arrival
+at the top's crossing registers is within 15 ps of that at the tiles' port
 registers (the pin's arrival plus the tile's port branch, without derates).
 Each crossing register is then placed into the window of the port registers
 it talks to, and the clock nets are held against repair.
@@ -1017,14 +1030,13 @@ it talks to, and the clock nets are held against repair.
 ====================================== ================== ===============
 Branch                                 Insertion at SS    Skew budget
 ====================================== ================== ===============
-root to the split node (shared)        about 150 ps       none
-split node to a tile's clock pin       about 120 ps       5 ps
+root to C01's node (shared)            see the records    none
+C01's node to a tile's clock pin       see the records    5 ps
 tile's port branch                     see `Tile`_        10 ps
-split node to the band's registers     matched to above   15 ps
+C01's node to the band's registers     matched to above   15 ps
 ====================================== ================== ===============
 
-The figures are estimates until the clock tree stage has run. The records of
-each pass give the measured ones.
+The records of each pass give the measured insertion of each branch.
 
 Power grid
 ==========
