@@ -1,119 +1,532 @@
-==============================
+============================
 juliet-cpe integration notes
-==============================
+============================
 
-juliet-cpe is a hard block of 416.88 x 343.44 um with 12 test-phase tiles, no
-macros and no internal clock generation. It takes the equalizer's samples on
-its south edge, gives the corrected samples to the demapper on the same edge,
-and takes its clocks, resets, register bus and scan on the west edge. The chip
-places 16 instances for each carrier. This note gives what the chip needs to
-place, clock, reset and power an instance. The ports and their timing are
-specified in *juliet-cpe interface*.
+juliet-cpe is a hard block of 416.88 x 343.44 um that removes the carrier
+phase of one 4.5 GBd slice. It contains 12 copies of the hardened test-phase
+tile ``cpe_tile`` and no macros, and it builds its own clock trees from its two
+clock pins. Samples come in on the west half of the south edge and leave on
+the east half, so the equalizer and the demapper abut it from below. Clocks,
+resets, the AHB-Lite register port and scan come in on the west edge. The chip
+places 16 instances for each carrier.
 
-Placement and pins
-==================
+This note gives the block as *juliet-cpe specification* and the constraints
+now define it. That includes two changes that the closure now in progress has
+not yet built, the array with only row 0 mirrored and the tile's port budgets
+of 420, 440 and 330 ps. Measured figures come from two runs, and each table
+names its run:
 
-The equalizer abuts the west half of the south edge and the demapper the east
-half. The pin orders that the neighbors must match are given in *juliet-cpe
-interface*, section Top ports.
+* the fifth pass, the top's build to GDS, its sign-off run and the project's
+  own checks on its routed netlists (*Top, fifth pass: crossing registers
+  balanced to the tiles' window*), whose views are the current hand-off;
+* the tile of 1ca0101, the routed tile built by commit 1ca0101 and its third
+  sign-off run (*Tile routing, hold repair of the shift paths and
+  finishing*), which the fifth pass reads.
 
-=========== ================================================================
-Edge        Pins
-=========== ================================================================
-south, west ``in_valid``, ``in_data``
-south, east ``out_valid``, ``out_phase``, ``out_data``
-west        ``core_clk``, ``core_rst_n``, ``fab_clk``, ``fab_rst_n``,
-            ``ahb_*``, ``scan_en``, ``scan_in``, ``scan_out``
-north, east none
-=========== ================================================================
+Both runs predate the closure, so where the closure pass will give a figure
+we say it is not measured yet.
 
-Signal routing inside the block uses M1 to M7, and M8 and M9 carry the power
-mesh, so no layer is left for chip signals to cross the block.
+Outline and placement
+=====================
 
-The equalizer must scale its output to the grid levels -21, -7, +7 and +21
-(see *juliet-cpe specification*, section Data). A larger scale clips corner
-points at some carrier phases.
+================ ===================== ================= =====================
+Level            Outline (um)          Routing           Supply pins
+================ ===================== ================= =====================
+juliet_cpe       416.88 x 343.44       M1 to M7 signals  M9, under the bumps
+cpe_tile         92.88 x 92.88         M1 to M5          M5 straps
+================ ===================== ================= =====================
 
-Clocks
-======
+The chip must follow these rules when it places an instance:
 
-``core_clk`` (1.125 GHz) and ``fab_clk`` (500 MHz) are independent and
-asynchronous to each other. The block builds its own clock trees from the two
-pins. Its Liberty model carries the insertion delay of those trees, and its
-port budgets count from the mean clock arrival at its port registers, so the
-chip can balance its tree to the block's clock pins like any other sink. Both
-clocks must run whenever a reset is asserted, because the resets are
-synchronous. In ``shift`` both clocks run at up to 100 MHz.
+* Place it unrotated and unmirrored (R0). The south-edge pin order matches the
+  neighbors' order only in this orientation.
+* Put the die's center, (208.44, 171.72) um from its south-west corner, on a
+  VDD bump of the chip's field (see `Power`_). The M9 supply pins are drawn
+  for that position.
+* Keep the block's origin on the 0.048 um grid of the M4 and M5 tracks, so
+  that every signal pin lies on a chip track.
+* Route no chip signal over the block. M8 and M9 carry the power mesh and
+  every lower layer is used, and the abstract blocks them all.
+
+The core keeps 1.08 um to every die edge, so the block needs no halo of its
+own and the neighbors can abut it.
+
+Inside, the tiles form four columns by three rows above a band along the south
+edge that holds the top's logic. Channels between tiles are 10.8 um wide. Every
+tile's pins face a channel between rows, and rows 0 and 1 share the lower
+channel (C01, y = 129.60 to 140.40 um), while row 2 faces the upper one (C12,
+233.28 to 244.08 um). The band is 36.72 um high. The columns start at x =
+6.48, 110.16, 213.84 and 317.52 um. The top's GDS takes in the tile's layout
+by its cell name ``cpe_tile``, so no other cell in the chip may have that
+name.
+
+============== =========== =============== ================ =============
+Row            Orientation Tiles           y (um)           Pins face
+============== =========== =============== ================ =============
+0              MX          0 to 3          36.72 to 129.60  C01
+1              R0          4 to 7          140.40 to 233.28 C01
+2              R0          8 to 11         244.08 to 336.96 C12
+============== =========== =============== ================ =============
+
+Each row fills from the die's center line outwards, with tiles 4r and 4r + 1
+in the two inner columns and 4r + 2 and 4r + 3 in the west and east columns.
+
+Pin map
+=======
+
+All signal pins of the top are placed by ``flow/juliet_cpe/pins.tcl`` on the
+die edge, on the track grid (0.012 um + k x 0.048 um). A south pin is a 0.024
+x 0.24 um M5 shape, and a west pin a 0.24 x 0.024 um M4 shape. The positions
+below are measured from the die's south-west corner and follow from the
+outline, and the abstract LEF is the authority on them. The north and east
+edges have no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 12 18 20
+
+   * - Edge
+     - Pins, in order
+     - Layer
+     - Pitch
+     - Span (um)
+     - Faces
+   * - south
+     - ``in_valid``, ``in_data[0]`` to ``in_data[95]``, west to east (97)
+     - M5
+     - 1.296 um (27 tracks)
+     - x = 42.01 to 166.43, centered at a quarter of the width
+     - equalizer
+   * - south
+     - ``out_valid``, ``out_phase[0]`` to ``[5]``, ``out_data[0]`` to
+       ``[95]``, west to east (103)
+     - M5
+     - 1.296 um
+     - x = 246.54 to 378.73, centered at three quarters
+     - demapper
+   * - west
+     - ``core_clk``, ``core_rst_n``, ``fab_clk``, ``fab_rst_n``,
+       ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_hready``, ``ahb_haddr[11:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``, ``scan_en``,
+       then ``scan_in`` and ``scan_out`` of bits 24, 25 and 26 in pairs,
+       south to north and LSB first (97)
+     - M4
+     - 0.144 um (3 tracks)
+     - y = 2.08 to 15.90, along the band
+     - chip fabric
+   * - west
+     - scan ports of tiles 0 to 7, for tile k ``scan_in[2k]``,
+       ``scan_in[2k+1]``, ``scan_out[2k]``, ``scan_out[2k+1]``, south to
+       north (32)
+     - M4
+     - 0.144 um
+     - y = 132.73 to 137.20, level with C01
+     - tester
+   * - west
+     - scan ports of tiles 8 to 11, in the same order (16)
+     - M4
+     - 0.144 um
+     - y = 237.56 to 239.72, level with C12
+     - tester
+
+The bit order inside ``in_data`` and ``out_data`` (four symbols of XI, XQ, YI
+and YQ, symbol 0 in the low bits) is given in *juliet-cpe interface*, section
+Bus packing. ``core_clk`` is at y = 2.08 um and ``fab_clk`` at 2.36 um.
+
+The tile has all its 175 signal pins on its south edge, on M5 shapes of 0.024
+x 0.48 um, eight tracks (0.384 um) apart from 13.07 to 79.88 um. From west to
+east they carry ``in_data[0]`` to ``[47]``, ``cfg_cos``, ``cfg_sin``,
+``in_valid``, ``cfg_enable``, ``core_rst_n``, ``scan_en``, ``scan_in[0]``,
+``scan_out[0]``, ``core_clk`` (at 39.18 um), ``scan_in[1]``,
+``scan_out[1]``, ``out_wsum``, ``cfg_penalty`` and ``in_data[48]`` to
+``[95]``. Its supply pins are the M5 straps, 0.12 um wide at a pitch of 2.976
+um, which the top joins from its M6 straps.
+
+Clocks and port budgets
+=======================
+
+========= =========== ============ ========================================
+Clock     func        shift        Domain
+========= =========== ============ ========================================
+core_clk  888.9 ps    10 ns        samples, tiles, phase decision, derotator
+fab_clk   2.0 ns      10 ns        AHB-Lite registers
+========= =========== ============ ========================================
+
+The two clocks are asynchronous to each other and can come from unrelated
+sources. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both, and
+cells and wires are derated by 5% early and late. Every input is timed as
+driven by a BUFx2_ASAP7_75t_R and every output with a load of 5 fF, and no pin
+of the design may exceed a transition of 320 ps.
+
+The budgets count from the mean clock arrival inside the block, not from the
+clock pin. The Liberty views carry the insertion delay from each clock pin,
+so the chip can balance its tree to ``core_clk`` and ``fab_clk`` like any
+other sink that has a pin delay. The top's budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14 26
+
+   * - Ports
+     - Clock
+     - Max outside
+     - Min outside
+     - Left inside the block
+   * - ``in_valid``, ``in_data``, ``core_rst_n``
+     - core_clk
+     - 356 ps input
+     - 0 ps
+     - 505.9 ps to the input register
+   * - ``out_valid``, ``out_data``, ``out_phase``
+     - core_clk
+     - 356 ps output
+     - 0 ps
+     - 505.9 ps from the output register
+   * - ``ahb_*`` inputs, ``fab_rst_n``
+     - fab_clk
+     - 1.0 ns input
+     - 0 ps
+     - 973 ps
+   * - ``ahb_*`` outputs
+     - fab_clk
+     - 1.0 ns output
+     - 0 ps
+     - 973 ps
+   * - ``scan_in``, ``scan_out`` in shift
+     - the chain's clock
+     - 2.0 ns both ways
+     - 0 ps
+     - 7,973 ps
+   * - ``scan_in``, ``scan_out`` in func
+     - none
+     - bounded to 1,777.8 ps, no hold check
+     -
+     -
+
+The functional ports keep these budgets in shift mode. The sample ports go
+straight to and from registers, and ``in_valid`` also gates the input
+registers straight from the pin.
+
+The tile's budgets split each crossing cycle between the top's wire and the
+tile's pin-to-register path. The top keeps 420 ps for the distribution from
+its input registers, which the constraints estimate at about 71 ps of
+clock-to-output and up to 290 ps of buffered M6 and M7 wire over 519 um at SS,
+with derate and detour on top. It keeps 330 ps for the return of the window
+sums over up to 387 um into its return register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 22 22
+
+   * - Tile ports
+     - Mode
+     - Max outside
+     - Min outside
+   * - ``core_rst_n``, ``in_data``, ``cfg_*``, ``scan_in``
+     - func
+     - 420 ps input
+     - 30 ps
+   * - ``in_valid``
+     - func
+     - 440 ps input
+     - 30 ps
+   * - ``out_wsum``, ``scan_out``
+     - func
+     - 330 ps output
+     - 0 ps
+   * - ``core_rst_n``, ``in_valid``, ``in_data``, ``cfg_*``
+     - shift
+     - 440 ps input
+     - 30 ps
+   * - ``out_wsum``
+     - shift
+     - 330 ps output
+     - 0 ps
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 2,400 ps both ways
+     - 0 ps
+
+``in_valid`` gets 20 ps more than the other inputs, because the top's valid
+register that drives it also loads the band's own valid pipeline. The tile's
+Liberty views give every signal input a transition limit of 160 ps, which the
+top's repair and sign-off hold. The tile of 1ca0101 was built with the earlier
+budgets (360 ps in, 260 ps out), and the tile under these budgets is not
+measured yet.
+
+Crossings and clock latency
+===========================
+
+The two clocks meet only inside the top. Control bits cross through two-flop
+synchronizers, and words cross only while a request and acknowledge pair holds
+them still. The constraints bound every path between the clocks to one
+``core_clk`` period without clock latency and check no hold between them, so
+the chip need give those paths no relation of its own.
+
+The core_clk crossings between the top and the tiles rest on the skew
+budgets below, which the chip must keep if it rebuilds or edits the top. Each
+measured column is from the run named, in flat timing of both routed levels at
+SS unless another corner is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 30 20
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - core_clk skew over every register of both levels
+     - 100 ps
+     - 86.9, 78.9 and 77.6 ps at SS, TT and FF
+     - fifth pass
+   * - skew between the top's crossing registers and the tiles' port
+       registers
+     - 40 ps
+     - 42.6, 46.9 and 50.8 ps at SS, TT and FF (open)
+     - fifth pass
+   * - share of it: the twelve tiles' clock pins
+     - 5 ps
+     - not measured yet
+     - closure
+   * - share of it: a tile's port and ``out_wsum`` registers
+     - 10 ps
+     - 35.0 ps (186.3 to 221.3 ps after the tile's clock pin)
+     - tile of 1ca0101, table read in the fifth pass
+   * - share of it: the top's crossing registers within their window
+     - 15 ps
+     - 26.1 ps (577.1 to 603.2 ps)
+     - fifth pass
+   * - share of it: derates on the clock paths that the two sides do not
+       have in common
+     - 10 ps
+     - not measured apart
+     -
+   * - hold margin left at the tile's inputs after skew
+     - 30 ps
+     - hold met over both levels, worst +8.8, +7.8 and +4.9 ps at SS, TT
+       and FF
+     - fifth pass
+
+The clock latency that the chip balances to is the insertion delay from the
+``core_clk`` pin to the block's sample registers, which the Liberty views
+carry. In the fifth pass the clock reached the top's 510 crossing registers,
+the input registers among them, at 577.1 to 603.2 ps at SS, and the tiles'
+4,044 port registers at 563.6 to 623.4 ps. The output registers were not
+reported apart. Inside the tile of 1ca0101 the clock tree latency was 237.3 ps
+at SS by its sign-off run, and the fifth pass read 197.3 ps as the mean over
+the tile's registers in its Liberty view.
+
+The closure replaces the top's clock to the tiles with a placed H-tree from a
+root beside the ``core_clk`` pin, with the band's tree tapped at its split
+node. Its latencies and every skew figure above are not measured yet, and the
+Liberty views will change with them.
 
 Resets
 ======
 
-``core_rst_n`` and ``fab_rst_n`` are synchronous, active low, and timed as data
-inputs of their own clocks. The chip should drive each from a register on the
-same clock. Each can be asserted alone at any time, including in mid-traffic,
-and its effect is given in *juliet-cpe interface*, section Resets.
+``core_rst_n`` and ``fab_rst_n`` are active low and synchronous, timed as data
+inputs of their own clocks with the budgets above. The chip should drive each
+from a register on the same clock. Both clocks must run while a reset is
+asserted.
 
-Power-on
-========
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 20 30
+
+   * - Reset
+     - Sampled low at edge X acts at
+     - Minimum width
+     - First transfer taken, if last sampled low at edge f
+   * - ``core_rst_n`` alone
+     - core edge X + 2, on the whole core domain at once
+     - 1 core_clk cycle
+     - the group sampled at core edge f + 3
+   * - ``fab_rst_n`` alone
+     - fabric edge X + 1
+     - 1 fab_clk cycle
+     - the address phase at fabric edge f + 2
+   * - both together
+     - as each above
+     - 8 fab_clk cycles of overlap
+     - as each above
+
+A core reset alone discards the groups in flight and keeps the last applied
+configuration, and a fabric reset alone returns the registers to their
+defaults without disturbing the core. Only both together return the core's
+working configuration to its defaults. The exact behavior is given in
+*juliet-cpe interface*, section Resets.
+
+At power-on:
 
 #. Start ``core_clk`` and ``fab_clk``.
-#. Hold ``core_rst_n`` and ``fab_rst_n`` low together for at least the width
-   given in *juliet-cpe interface*, section Both resets. The working
-   configuration then returns to its defaults.
-#. Release both resets, in either order.
-#. Send traffic. With the default configuration the block estimates the phase
-   with every tile enabled and the default penalties, so no register write is
-   needed to start.
+#. Hold ``core_rst_n`` and ``fab_rst_n`` low together for at least 8
+   ``fab_clk`` cycles.
+#. Release both, in either order.
+#. Send traffic. The defaults enable the estimator and every tile with the
+   default penalties and coefficients, so no register write is needed.
 #. To change the configuration, write the working registers, write CTRL with
    APPLY set, and wait for STATUS.APPLY_BUSY to clear.
 
 After a fabric reset alone the registers show their defaults while the core
-keeps the configuration it had. Software should apply again to bring the two
-back into agreement.
+keeps what it had, so software should apply again to bring them back into
+agreement.
 
 Power
 =====
 
-Each rail (VDD and VSS) is fed from the chip's bump field, a bump every 50 um
-in both directions, with the two rails offset by 25 um. Each bump lands as a
-16 um pad on the block's M9 straps. The block is designed for a static IR drop
-of at most 3% per rail within itself, so the chip's own grid drop adds to that.
+The chip feeds the block from its bump field. Each rail has a 16 um bump
+every 50 um in both directions, the VSS bumps are offset from the VDD bumps by
+25 um in x and y, and a VDD bump sits on the die's center. The block then
+lands 63 VDD bumps (9 columns by 7 rows) and 48 VSS bumps (8 by 6). Its supply
+pins are the M9 straps of each rail under each pad.
+
+========= ========== ========== ====================================================
+Layer     Direction  Width      Pitch and role
+========= ========== ========== ====================================================
+M9        vertical   1.6 um     three straps of a rail 5 um apart under each of its
+                                bump columns, columns 50 um apart, rails 25 um apart
+M8        horizontal 1.6 um     rails alternate every 5 um, so every bump row lies
+                                on a strap of its own rail
+M7        vertical   0.544 um   10.8 um, over the whole die
+M6        horizontal 0.288 um   5.4 um, over the whole die, joined to the tiles' M5
+M5        vertical   0.12 um    5.4 um in the band and channels, 2.976 um in a tile
+M1, M2    horizontal 0.018 um   followpin rails
+========= ========== ========== ====================================================
+
+The static IR-drop limit is 3% per rail from the bump pads down, and the drop
+ahead of the bumps is the chip's own. The two levels share it, because their
+drops add.
+
+======== ============ ================================= =================
+Level    Share        Measured                          Run
+======== ============ ================================= =================
+top      2.25%        VDD 1.83%, VSS 1.97%              fifth pass
+tile     0.75%        0.165%                            tile of 1ca0101
+both     3%           at most 2.14%                     sum of the two
+======== ============ ================================= =================
+
+The closure's floorplan moves the band and row 2, so the top's drop after the
+closure pass is not measured yet, and neither is the rebuilt tile's.
+
+Standard-cell power at full load is 294.5 mW at TT, and at idle and half load
+it is 8.07% and 56.01% of that (fifth pass, on the routed netlists and SPEF of
+both levels with the testbench's activity).
 
 Scan
 ====
 
-The block has 2N + 3 scan chains (27 for its 12 tiles), all on the west edge,
-and ``scan_en`` selects shift for both clocks. Every chain inverts, because the
-ASAP7 SDFH scan flop has only a QN output. The chains and their lengths are
-given in *juliet-cpe specification*, section Scan.
+Every flop is an ASAP7 SDFH scan flop, and the reset is synchronous, so scan
+needs no reset bypass. ``scan_en`` selects shift for both clocks and forces
+every clock gate on. The SDFH has only a QN output, so every chain inverts and
+a bit shifted through n flops arrives inverted n times. No chain mixes the two
+clocks, and no chain passes between the top's clock tree and a tile's, so
+there are no lockup latches.
 
-Views delivered
-===============
+================ ==================================== ========= =====================
+Scan bits        Chain                                Clock     Flops
+================ ==================================== ========= =====================
+2k, 2k + 1       the two chains of tile k             core_clk  1,453 and 1,454
+24, 25           the top's core chains, west and east core_clk  1,543 and 1,544
+26               the top's fabric chain               fab_clk   481
+================ ==================================== ========= =====================
 
-The Makefile builds every view from a clean checkout of the repository.
+Both clocks shift at up to 100 MHz (10 ns), and capture runs at speed in func.
+``scan_en`` is held by case analysis in each mode and is not timed as a
+signal, so the tester must settle it before the first shift or capture edge.
+In func the scan ports carry no data and are only bounded, as in the budget
+table above. The fifth pass flushed a pattern through all 27 chains of the
+routed netlists, every tile copy included.
+
+================ ====================== ======================= ================
+Shift mode       SS                     TT                      FF
+================ ====================== ======================= ================
+top, hold        +8.8 ps                +7.9 ps                 +6.5 ps
+flat, setup      +552.3 ps              +644.1 ps               +696.1 ps
+flat, hold       +8.8 ps                +7.8 ps                 +4.9 ps
+tile, hold       +17.0 ps               +11.8 ps                +3.2 ps
+================ ====================== ======================= ================
+
+The top and flat rows are from the fifth pass, the top's own in its sign-off
+run and the flat ones from both routed levels. The tile row is from the tile
+of 1ca0101.
+
+Registers
+=========
+
+The registers sit behind a 32-bit AHB-Lite slave on ``fab_clk`` with zero wait
+states. ``ahb_hreadyout`` is tied to 1, ``ahb_hresp`` to OKAY, and
+``ahb_htrans[0]`` is not read. The register map, the apply handshake and the
+outcome where requests meet are given in *juliet-cpe interface*, section
+Registers.
+
+Views
+=====
+
+``make handoff`` writes the views to build/handoff from the routed databases of
+both levels, and rebuilds first any stage whose inputs have changed. From a
+clean checkout, ``make -k signoff`` builds both levels to GDS, signs each off,
+runs the project's own checks and then writes the views, which takes several
+hours. Where the tile's sign-off run already exists, ``make -k signoff-top
+checks handoff SIGNOFF_TILE_RUN=`` carries on from it. The flow needs OpenROAD
+with OpenSTA, OpenROAD-flow-scripts at ``$FLOW_HOME``, Yosys and KLayout, and
+the sign-off runs need the machine's ``signoff`` command. The views are build
+results and are not committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 12 38 50
 
    * - View
+     - Files
      - Contents
    * - GDS
-     - Layout of the top and of the tile. The top refers to the tile by name,
-       so both are needed.
+     - juliet_cpe.gds, cpe_tile.gds
+     - Layout of each level. The top's takes in the tile and the standard
+       cells by cell name.
    * - LEF
-     - Abstract of the top and of the tile, with pins and obstructions up to
-       M9 and M5.
+     - juliet_cpe.lef, cpe_tile.lef
+     - Abstracts with pins and bloated obstructions, to M9 for the top and M5
+       for the tile.
    * - Liberty
-     - Timing model of each level, one file for each corner (SS at 0.63 V and
-       100 C, and the fast corner).
+     - juliet_cpe_slow.lib, juliet_cpe_typ.lib, juliet_cpe_fast.lib, and
+       the same three for cpe_tile
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C), each written in a session of its own, with propagated clocks and
+       no source latency. The SDC that each top model was written from sits
+       beside it.
    * - Netlist
-     - Verilog netlist of each level after routing, with scan.
+     - juliet_cpe.v, cpe_tile.v
+     - Routed Verilog with the scan chains, without taps and filler.
    * - SPEF
-     - Extracted parasitics of each level for each corner.
+     - juliet_cpe.spef, cpe_tile.spef
+     - One extraction of each level with the platform's rules and via
+       resistances, used at every corner.
    * - SDC
-     - Constraints of each level, one file for each mode (``func`` and
-       ``shift``).
-   * - Power
-     - Standard-cell power of the top at idle, half and full load, from
-       testbench activity.
+     - juliet_cpe_func.sdc, juliet_cpe_shift.sdc
+     - Constraints of the top by mode.
+
+The views now in build/handoff were written by ``make handoff`` from the
+fifth pass (*Rebuild from a clean checkout*), with the tile of 1ca0101.
+
+What is open
+============
+
+* The closure pass has not run. The hand-off views are still the fifth
+  pass's, with rows 0 and 2 mirrored, row 2's pins facing a channel along the
+  north edge and a band of 32.4 um. Their scan pins for tiles 0 to 7 are at
+  y = 128.41 to 132.88 um and for tiles 8 to 11 at 336.92 to 339.08 um. The
+  south pins and the west pins along the band are where this note puts them.
+* The tile has not been rebuilt or signed off with its new budgets, and the
+  top's clock to the tiles is not yet the H-tree.
+* The top is not signed off. Its sign-off run of the fifth pass ends SIGNOFF
+  OPEN, with 16 standard-cell pins up to 2.4% over their 320 ps transition
+  limit.
+* Flat timing of the fifth pass fails setup at SS by 33.8 ps into the tiles'
+  input hold buffers, where the top timed with the tile's Liberty views passes
+  (+0.8 ps), and the crossing skew is over 40 ps at every corner.
+* The outline is 1.21 to 1, where the requirement asks for a near-square top.
+* The SDC files take their reference for the budgets from the ``signoff``
+  tool's ``at_mean_arrival``, so a chip flow without that tool must put the
+  block's mean core_clk and fab_clk arrival in its place.
