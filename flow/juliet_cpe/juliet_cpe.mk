@@ -116,6 +116,16 @@ $(TOP)/cts.stamp: $(TOP)/5_1_cts.odb $(TOP_TILE_LIBS) $(TILE_PORT_LATENCY) const
 $(TOP)/5_cts.odb: $(TOP)/cts.stamp
 	$(call run_top_openroad,flow/juliet_cpe/cts.tcl,$(TOP)/logs/5_cts.log)
 
+# Picture of the core clock's distribution after the clock tree stage, drawn
+# with KLayout's Python module
+PYTHON_EXE ?= python3
+.PHONY: clock-image
+clock-image: $(TOP)/5_cts_clock.png
+$(TOP)/5_cts_clock.png: $(TOP)/5_cts.odb flow/juliet_cpe/clock_nets.tcl flow/juliet_cpe/clock_image.py
+	CLOCK_ODB=$< CLOCK_SEGMENTS=$(TOP)/5_cts_clock.txt \
+	  $(call run_top_openroad,flow/juliet_cpe/clock_nets.tcl,$(TOP)/logs/5_cts_clock.log)
+	$(PYTHON_EXE) flow/juliet_cpe/clock_image.py $(TOP)/5_cts_clock.txt $@
+
 $(TOP)/grt.stamp: $(TOP)/5_cts.odb $(TOP_TILE_LIBS) constraints/juliet_cpe_func.sdc \
     flow/juliet_cpe/grt.tcl flow/juliet_cpe/scan_hold.tcl flow/common/corners.tcl \
     flow/common/timed_liberty.tcl flow/common/stage.tcl FORCE
