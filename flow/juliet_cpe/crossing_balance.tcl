@@ -17,9 +17,10 @@
 
 set crossing_limit 40.0
 # Aim inside the window by this much, for the difference between the
-# placement estimate and the routed clock (the first H-tree trial's global
-# route read the worst pair 15 ps worse than the estimate)
-set crossing_margin 15.0
+# placement estimate and the routed clock. At 15 ps, on the H-tree's second
+# trial, units moved up to their parent nets slowed their neighbours, and the
+# rounds diverged to a worst pair of 127 ps.
+set crossing_margin 12.0
 
 proc read_port_latency {path} {
   set channel [open $path]
