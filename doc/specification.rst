@@ -746,6 +746,11 @@ is 6 to 10%. The ungated port and return registers are 4,044 of the 38,452
 flops (12 tiles of 2,907 and the top's 3,568) and toggle only their clock pins
 when idle, because the data they sample holds.
 
+Both ratios are judged at TT (0.7 V, 25 C), the corner at which the sign-off
+run reports the workload's power, so that every power figure handed off comes
+from the same libraries. SS (0.63 V, 100 C) is reported beside TT but not
+judged.
+
 Scan
 ====
 

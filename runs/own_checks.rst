@@ -72,6 +72,17 @@ Checks on the netlists and databases, each run on a temporary bad copy:
    * - ``scripts/utilization.tcl``
      - a missing or truncated database, and the two levels swapped
      - ``FAIL`` lines, exit 1
+   * - ``scripts/power_ratios.sh``
+     - on the synthesized netlists (SPEF ``none``, ``POWER_CLOCKS=ideal``):
+       the idle limit tightened to 4% (``POWER_IDLE_LIMIT=0.04``), and a copy
+       of tests/power/trace.vlt that leaves the tile's netlist untraced, in a
+       copy of the repository with its own build folder
+     - ``idle / full load = 4.4% (limit 4%) MISSED`` and ``POWER_RATIOS
+       FAIL``, exit 1; ``74030 of 1617758 cell pins annotated (4.58%)``,
+       ``fewer than 95% of the cell pins have activity`` and ``POWER_RATIOS
+       FAIL: activity of idle``, exit 2
 
-The power ratio script is described in tests/power/README.rst with its own
-failing inputs.
+The power ratio script is described in tests/power/README.rst. Its report
+step was also given a copy of build/power in which OpenSTA had taken one
+run's activity at SS from 62% of the pins, and stopped with ``sta takes the
+activity of only 61.8% of the pins from the SAIF``, exit 2.

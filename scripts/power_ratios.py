@@ -101,13 +101,14 @@ def read_saif(path):
     return scopes, duration
 
 
-# Structural Verilog as OpenROAD writes it
+# Structural Verilog as OpenROAD or Yosys writes it
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,:;=]")
 
 
 def tokens(text):
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
     return TOKEN.findall(text)
 
 
@@ -259,59 +260,202 @@ def command_saif(args):
     if share < args.min_share:
         print(f"fewer than {100 * args.min_share:.0f}% of the cell pins have activity", file=sys.stderr)
         return 1
+    with open(args.stats, "w") as handle:
+        json.dump({"run": args.run, "first": args.first, "last": args.last, "groups": args.groups,
+                   "window_ps": duration, "pins": pins, "annotated": annotated}, handle)
     return 0
 
 
-GROUPS = ("Clock", "Sequential", "Combinational")
-LOADS = (("idle", "idle"), ("half", "half load"), ("full", "full load"))
+CORNERS = ("TT", "SS")
+JUDGED_CORNER = "TT"
+LOADS = (("idle", "idle", "idle"), ("half", "half_load", "half load"), ("full", "workload", "full load"))
+LABELS = {load: label for load, _, label in LOADS}
+KINDS = ("internal", "switching", "leakage", "total")
+
+# The level sums must agree with the block's report to within this share
+AGREEMENT = 0.005
+
+# Least share of the cell pins that STA must take from a run's SAIF
+MIN_STA_SHARE = 0.95
 
 
-def read_power(path):
-    """Groups of report_power -format json, in W."""
+def read_json(path):
     with open(path) as handle:
         text = handle.read()
     start = text.find("{")
     if start < 0:
-        raise ValueError(f"{path}: no JSON power report")
-    power = json.loads(text[start:text.rfind("}") + 1])
-    for group in GROUPS + ("Total",):
-        for kind in ("internal", "switching", "leakage", "total"):
-            value = power[group][kind]
-            if not isinstance(value, (int, float)) or value != value or value < 0:
-                raise ValueError(f"{path}: {group} {kind} is {value}")
+        raise ValueError(f"{path}: no JSON")
+    return json.loads(text[start:text.rfind("}") + 1])
+
+
+def checked(value, what):
+    if not isinstance(value, (int, float)) or value != value or value < 0:
+        raise ValueError(f"{what} is {value}")
+    return value
+
+
+def read_design(path):
+    """Groups of report_power -format json, in W."""
+    power = read_json(path)
+    for group in ("Clock", "Sequential", "Combinational", "Total"):
+        for kind in KINDS:
+            checked(power[group][kind], f"{path}: {group} {kind}")
     if power["Total"]["total"] <= 0:
         raise ValueError(f"{path}: no power")
     return power
 
 
+def read_levels(path):
+    """Power of each level, of its clock network and of its ungated registers, in W."""
+    levels = read_json(path)
+    power = {}
+    for level in ("tile", "top"):
+        for part in ("", "_clock", "_ungated"):
+            values = levels[level + part]
+            if len(values) != len(KINDS):
+                raise ValueError(f"{path}: {level}{part} has {len(values)} values")
+            power[level + part] = {kind: checked(value, f"{path}: {level}{part} {kind}")
+                                   for kind, value in zip(KINDS, values)}
+    annotation = levels["annotation"]
+    share = annotation.get("saif", 0) / max(sum(annotation.values()), 1)
+    if share < MIN_STA_SHARE:
+        raise ValueError(f"{path}: sta takes the activity of only {100 * share:.1f}% of the pins from the SAIF "
+                         f"({annotation})")
+    return power, annotation
+
+
+def rows_of(corner_power, load):
+    """The three scopes' figures at one load: internal, switching, leakage, total, clock, ungated."""
+    design, levels = corner_power[load]
+    block = {kind: design["Total"][kind] for kind in KINDS}
+    block["clock"] = design["Clock"]["total"]
+    block["ungated"] = levels["tile_ungated"]["total"] + levels["top_ungated"]["total"]
+    scopes = {"block": block}
+    for level in ("top", "tile"):
+        scopes[level] = dict(levels[level])
+        scopes[level]["clock"] = levels[level + "_clock"]["total"]
+        scopes[level]["ungated"] = levels[level + "_ungated"]["total"]
+    return scopes
+
+
+def agree(corner, load, design, levels):
+    """The levels add up to the block, and the clock cells found to its clock group."""
+    total = design["Total"]["total"]
+    summed = levels["tile"]["total"] + levels["top"]["total"]
+    if abs(summed - total) > AGREEMENT * total:
+        raise ValueError(f"{corner} {load}: tile and top give {summed * 1e3:.4f} mW, the block {total * 1e3:.4f} mW")
+    clock = design["Clock"]["total"]
+    found = levels["tile_clock"]["total"] + levels["top_clock"]["total"]
+    if abs(found - clock) > AGREEMENT * clock + 1e-9:
+        raise ValueError(f"{corner} {load}: clock network cells give {found * 1e3:.4f} mW, "
+                         f"the clock group {clock * 1e3:.4f} mW")
+
+
+SCOPES = (("block", "Whole block (juliet_cpe with {tiles} tiles)"),
+          ("top", "Top (juliet_cpe without its tiles)"),
+          ("tile", "Tile (cpe_tile, the {tiles} copies together)"))
+
+
+def table(scope, title, power):
+    lines = [title,
+             f"{'corner':<7}{'load':<10}{'internal':>9}{'switching':>10}{'leakage':>9}{'total':>10}"
+             f"{'of full':>9}{'clock':>7}{'ungated':>9}",
+             f"{'':<17}{'(mW)':>9}{'(mW)':>10}{'(mW)':>9}{'(mW)':>10}{'(%)':>9}{'(%)':>7}{'(%)':>9}"]
+    for corner in CORNERS:
+        full = rows_of(power[corner], "full")[scope]["total"]
+        for load, _, label in LOADS:
+            row = rows_of(power[corner], load)[scope]
+            total = row["total"]
+            lines.append(f"{corner:<7}{label:<10}" + "".join(
+                f"{row[kind] * 1e3:>{width}.3f}" for kind, width in zip(KINDS, (9, 10, 9, 10)))
+                + f"{100 * total / full:>9.1f}{100 * row['clock'] / total:>7.1f}{100 * row['ungated'] / total:>9.1f}")
+    return lines
+
+
 def command_report(args):
-    powers = {}
-    for key, path in zip(("idle", "half", "full"), (args.idle, args.half, args.full)):
-        try:
-            powers[key] = read_power(path)
-        except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
-            print(f"POWER_RATIOS FAIL: unreadable power report: {error}")
-            return 2
+    power = {}
+    activity = {}
+    try:
+        cells = read_json(f"{args.dir}/{JUDGED_CORNER}.cells.json")
+        for load, run, _ in LOADS:
+            activity[load] = read_json(f"{args.dir}/{run}.activity.json")
+        for corner in CORNERS:
+            power[corner] = {}
+            for load, run, _ in LOADS:
+                design = read_design(f"{args.dir}/{corner}.{run}.power.json")
+                levels, annotation = read_levels(f"{args.dir}/{corner}.{run}.levels.json")
+                agree(corner, load, design, levels)
+                power[corner][load] = (design, levels)
+                activity[load][f"sta_{corner}"] = annotation
+        tiles = cells["tiles"]
+        ungated = cells["ungated"]
+        if not ungated["tile"] or not ungated["top"]:
+            raise ValueError(f"no ungated port or return registers found: {ungated}")
+    except (OSError, ValueError, KeyError, TypeError, json.JSONDecodeError) as error:
+        print(f"POWER_RATIOS FAIL: unreadable or inconsistent power report: {error}")
+        return 2
 
-    print(f"{'load':<10} {'clock':>9} {'sequential':>11} {'combinational':>14} {'leakage':>9} {'total':>9}  (mW)")
-    for key, label in LOADS:
-        power = powers[key]
-        row = [power[group]["total"] * 1e3 for group in GROUPS]
-        row += [power["Total"]["leakage"] * 1e3, power["Total"]["total"] * 1e3]
-        print(f"{label:<10} " + " ".join(f"{value:>{width}.3f}" for value, width in zip(row, (9, 11, 14, 9, 9))))
+    # Activity
+    runs = ["Activity from the testbench runs (gate-level simulation of both netlists)",
+            f"{'load':<10}{'bench run':<18}{'window (edges)':>15}{'groups':>8}{'cell pins annotated':>29}"
+            f"{'read by sta':>13}"]
+    for load, run, label in LOADS:
+        stats = activity[load]
+        sta = stats[f"sta_{JUDGED_CORNER}"]
+        sta_share = sta["saif"] / sum(sta.values())
+        runs.append(f"{label:<10}{'+test=' + stats['run']:<18}{stats['first']:>7} to {stats['last']:<4}{stats['groups']:>8}"
+                    f"{stats['annotated']:>11} of {stats['pins']:<7} ({100 * stats['annotated'] / stats['pins']:5.1f}%)"
+                    f"{100 * sta_share:>12.1f}%")
 
-    full = powers["full"]["Total"]["total"]
+    # Ratios
     verdict = "PASS"
-    for key, limit in (("idle", args.idle_limit), ("half", args.half_limit)):
-        ratio = powers[key]["Total"]["total"] / full
-        label = dict(LOADS)[key]
-        met = ratio <= limit
-        if not met:
-            verdict = "FAIL"
-        print(f"{label} / full load = {100 * ratio:.1f}% (limit {100 * limit:.0f}%) {'met' if met else 'MISSED'}")
-        print(f"FIGURE power_{key}_ratio_pct {100 * ratio:.2f}")
-    for key, _ in LOADS:
-        print(f"FIGURE power_{key}_mw {powers[key]['Total']['total'] * 1e3:.4f}")
+    ratios = []
+    figures = []
+    for corner in CORNERS:
+        judged = corner == JUDGED_CORNER
+        ratios.append(f"Ratios of the whole block at {corner}" + (" (judged)" if judged else " (reported only)"))
+        full = power[corner]["full"][0]["Total"]["total"]
+        for load, limit in (("idle", args.idle_limit), ("half", args.half_limit)):
+            ratio = power[corner][load][0]["Total"]["total"] / full
+            outcome = ""
+            if judged:
+                met = ratio <= limit
+                if not met:
+                    verdict = "FAIL"
+                outcome = f" (limit {100 * limit:.0f}%) " + ("met" if met else "MISSED")
+            ratios.append(f"  {LABELS[load]} / full load = {100 * ratio:.1f}%{outcome}")
+            suffix = "" if judged else f"_{corner.lower()}"
+            figures.append(f"FIGURE power_{load}_ratio_pct{suffix} {100 * ratio:.2f}")
+        for load, _, _ in LOADS:
+            suffix = "" if judged else f"_{corner.lower()}"
+            figures.append(f"FIGURE power_{load}_mw{suffix} {power[corner][load][0]['Total']['total'] * 1e3:.4f}")
+
+    # Report
+    header = [f"Standard-cell power of juliet_cpe with {tiles} tiles at TT (0.7 V, 25 C) and SS (0.63 V, 100 C)",
+              f"Netlists: {args.netlists[0]}, {args.netlists[1]}",
+              "Parasitics: " + ("none, pin loads only" if args.spef[0] == "none" else f"{args.spef[0]}, {args.spef[1]}"),
+              "Clocks: " + ("ideal, 20 ps at every clock pin" if args.clocks == "ideal" else "propagated"),
+              f"Cells: {cells['cells']}, flops {cells['flops']['tile'] + cells['flops']['top']} "
+              f"(tiles {cells['flops']['tile']}, top {cells['flops']['top']})",
+              f"Clock network: {cells['clock_cells']['tile']} cells in the tiles, {cells['clock_cells']['top']} in the top",
+              f"Ungated port and return registers: {ungated['tile']} in the tiles, {ungated['top']} in the top"
+              + (f", and {cells['gated_crossing']} such flops on gated clocks" if cells["gated_crossing"] else ""),
+              *([f"Clock net loads other than clock cells and register clocks: {cells['stray_clock_loads']}"]
+                if cells["stray_clock_loads"] else []),
+              "",
+              "Of full is the share of the same scope's full-load power at the same corner. Clock is the share",
+              "of the clock network (buffers, inverters and clock gates on the clock nets), and ungated the",
+              "share of the ungated port and return registers. Leakage is part of the total."]
+    report = header + [""] + runs + [""]
+    for scope, title in SCOPES:
+        report += table(scope, title.format(tiles=tiles), power) + [""]
+    report += ratios + [f"POWER_RATIOS {verdict}"]
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(report) + "\n")
+
+    print("\n".join(runs + [""] + table("block", SCOPES[0][1].format(tiles=tiles), power) + [""] + ratios))
+    print(f"tables of each level: {args.out}")
+    print("\n".join(figures))
     print(f"POWER_RATIOS {verdict}")
     return 0 if verdict == "PASS" else 1
 
@@ -333,13 +477,20 @@ def main():
     saif_parser.add_argument("--scope", required=True, help="scope name to write for the top")
     saif_parser.add_argument("--min-share", type=float, default=0.95)
     saif_parser.add_argument("--out", required=True)
+    saif_parser.add_argument("--stats", required=True, help="JSON of the run, its window and the pins annotated")
+    saif_parser.add_argument("--run", required=True, help="the bench run that gave the activity")
+    saif_parser.add_argument("--first", type=int, required=True, help="first edge of the window")
+    saif_parser.add_argument("--last", type=int, required=True, help="last edge of the window")
+    saif_parser.add_argument("--groups", type=int, required=True, help="valid groups in the window")
 
-    report_parser = commands.add_parser("report", help="power by group at each load, the ratios and the verdict")
-    report_parser.add_argument("--idle", required=True, help="power JSON of the idle run")
-    report_parser.add_argument("--half", required=True, help="power JSON of the half-load run")
-    report_parser.add_argument("--full", required=True, help="power JSON of the full-load run")
+    report_parser = commands.add_parser("report", help="power tables of both corners, the ratios and the verdict")
+    report_parser.add_argument("--dir", required=True, help="folder of the power and activity files")
     report_parser.add_argument("--idle-limit", type=float, required=True, help="largest idle / full load")
     report_parser.add_argument("--half-limit", type=float, required=True, help="largest half / full load")
+    report_parser.add_argument("--netlists", nargs=2, required=True, help="top and tile netlists")
+    report_parser.add_argument("--spef", nargs=2, required=True, help="top and tile SPEF, or none")
+    report_parser.add_argument("--clocks", required=True, choices=("propagated", "ideal"))
+    report_parser.add_argument("--out", required=True, help="report file")
 
     args = parser.parse_args()
     if args.command == "window":

@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# Standard-cell power of juliet_cpe at idle, half and full load, and the load ratios
+# Standard-cell power of juliet_cpe at idle, half and full load at TT and SS, and the load ratios
 #
 # usage: scripts/power_ratios.sh [TOP_NETLIST TILE_NETLIST [TOP_SPEF TILE_SPEF]]
 #
 # Defaults are the routed views, build/juliet_cpe/6_final.{v,spef} and
 # build/cpe_tile/6_final.{v,spef}. SPEF paths of "none" leave out the wires.
 # POWER_IDLE_LIMIT and POWER_HALF_LIMIT can tighten the ratios (0.15, 0.60).
-# POWER_CLOCKS=ideal is for netlists without a clock tree.
+# POWER_CLOCKS=ideal is for netlists without a clock tree. POWER_JOBS (2)
+# caps the compile jobs and the STA sessions that run at once.
+# The tables go to build/power/power_report.txt.
 # Exit status: 0 both ratios met, 1 a ratio missed, 2 the check could not run.
 set -euo pipefail
 
@@ -14,6 +16,7 @@ cd "$(dirname "$0")/.."
 
 fail() {
   echo "POWER_RATIOS FAIL: $*"
+  kill $(jobs -p) 2> /dev/null || true
   exit 2
 }
 
@@ -63,6 +66,8 @@ import json
 clocks = {clock["port"]: clock["period_ns"] for clock in json.load(open("design.json"))["clocks"]}
 print(clocks["core_clk"], clocks["fab_clk"])') || fail "clock periods in design.json"
 
+parallel=${POWER_JOBS:-2}
+[[ $parallel =~ ^[1-9][0-9]*$ ]] || fail "POWER_JOBS is a positive count, not $parallel"
 out=build/power
 sim=$out/sim
 mkdir -p "$sim"
@@ -77,7 +82,7 @@ if [ ! -x "$sim/obj/power_sim" ] || [ "$(cat "$sim/stamp" 2> /dev/null)" != "$st
   # Netlist nets such as _01234_ are traced only with --trace-underscore. The
   # cold code, whose trace declarations run to 20,000 calls a function, took
   # over 14 minutes a file at -O1, so it is compiled without optimization.
-  timeout 7200 verilator --binary --timing --trace-saif --trace-underscore -j 3 \
+  timeout 7200 verilator --binary --timing --trace-saif --trace-underscore -j "$parallel" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
     --top-module juliet_cpe_power_tb --Mdir "$sim/obj" -o power_sim \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
@@ -114,29 +119,42 @@ for run in idle half_load workload; do
 
   timeout 1800 python3 scripts/power_ratios.py saif --start "$sim/$run.start.saif" --end "$sim/$run.end.saif" \
     --netlist "$top_netlist" "$tile_netlist" --top juliet_cpe \
-    --sim-scope juliet_cpe_power_tb/bench/dut --scope dut --out "$out/$run.saif" > "$out/$run.activity.log" 2>&1 \
-    || fail "activity of $run, see $out/$run.activity.log"
+    --sim-scope juliet_cpe_power_tb/bench/dut --scope dut --out "$out/$run.saif" \
+    --stats "$out/$run.activity.json" --run "$run" --first "$first" --last "$last" --groups "$groups" \
+    > "$out/$run.activity.log" 2>&1 || fail "activity of $run, see $out/$run.activity.log"
   sed 's/^/  /' "$out/$run.activity.log"
   rm -f "$sim/$run.start.saif" "$sim/$run.end.saif"
 done
 
-# Power, one STA session for the three runs
-echo "power at TT, $clocks clocks (log $out/sta.log)"
-start=$SECONDS
+# Power at each corner, one STA session for the three runs
 tiles=$(python3 -c '
 import sys
 words = [line for line in open(sys.argv[1]) if not line.startswith("//")]
 print(int(words[1], 16))' tests/cases/workload.hdr) || fail "no NUM_TILES in tests/cases/workload.hdr"
-rm -f "$out"/*.power.json
-POWER_TOP_NETLIST=$top_netlist POWER_TILE_NETLIST=$tile_netlist POWER_TILES=$tiles \
-  POWER_TOP_SPEF=$top_spef POWER_TILE_SPEF=$tile_spef \
-  POWER_CORE_PS=$(python3 -c "print($core_ns * 1000)") POWER_FABRIC_PS=$(python3 -c "print($fabric_ns * 1000)") \
-  POWER_CLOCKS=$clocks POWER_SAIF_SCOPE=dut POWER_RUNS="idle half_load workload" POWER_DIR=$out \
-  timeout 3600 sta -no_init -no_splash -exit scripts/power_ratios.tcl > "$out/sta.log" 2>&1 \
-  || fail "sta failed or timed out, see $out/sta.log"
-grep -q '^POWER_DONE' "$out/sta.log" || fail "sta stopped early, see $out/sta.log"
-bare=$(sed -n 's/^Found \([0-9]*\) unannotated drivers.*/\1/p' "$out/sta.log" | head -1)
+rm -f "$out"/*.power.json "$out"/*.levels.json "$out"/*.cells.json "$out/power_report.txt"
+echo "power at TT and SS, $clocks clocks (logs $out/sta_TT.log, $out/sta_SS.log)"
+start=$SECONDS
+declare -A sessions=()
+for corner in TT SS; do
+  POWER_CORNER=$corner POWER_TOP_NETLIST=$top_netlist POWER_TILE_NETLIST=$tile_netlist POWER_TILES=$tiles \
+    POWER_TOP_SPEF=$top_spef POWER_TILE_SPEF=$tile_spef \
+    POWER_CORE_PS=$(python3 -c "print($core_ns * 1000)") POWER_FABRIC_PS=$(python3 -c "print($fabric_ns * 1000)") \
+    POWER_CLOCKS=$clocks POWER_SAIF_SCOPE=dut POWER_RUNS="idle half_load workload" POWER_DIR=$out \
+    timeout 5400 sta -no_init -no_splash -exit scripts/power_ratios.tcl > "$out/sta_$corner.log" 2>&1 &
+  sessions[$corner]=$!
+  if [ "$parallel" -lt 2 ]; then
+    wait "${sessions[$corner]}" || fail "sta at $corner failed or timed out, see $out/sta_$corner.log"
+  fi
+done
+for corner in TT SS; do
+  if [ "$parallel" -ge 2 ]; then
+    wait "${sessions[$corner]}" || fail "sta at $corner failed or timed out, see $out/sta_$corner.log"
+  fi
+  grep -q '^POWER_DONE' "$out/sta_$corner.log" || fail "sta at $corner stopped early, see $out/sta_$corner.log"
+done
+bare=$(sed -n 's/^Found \([0-9]*\) unannotated drivers.*/\1/p' "$out/sta_TT.log" | head -1)
 echo "  ${bare:-all} drivers without parasitics, $((SECONDS - start)) s"
 
-python3 scripts/power_ratios.py report --idle "$out/idle.power.json" --half "$out/half_load.power.json" \
-  --full "$out/workload.power.json" --idle-limit "$idle_limit" --half-limit "$half_limit"
+python3 scripts/power_ratios.py report --dir "$out" --idle-limit "$idle_limit" --half-limit "$half_limit" \
+  --netlists "$top_netlist" "$tile_netlist" --spef "$top_spef" "$tile_spef" --clocks "$clocks" \
+  --out "$out/power_report.txt"

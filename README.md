@@ -125,7 +125,7 @@ bad input ([Own checks seen to fail](runs/own_checks.rst)).
 | `scripts/utilization.tcl` | cell area over core area of each level (report only) |
 | `scripts/scan_flush.sh` | a pattern through all 27 chains of the routed netlists, each chain's length, and every flop on a chain |
 | `scripts/reset_x_check.sh [--netlist]` | four-state simulation in Icarus: no control output unknown after reset, on the RTL (in CI) or the routed netlists |
-| `scripts/power_ratios.sh` | standard-cell power at idle, half and full load from the testbench's activity on the routed netlists (idle at most 15%, half load at most 60% of full load) |
+| `scripts/power_ratios.sh` | standard-cell power at idle, half and full load from the testbench's runs `idle`, `half_load` and `workload` on the routed netlists and SPEF, at TT and SS: tables for the tile, the top and the whole block (internal, switching and leakage power, the clock network's share, the ungated port and return registers' share) in build/power/power_report.txt, with the share of cell pins annotated from each run (at least 95%); idle at most 15% and half load at most 60% of full load at TT |
 
 ## Status
 
