@@ -150,6 +150,29 @@ set band_feed [tree_buffer $block clock_band_feed [dict get $channel_nets 0] $tr
 [$band_root findITerm A] disconnect
 [$band_root findITerm A] connect $band_feed
 
+# The band's tree stage repaired the run from the clock pin to the band's
+# root with buffers, which now drive nothing and go.
+set unused 1
+set removed 0
+while {$unused} {
+  set unused 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] > 0 || [llength [$output getBTerms]] > 0} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    } else {
+      odb::dbInst_destroy $inst
+    }
+    incr removed
+    set unused 1
+  }
+}
+puts "buffers that drove nothing, removed: $removed"
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 

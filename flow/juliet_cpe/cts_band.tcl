@@ -38,35 +38,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair at placement buffers the clock ports' long nets. Those buffers go
-# and their loads come back to the port's net, since the builder left the
-# chain on core_clk driving nothing on the first trial of the band's root.
-set unbuffered 0
-foreach port {core_clk fab_clk} {
-  set net [[$block findBTerm $port] getNet]
-  set found 1
-  while {$found} {
-    set found 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      foreach load [$output getITerms] {
-        if {[$load isInputSignal]} {
-          $load disconnect
-          $load connect $net
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      incr unbuffered
-      set found 1
-      break
-    }
-  }
-}
-puts "buffers taken off the clock ports' nets: $unbuffered"
-
 # Band root
 # The band's registers and clock gates hang from a root above the middle of
 # the band, under the channel between columns 1 and 2, which the tiles' tree
