@@ -57,99 +57,19 @@ foreach file $inputs {
   }
 }
 
-# Cell libraries of the corner
-# Every file is named, because SIMPLE_RVT_FF_nldm_211120 is a link to the
-# 250407 release and a glob would read that library twice. The sequential
-# libraries are copies whose clock gates pass an edge unconditionally, since
-# OpenSTA drops the gates' conditional arcs (flow/common/timed_liberty.tcl).
-source flow/common/timed_liberty.tcl
-suppress_msg 1212
-foreach vt {LVT RVT SLVT} {
-  foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${release}.lib.gz
-  }
-  read_liberty [timed_sequential_liberty $vt $corner]
-}
-
-# Netlists, the tile linked into every copy
-# A cell without a Liberty view stops the link, so the netlists must be
-# written without taps and fill.
-read_verilog $top_netlist
-read_verilog $tile_netlist
-if {[catch {link_design -no_black_boxes juliet_cpe} linked] || !$linked} {
-  fail "juliet_cpe does not link with the tile's netlist and the corner's cells (warnings above)"
-}
-
-# The top carries two scan chains for each tile and three of its own, so the
-# width of scan_in tells how many copies the netlist must hold.
-set chains [llength [get_ports -quiet {scan_in[*]}]]
-set tile_count [expr {($chains - 3) / 2}]
-if {$tile_count < 1 || $chains != 2 * $tile_count + 3} {
-  fail "scan_in has $chains bits, which fits no tile count"
-}
-set tiles {}
-for {set k 0} {$k < $tile_count} {incr k} {
-  set tile [get_cells -quiet "g_tile\\\[$k\\\].u_tile"]
-  if {$tile eq "" || [get_property $tile ref_name] ne "cpe_tile" || [$tile is_leaf]} {
-    fail "g_tile\[$k\].u_tile is not a linked copy of cpe_tile"
-  }
-  lappend tiles $tile
-}
-set copies [get_cells -quiet -filter "ref_name == cpe_tile" *]
-if {[llength $copies] != $tile_count} {
-  fail "the top holds [llength $copies] copies of cpe_tile, its scan ports $tile_count"
-}
+# Corner, link and parasitics (scripts/timing_session.tcl)
+source scripts/timing_session.tcl
+read_corner_cells $corner
+set tiles [link_top $top_netlist $tile_netlist]
+set tile_count [llength $tiles]
 puts "juliet_cpe linked with $tile_count copies of cpe_tile ($label)"
-
-# Parasitics, the tile's own for every copy
 if {$with_parasitics} {
-  read_spef $top_spef
-  foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $tile_spef
-  }
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation]} {
-    fail "report_parasitic_annotation gave no counts: [string range $annotation 0 200]"
-  }
-
-  # A driver without loads (an unused input, a dead inverter) has no net to
-  # extract, so only loaded drivers count.
-  set missing {}
-  set partial {}
-  foreach line [split $annotation "\n"] {
-    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
-      set bucket [expr {$partly eq "" ? "missing" : "partial"}]
-    } elseif {[regexp {^ (\S+)$} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        set pin [sta::get_port_pin [get_ports $name]]
-      }
-      set loads 0
-      set connected [$pin connected_pin_iterator]
-      while {[$connected has_next]} {
-        incr loads [[$connected next] is_load]
-      }
-      $connected finish
-      if {$loads || $bucket eq "partial"} {
-        lappend $bucket $name
-      }
-    }
-  }
-  if {[llength $missing] || [llength $partial]} {
-    fail "[llength $missing] loaded drivers have no parasitics and [llength $partial] only some ([lrange [concat $missing $partial] 0 4])"
-  }
+  read_parasitics $top_spef $tile_spef $tiles
   puts "parasitics: $top_spef, and $tile_spef in each copy, every loaded driver annotated"
 } else {
   puts "parasitics: none read (FLAT_NO_SPEF), so wires are ideal and the figures only try the script"
 }
-
-# Constraints, with clocks propagated through the built trees
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+read_constraints $sdc
 
 # Registers by instance, and the tile copy or top each sits in
 set register_of {}
@@ -220,21 +140,7 @@ if {![llength $top_crossing] || ![llength $tile_port]} {
   fail "no crossing registers found ([llength $top_crossing] in the top, [llength $tile_port] in the tiles)"
 }
 
-# With scan_en held at 1, OpenSTA passes no rising edge through an ICG, and
-# every register behind a clock gate would go untimed in shift mode. The case
-# is moved from the port to the scan flops, so the gates' test pins stay free
-# and their clocks pass as they do on silicon while the chains shift.
-if {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]] eq "1"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
-    if {![string match ICG* [get_property [$pin instance] ref_name]]} {
-      lappend scan_enables $pin
-    }
-  }
-  set_case_analysis 1 $scan_enables
-  puts "scan_en held at 1 on [llength $scan_enables] scan flops, clock gates' SE left free"
-}
+free_clock_gates
 
 # Setup and hold across the hierarchy
 set setup_slack [sta::worst_slack -max]

@@ -15,11 +15,14 @@ proc timed_sequential_liberty {vt corner} {
   if {$removed != 40} {
     error "$name: $removed conditional clock gate arcs, 40 expected"
   }
+  # Sessions that run side by side write the same copy, so each writes its
+  # own file and renames it into place, and none reads a half-written one.
   set path build/cells/liberty/$name
   file mkdir [file dirname $path]
-  set channel [open $path w]
+  set channel [open $path.[pid] w]
   puts -nonewline $channel $text
   close $channel
+  file rename -force $path.[pid] $path
   return $path
 }
 
