@@ -8,7 +8,10 @@
 # the cells keep their footprints and pins, and no wire changes. On each
 # chain's first flop, the input buffers and the flop go to RVT (slower data),
 # and the clock gate and buffers of its own gated branch go to SLVT (earlier
-# capture clock).
+# capture clock). A first flop without a gate of its own is a port register
+# on the port branch, whose Q also starts functional paths: at RVT it failed
+# setup at SS by 36.9 ps into the rotator, so it keeps its Vt, and global
+# route's hold repair covers its shift budget instead.
 
 source flow/common/stage.tcl
 
@@ -88,7 +91,6 @@ if {[llength $first_flops] == 0} {
 
 # The flop, then its clock back through buffers to its clock gate
 foreach flop $first_flops {
-  swap_vt $flop R
   set branch {}
   set net [[$flop findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -110,9 +112,10 @@ foreach flop $first_flops {
     }
   }
   if {[llength $branch] == 0 || ![regexp {^ICG} [[[lindex $branch end] getMaster] getName]]} {
-    puts "[$flop getName]: no clock gate of its own, clock left as it is"
+    puts "[$flop getName]: no clock gate of its own, flop and clock left as they are"
     continue
   }
+  swap_vt $flop R
   foreach inst $branch {
     swap_vt $inst SL
   }
