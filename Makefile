@@ -171,7 +171,7 @@ clean-tile:
 # Sign-off of both levels and the project's own checks (outside CI; hours).
 # Run as `make -k signoff`, so that one failing check does not stop the rest.
 
-.PHONY: signoff signoff-tile signoff-top checks flat-timing slvt-share utilization \
+.PHONY: signoff signoff-tile signoff-top checks flat-timing view-vs-flat view-vs-flat-case slvt-share utilization \
   scan-flush reset-x-netlist power-ratios
 signoff: signoff-tile signoff-top checks handoff
 
@@ -194,7 +194,7 @@ signoff-top: $(SIGNOFF_TILE_RUN) $(TOP)/6_final.odb $(TOP)/6_final.gds tile-view
 
 ROUTED := $(TILE)/6_final.v $(TILE)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.spef
 
-checks: flat-timing slvt-share utilization scan-flush reset-x-netlist power-ratios
+checks: flat-timing view-vs-flat slvt-share utilization scan-flush reset-x-netlist power-ratios
 
 # Flat timing on the global routes' netlists and estimated parasitics, to
 # judge a pass before its detailed route. SS, func; the figures are an
@@ -211,6 +211,26 @@ flat-timing: $(ROUTED)
 	  scripts/flat_timing.sh $$corner $$mode > /dev/null || status=1; \
 	  tail -n 12 build/flat_timing/flat_timing_$${mode}_$$corner.log | grep -E '^(ok|FAIL|PASS)'; \
 	done; done; exit $$status
+
+view-vs-flat: $(ROUTED) tile-views
+	status=0; for run in SS:func TT:func FF:func SS:shift FF:shift; do \
+	  corner=$${run%:*}; mode=$${run#*:}; \
+	  scripts/view_vs_flat.sh $$corner $$mode > /dev/null || status=1; \
+	  grep -E '^(pins:|setup|hold|PASS|FAIL)' build/view_vs_flat/view_vs_flat_$${mode}_$$corner.log || true; \
+	done; exit $$status
+
+# The same check on a copy of the slow view whose in_data[40] setup is 500 ps
+# optimistic. It must end in a miss (exit 1) that names that pin.
+view-vs-flat-case: $(ROUTED) tile-views
+	mkdir -p build/checks
+	tclsh tests/cases/optimistic_view.tcl $(TOP)/tile/cpe_tile_slow.lib build/checks/cpe_tile_slow_optimistic.lib 'in_data[40]' 500
+	status=0; TILE_VIEW=build/checks/cpe_tile_slow_optimistic.lib VIEW_REPORT_DIR=build/checks/view_vs_flat \
+	  scripts/view_vs_flat.sh SS func > build/checks/view_vs_flat_case.log || status=$$?; \
+	grep -E '^(setup|hold|PASS|FAIL)' build/checks/view_vs_flat_case.log || true; \
+	if [[ $$status -ne 1 ]] || ! grep -qE '^setup worst optimism \+[0-9.]+ ps at g_tile\[[0-9]+\]\.u_tile/in_data\[40\] ' \
+	    build/checks/view_vs_flat_case.log; then \
+	  echo "FAIL the view check did not catch the optimistic in_data[40] (exit $$status)"; exit 1; \
+	fi
 
 slvt-share: $(TILE)/6_final.odb $(TOP)/6_final.odb
 	mkdir -p build/signoff

@@ -64,6 +64,16 @@ Checks on the netlists and databases, each run on a temporary bad copy:
        path
      - a ``FAIL`` line naming the cause (for example ``23964 loaded drivers
        have no parasitics``, ``no result after 20 s``), exit 1
+   * - ``scripts/view_vs_flat.sh``
+     - a copy of the slow view whose ``in_data[40]`` setup is 500 ps
+       optimistic (tests/cases/optimistic_view.tcl, as ``make
+       view-vs-flat-case`` runs it), a missing typical view, a tile SPEF cut
+       short, a tolerance relaxed to 5 ps, a 30 s time-out, no ``sta`` on
+       the path, a corner that does not exist
+     - ``setup worst optimism +526.58 ps at g_tile[10].u_tile/in_data[40]
+       (view 599.33, flat 72.75)`` and ``FAIL view_vs_flat func SS``, exit 1,
+       for the first; a ``FAIL`` line naming the cause (for example ``the
+       flat session gave no result after 30 s``), exit 2, for the rest
    * - ``scripts/slvt_share.tcl``
      - a 20% limit, a loosened limit, a top database with one tile removed,
        a missing database
@@ -81,6 +91,11 @@ Checks on the netlists and databases, each run on a temporary bad copy:
        FAIL``, exit 1; ``74030 of 1617758 cell pins annotated (4.58%)``,
        ``fewer than 95% of the cell pins have activity`` and ``POWER_RATIOS
        FAIL: activity of idle``, exit 2
+
+The view check was tried on the trial data of *Tile views against flat
+timing, trial*, where the genuine views already fail. The bad view counts as
+caught because the check names ``in_data[40]`` as the worst pin, exactly
+500 ps above its optimism with the genuine view (+26.58 ps).
 
 The power ratio script is described in tests/power/README.rst. Its report
 step was also given a copy of build/power in which OpenSTA had taken one

@@ -64,7 +64,7 @@ elapsed=$((SECONDS - started))
 for side in view flat; do
   session_log=$report_dir/${side}_${mode}_$corner.log
   table=$report_dir/${side}_${mode}_$corner.tsv
-  grep -E '^(FAIL|pins:|juliet_cpe linked|scan_en held)' "$session_log" | sed "s/^/$side: /" | tee -a "$log"
+  grep -E '^(FAIL|Error|pins:|juliet_cpe linked|scan_en held)' "$session_log" | head -n 8 | sed "s/^/$side: /" | tee -a "$log"
   if [[ ${status[$side]} -eq 124 ]]; then
     cannot_run "the $side session gave no result after $limit s"
   elif [[ ${status[$side]} -ne 0 ]]; then

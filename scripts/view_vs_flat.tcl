@@ -84,9 +84,9 @@ proc far_loads {pin} {
 
 # Worst setup and hold slack of the paths through a tile pin, none if untimed
 # A pin's slack property is taken at its vertex, and away from an endpoint it
-# can differ from the worst path (by 51.7 ps at an out_wsum pin, under clock
-# reconvergence pessimism removal), while a search with -through costs a
-# whole filtered update per pin (1.3 s flat). So the worst paths into each
+# can differ from the worst path (by 51.7 ps at an out_wsum pin in a trial),
+# while a search with -through costs a whole filtered update per pin (1.3 s
+# flat). So the worst paths into each
 # endpoint behind the pin are listed, most critical first, and the first one
 # that crosses the pin counts. Where all of the listed paths miss the pin,
 # and there may be more, a search with -through settles it.

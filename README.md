@@ -51,9 +51,15 @@ commit fb1fdcb, and what has not:
 * A tile clock tree with a branch of its own for the port registers was tried
   and not kept: its first run put the main tree's mean latency at 1,599 ps at
   SS, with the port registers spread over 180 ps.
+* The tile's Liberty views are now compared with flat timing pin by pin
+  (`scripts/view_vs_flat.sh`, `make view-vs-flat`), but not yet on routed
+  data. On a trial with estimated parasitics the views are optimistic at
+  nearly every tile pin, at SS by up to 36 ps in setup and 24 ps in hold on
+  the functional pins, and at FF by up to 17 ps in hold
+  ([Tile views against flat timing, trial](runs/view_vs_flat_trial.rst)).
 * Still open from the closure: the top's slew violators (signoff/pending),
-  flat setup (-33.8 ps at SS) and crossing skew (42.6 to 50.8 ps), the
-  comparison of the tile's views with flat timing, and a testbench check of
+  flat setup (-33.8 ps at SS) and crossing skew (42.6 to 50.8 ps), views that
+  time the tile's pins no worse than flat timing, and a testbench check of
   clock-gating activity (mutants 8 and 25 survive).
 
 ## Test command
@@ -121,6 +127,7 @@ bad input ([Own checks seen to fail](runs/own_checks.rst)).
 | Script | Checks |
 |---|---|
 | `scripts/flat_timing.sh CORNER MODE` | setup and hold of the top linked with every tile copy and its SPEF (sta, one corner a session), skew over every register of both levels (100 ps), skew between each crossing's launch and capture registers (40 ps) |
+| `scripts/view_vs_flat.sh CORNER MODE` | worst setup and hold slack through every pin of every tile copy, with the tile's Liberty view of the corner and flat (sta, a session each); a miss wherever the view's slack is higher than flat |
 | `scripts/slvt_share.tcl` | SLVT cells over all cells of the top and every tile copy (28%) |
 | `scripts/utilization.tcl` | cell area over core area of each level (report only) |
 | `scripts/scan_flush.sh` | a pattern through all 27 chains of the routed netlists, each chain's length, and every flop on a chain |
