@@ -196,13 +196,14 @@ ROUTED := $(TILE)/6_final.v $(TILE)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final
 
 checks: flat-timing view-vs-flat slvt-share utilization scan-flush reset-x-netlist power-ratios
 
-# Flat timing on the global routes' netlists and estimated parasitics, to
-# judge a pass before its detailed route. SS, func; the figures are an
-# estimate and don't count for sign-off.
+# Flat timing on the top's global route (netlist and estimated parasitics)
+# with the routed tile, whose views the top was built with, to judge a pass
+# before its detailed route. SS, func; the figures are an estimate and don't
+# count for sign-off.
 .PHONY: flat-estimate
-flat-estimate: $(TILE)/6_1_grt.odb $(TOP)/6_1_grt.odb
-	TOP_NETLIST=$(TOP)/6_1_grt.v TILE_NETLIST=$(TILE)/6_1_grt.v \
-	  TOP_SPEF=$(TOP)/6_1_grt_slow.spef TILE_SPEF=$(TILE)/6_1_grt_slow.spef FLAT_REPORT_DIR=build/flat_estimate \
+flat-estimate: $(TILE)/6_final.v $(TILE)/6_final.spef $(TOP)/6_1_grt.odb
+	TOP_NETLIST=$(TOP)/6_1_grt.v TILE_NETLIST=$(TILE)/6_final.v \
+	  TOP_SPEF=$(TOP)/6_1_grt_slow.spef TILE_SPEF=$(TILE)/6_final.spef FLAT_REPORT_DIR=build/flat_estimate \
 	  scripts/flat_timing.sh SS func > /dev/null || true
 	grep -E '^(ok|FAIL|FIGURE)' build/flat_estimate/flat_timing_func_SS.log
 
