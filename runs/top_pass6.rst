@@ -1,0 +1,171 @@
+Top, sixth pass: array turned and the tiles' clock as an H-tree
+===============================================================
+
+The fifth pass (*Top, fifth pass: crossing registers balanced to the tiles'
+window*) routed clean but failed flat setup by 33.8 ps at SS and left the
+crossing skew at 42.6 to 50.8 ps. Its top row of tiles faced the die's north
+edge, its tiles' clock came from the stock tree builder with chains of delay
+buffers, and each tile's port registers hung on the tile's stock tree 35 ps
+apart. This pass changes all three (*juliet-cpe specification*, Array and
+band, Clock distribution, Tile), and the review of those sections gave R16 to
+R23 (*juliet-cpe design review*).
+
+The tile's port branch
+----------------------
+
+``flow/cpe_tile/cts.tcl`` takes the 317 port registers and the ``out_wsum``
+registers' clock gate off the stock tree before it runs, and builds their
+branch after it (commit d6643ce). Trials on one placement of the tile, all at
+SS on the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Port registers' clock
+     - Result
+   * - leaves sorted by x, one spine buffer
+     - 280.0 to 298.3 ps
+     - 18.3 ps: leaves mixed registers 60 um apart in y
+   * - binary tree at centroids, leaves stepped down in drive
+     - 272.7 to 280.1 ps
+     - 7.4 ps without the ``out_wsum`` registers, which sat 20 ps later
+       behind their gate on the stock tree
+   * - the same with the gate as a leaf of the tree
+     - 274.5 to 306.9 ps
+     - 32.4 ps: the gate was counted as a leaf and resized, and the
+       step-by-step search diverged
+   * - nodes half way between their children
+     - 257.4 to 275.3 ps
+     - 17.9 ps
+   * - centroids, gate placed by search, each leaf's drive by search
+     - 291.7 to 300.9 ps
+     - 9.2 ps, mean 295.2 ps against the core registers' 295.7 ps (kept)
+
+The kept branch hangs the gate straight from the node one level above its
+leaves' parent (port_clock_tree_0_1), the nearest of 18 choices at -6.4 ps
+against the leaves, and needs one delay buffer in its chain. The stage's log counts 15 port registers
+"behind other gates": these are the gate's own registers, counted again once
+the gate had moved, and a query of the clock tree database finds all 333 on
+the branch.
+
+The top's clock trials
+----------------------
+
+The top's stages ran on a trial build with the tile's views and latency table
+written from the tile's clock tree database (placement estimate, no SPEF), so
+the figures judge the structure and not sign-off. The H-tree put the tiles'
+clock pins within 2.8 ps of each other at SS (448.5 to 451.3 ps with derate).
+
+``make flat-estimate`` times the global route's netlists and estimated
+parasitics flat (SS, func). The first trial estimated the clock wires as M6
+for the tiles and M5 for the band, as the fifth pass did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Flat setup
+     - Crossing skew
+     - Note
+   * - M6 for the H-tree, M5 for the band
+     - -156.0 ps
+     - 71.1 ps
+     - band 55 ps early. A resistance-aware global route read the tiles'
+       pins and the band's registers within 3 ps of an M6 estimate
+   * - M6 for both, global route's own parasitics
+     - -15.2 ps
+     - 41.1 ps
+     - worst setup on the valid's distribution to tile 10
+   * - the same, 20 ps setup margin at global route
+     - -0.7 ps
+     - 41.0 ps
+     - kept for the real build
+
+A crossing margin of 15 ps (from 12 ps) made the crossing balance's rounds
+diverge to a worst pair of 127 ps and was not kept. The band's tree stage
+repairs the run from the clock pin to the band's root with three buffers,
+which drive nothing once the root is fed from C01; the clock tree stage now
+removes them, since the finishing stage stops on a cell that drives nothing.
+
+The earlier flat estimates from a fresh global route of the saved database,
+without the stage's own layer adjustments and repair, read the configuration
+buses to tile 11 at up to -173.5 ps. The stage's own parasitics, which
+``flow/juliet_cpe/grt.tcl`` now writes, did not show that path.
+
+The build
+---------
+
+The tile and the top were then built by ``make`` in the main build folder
+from commit efb685b on (the tile's port branch d6643ce, its global route's
+shift hold budget 33aa8b6 and its finishing ECO efb685b; the top's stages
+c0805a6 to b578166).
+
+The tile's first route missed shift hold at FF by 3.2 ps on the first flops
+of both chains, which are now port registers on the port branch, so the
+finishing ECO found no clock gate of theirs to trim. Global route now
+repairs hold with shift mode's 0 ps budget at the scan inputs. The ECO had
+also swapped those flops to RVT, which then failed setup at SS by 36.9 ps
+into the rotator in the tile's sign-off run; a first flop without a gate of
+its own now keeps its Vt. After both, the ECO's checks read shift hold at
++16.1, +9.6 and +5.3 ps at SS, TT and FF.
+
+The top's clock tree stage:
+
+::
+
+   buffers that drove nothing, removed: 3
+   tiles' clock pins 435.6 to 438.4 ps on the H-tree
+   crossing registers: 318 of 318, tiles' port latency 195.5 ps (mean of the table)
+   crossing registers 687.7 ps, tiles' port registers 612.1 ps
+   crossing registers 658.7 ps, tiles' port registers 658.3 ps
+   delay buffers in the band's feed or the channels: 4
+   crossing balance: 1 delay buffers, 0 units moved up, worst pair 18.3 ps on the estimate
+   Clock tree after repair slow: setup WNS 0.6 TNS 0.0, hold WNS 20.0 TNS 0.0 ps
+   Clock tree after repair fast: setup WNS 190.0 TNS 0.0, hold WNS 9.9 TNS 0.0 ps
+
+Global route had no overflow (12.37% of the resources used, M2 the fullest
+at 23.42%) and read setup +16.8 ps at SS after repair with the 20 ps
+margin, hold +25.5 ps at SS and +9.4 ps at FF.
+
+``make flat-estimate`` (the top's global route with the routed tile):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, func
+     - Fifth pass, routed
+     - This pass, global route
+   * - Setup
+     - -33.8 ps (TNS -814.0 ps)
+     - -2.1 ps (TNS -2.8 ps, 2 endpoints)
+   * - Hold
+     - +8.8 ps
+     - +24.1 ps
+   * - Skew over 37,971 registers
+     - 86.9 ps
+     - 82.0 ps
+   * - Crossing skew
+     - 42.6 ps
+     - 26.8 ps
+   * - Top's crossing registers
+     - 577.1 to 603.2 ps
+     - 635.7 to 665.3 ps
+   * - Tiles' port registers
+     - 563.6 to 623.4 ps
+     - 647.8 to 671.4 ps
+
+The worst setup path runs from port lane 2's lane_data[8] to tile 11's
+data_port[56]. The first run of the estimate timed the tile's own global
+route instead of the routed tile, whose views and latency table the top was
+built with, and read the tiles' port registers about 20 ps late (crossing
+skew 51.9 ps); the target now times the routed tile.
+
+.. image:: juliet_cpe_clock_pass6.png
+
+The picture shows the core clock's distribution after the clock tree stage
+(``make clock-image``): from the clock pin on the west edge along the band
+to the center line, up the trunk to the split node between C01 and C12, out
+along both channels to the quarter and column nodes and a leaf beside each
+tile's clock pin (red), and from C01's node down to the band's root
+(orange).
