@@ -130,21 +130,13 @@ First review
        the tile's insertion delay, and the channels keep room for hold
        buffers.
      - flat timing at FF and the skew script
-     - open: flat timing of the fifth routed top gives 42.6 ps at SS,
-       46.9 ps at TT and 50.8 ps at FF over 4,044 crossing pairs (the
-       fourth gave 70.6, 58.0 and 55.1 ps; the third 71.4, 58.6 and 56.3),
-       from port lane 0 to tile 11's data_port[8] at every corner. The
-       clock tree stage now places each of the 510 top registers that a
-       tile pin reaches inside its tiles' window, from a table of the
-       tile's port-register latency pin by pin, and the finishing stage
-       trims clock buffers' Vt only within that window. Hold is met at
-       every corner in both modes (+8.8, +7.8 and +4.9 ps at SS, TT and FF,
-       flat). *Top, fifth
-       pass: crossing registers balanced to the tiles' window*. Earlier:
-       each tile's port registers lie 35 ps apart inside the tile, and the
-       fourth pass had the port lanes' clock gates 64 ps apart and the
-       tiles' clock pins 27.5 ps apart. *Top, fourth pass: repair on the
-       detailed route*
+     - open: the sixth pass turned the array, gives the tiles' clock an
+       H-tree and each tile's port registers a branch of their own within
+       9.2 ps. At its global route the flat estimate reads 26.8 ps at SS
+       (*Top, sixth pass*); the routed top is not timed flat yet. The fifth
+       routed top gave 42.6, 46.9 and 50.8 ps at SS, TT and FF over 4,044
+       crossing pairs (*Top, fifth pass: crossing registers balanced to the
+       tiles' window*), the fourth 70.6, 58.0 and 55.1 ps.
    * - R13
      - Floating-point rounding gave 31 for the default coefficients that fall
        on exactly 31.5.
@@ -258,7 +250,9 @@ cases through them in the same way. R16 to R23 are the findings.
        node and C01's node are shared. The tile's port branch is matched to
        the tile's mean clock arrival rather than left free.
      - flat timing at SS, TT and FF
-     - RESULT_R16
+     - open until the routed top is timed flat: at global route the flat
+       estimate reads setup -2.1 ps and crossing skew 26.8 ps at SS (*Top,
+       sixth pass*)
    * - R17
      - The specification's insertion estimates were low: root to split node
        170 to 181 ps and split node to a pin 160 to 176 ps at SS (99 to 107 ps
@@ -267,7 +261,8 @@ cases through them in the same way. R16 to R23 are the findings.
      - The specification gives no estimate any more, and each pass's record
        gives the measured insertion of every branch.
      - the clock tree stage's log and the pass's record
-     - RESULT_R17
+     - done: the tiles' clock pins at 435.6 to 438.4 ps at SS with derate
+       on the clock tree stage's estimate (*Top, sixth pass*)
    * - R18
      - The tile's input budget of 360 ps did not cover the longest
        distribution (519 um, up to 388 ps with the clock-to-output, derates
@@ -276,7 +271,7 @@ cases through them in the same way. R16 to R23 are the findings.
      - The tile keeps 420 ps at its inputs (440 ps for ``in_valid``) and
        330 ps at its outputs for the top.
      - the tile's port budgets in ``signoff``, flat timing
-     - RESULT_R18
+     - passes in the tile's sign-off run (*Top, sixth pass*)
    * - R19
      - The ``cfg_*`` buses leave the register block at the west end of the
        band, about 575 um from tile 11's pins, which takes about 388 ps
@@ -286,7 +281,8 @@ cases through them in the same way. R16 to R23 are the findings.
        is judged in flat timing, and if not the configuration's source
        registers must sit nearer the array's center.
      - flat timing at SS
-     - RESULT_R19
+     - open until the routed top is timed flat: at global route no
+       configuration path is among the two that miss (*Top, sixth pass*)
    * - R20
      - Nothing bounded the offset between the tile's port branch and the
        rest of the tile's tree, so the paths between port and core registers
@@ -296,7 +292,9 @@ cases through them in the same way. R16 to R23 are the findings.
        registers' mean and stops when the branch is more than 20 ps early,
        14 ps late or spread more than 10 ps.
      - the tile's clock tree stage
-     - RESULT_R20
+     - passes: the branch at 291.7 to 300.9 ps against the core
+       registers' mean of 295.7 ps on the stage's estimate (*Top, sixth
+       pass*)
    * - R21
      - The two sides of a crossing may scale differently from SS to FF by 4
        to 11 ps, which no line of the skew budget holds.
@@ -304,14 +302,15 @@ cases through them in the same way. R16 to R23 are the findings.
      - Both sides are built of LVT buffers and mostly wire, so that they scale
        alike. The margin is judged at every corner in flat timing.
      - flat timing at SS, TT and FF
-     - RESULT_R21
+     - open until the routed top is timed flat at TT and FF
    * - R22
      - In C01 a column node drives two leaves and in C12 one, so the C12 pins
        arrive about 1.5 ps earlier.
      - minor
      - None. It fits the 5 ps budget of the tiles' clock pins.
      - the clock tree stage's log
-     - RESULT_R22
+     - passes: the tiles' clock pins within 2.8 ps at SS (*Top, sixth
+       pass*)
    * - R23
      - ``scan_en`` is held by case analysis in both modes, so no budget or
        timing covers its own transition across the die to every tile.

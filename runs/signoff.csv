@@ -1,18 +1,18 @@
 name,figure,value
 cpe_tile,bench_latency_cycles,20
 cpe_tile,bench_symbols_per_cycle,4
-cpe_tile,cell_area_um2,4814.59
-cpe_tile,core_area_um2,8107.65
+cpe_tile,cell_area_um2,4895.56
+cpe_tile,core_area_um2,8230.12
 cpe_tile,die_area_um2,8626.69
 cpe_tile,excepted_endpoints,0
 cpe_tile,exceptions,2
-cpe_tile,hold_slack_ns,0.00319
+cpe_tile,hold_slack_ns,0.005349
 cpe_tile,period_ns,0.8889
-cpe_tile,power_mw,19.7348
-cpe_tile,setup_slack_ns,0.011376
-cpe_tile,synth_cells,35899
+cpe_tile,power_mw,19.648
+cpe_tile,setup_slack_ns,0.012902
+cpe_tile,synth_cells,36539
 cpe_tile,timed_endpoints,11858
-cpe_tile,wire_length_um,133650
+cpe_tile,wire_length_um,136453
 juliet_cpe,bench_latency_cycles,20
 juliet_cpe,bench_symbols_per_cycle,4
 juliet_cpe,cell_area_um2,5245.64

@@ -12,55 +12,60 @@ and the ports and registers in [juliet-cpe interface](doc/interface.rst).
 
 ![Routed top level](runs/juliet_cpe_route_pass5.png)
 
-The tile is signed off: its third whole sign-off run gave SIGNOFF PASS on the
-routed tile built by commit 1ca0101, and a rebuild from a clean checkout
-reproduced that tile byte for byte and signed it off again. The top is not
-signed off. Its fifth pass, built by `make -k signoff` from a clean checkout
-with the crossing registers' clocks placed against the tiles' port registers,
-routes clean (0 router markers) and meets setup at SS in its own timing with
-the tiles' views (+0.8 ps) but not flat (-33.8 ps), and the crossing skew is
-42.6 ps at SS against 40; its sign-off figures, and the causes of each miss,
-are below and in signoff/pending. Its sign-off run ends SIGNOFF OPEN: all
-that fails is electrical, on 16 standard-cell pins up to 2.4% over their
-transition limit.
+The tile is signed off at this closure's sixth pass: its whole sign-off run
+gave SIGNOFF PASS on the routed tile built from commit efb685b, with the
+port budgets moved to the top and the port registers on a clock branch of
+their own, and the run's figures are recorded in runs/signoff.csv. The top is
+not signed off. Its sixth pass, with the array turned and the tiles' clock
+on an H-tree, is built through global route: no overflow, and a flat estimate
+of setup -2.1 ps and crossing skew 26.8 ps at SS against 40 ps
+([Top, sixth pass](runs/top_pass6.rst)). Its detailed route, repair,
+finishing, flat timing and sign-off run are not done yet, so the top's
+sign-off figures below are still the fifth pass's, on the fifth pass's
+floorplan and clock tree.
 
-## Closure work in progress
+## Closure: what the sixth pass changed
 
-The closure of both levels is open. What has landed since the fifth pass, at
-commit fb1fdcb, and what has not:
-
-* Synthesis no longer leaves inverters that drive nothing (the tile's
-  floorplan log reads "Dead cells at synthesis: none", 36,539 cells), and the
-  tile's and top's floorplan and finishing stages stop on any cell whose output
-  drives nothing. `make dead-cells-case`, part of `make ci`, shows the check
-  failing on tests/cases/dead_cell.v.
-* The tile's port budgets moved to the top (input 420 ps, `in_valid` 440 ps,
-  output 330 ps, hold unchanged at 30 ps), in constraints/cpe_tile_func.sdc,
-  constraints/cpe_tile_shift.sdc and signoff/cpe_tile.toml. Repair keeps
-  transition and capacitance margins of 20% and 10% at placement, clock tree
-  and global route of the tile.
-* The tile has not been routed or signed off with these changes. Its sign-off
-  figures below are from the build of commit 1ca0101 with the earlier budgets
-  (input 360 ps, output 260 ps), so they do not describe this commit's tile
-  until it is rebuilt.
-* The specification now describes the array with row 0 mirrored and rows 1
-  and 2 unmirrored, and a placed H-tree for the tiles' clock pins. The flow
-  does not build either yet: flow/juliet_cpe/floorplan.tcl still mirrors rows
-  0 and 2, and the top's clock tree stage still uses the stock tree with delay
-  chains. The top's figures below are from the fifth pass.
-* A tile clock tree with a branch of its own for the port registers was tried
-  and not kept: its first run put the main tree's mean latency at 1,599 ps at
-  SS, with the port registers spread over 180 ps.
-* The tile's Liberty views are now compared with flat timing pin by pin
-  (`scripts/view_vs_flat.sh`, `make view-vs-flat`), but not yet on routed
-  data. On a trial with estimated parasitics the views are optimistic at
-  nearly every tile pin, at SS by up to 36 ps in setup and 24 ps in hold on
-  the functional pins, and at FF by up to 17 ps in hold
+* Synthesis leaves no inverter that drives nothing (36,539 cells in the
+  tile), and the floorplan and finishing stages of both levels stop on any
+  cell whose output drives nothing (`make dead-cells-case`, in `make ci`,
+  shows the check failing on tests/cases/dead_cell.v).
+* The tile keeps 420 ps at its inputs (440 ps for `in_valid`) and 330 ps at
+  its outputs for the top, and its repair keeps transition and capacitance
+  margins of 20% and 10% at placement, clock tree and global route.
+* The tile's 317 port registers and the `out_wsum` registers' clock gate sit
+  on a branch of their own, a binary tree with sized leaves and a delay
+  chain, within 9.2 ps at SS on the clock tree stage's estimate (291.7 to
+  300.9 ps, against the core registers' mean of 295.7 ps). The stock tree
+  had spread them 35 ps.
+* Row 0 of the array is mirrored and rows 1 and 2 are not, so that no tile's
+  pins face the die's edge, and the band is planned at 22%.
+* The top's clock to the tiles is a placed H-tree of BUFx12, with the
+  band's root fed from C01's node; the tiles' clock pins lie within 2.8 ps
+  at SS on the estimate. The top's repair keeps the same margins as the
+  tile's, and global route's setup repair a margin of 20 ps for the tiles'
+  views, which read distribution paths up to 15 ps better than flat timing
+  on a trial.
+* Global route writes its netlist and estimated parasitics, and
+  `make flat-estimate` times them flat with the routed tile, so that a pass
+  is judged before its detailed route. `make clock-image` draws the core
+  clock's distribution ([picture](runs/juliet_cpe_clock_pass6.png)).
+* The tile's Liberty views are compared with flat timing pin by pin
+  (`scripts/view_vs_flat.sh`, `make view-vs-flat`), not yet on routed data.
+  On a trial with estimated parasitics the views are optimistic at nearly
+  every tile pin, at SS by up to 36 ps in setup and 24 ps in hold on the
+  functional pins, and at FF by up to 17 ps in hold
   ([Tile views against flat timing, trial](runs/view_vs_flat_trial.rst)).
-* Still open from the closure: the top's slew violators (signoff/pending),
-  flat setup (-33.8 ps at SS) and crossing skew (42.6 to 50.8 ps), views that
-  time the tile's pins no worse than flat timing, and a testbench check of
-  clock-gating activity (mutants 8 and 25 survive).
+* The power check gives tables of the tile, the top and the block at TT and
+  SS, with the clock network's share and that of the ungated port and
+  return registers; it has run only on synthesized netlists so far.
+
+Still open from the closure: the top's detailed route, repair and finishing
+on the sixth pass, its flat timing at every corner and mode, the views'
+optimism against flat timing and the tile's input hold budget derived from
+flat timing at FF, the top's sign-off run, the burn-down of every class of
+violation on the final build, and a testbench check of clock-gating
+activity (mutants 8 and 25 survive).
 
 ## Test command
 
@@ -83,10 +88,11 @@ carries on where the tile's run is already in build/signoff.
 
 ## Targets and results
 
-Figures come from the runs named. The tile's are from its third whole sign-off
-run on the routed tile built by commit 1ca0101 ([Tile routing](runs/tile_route.rst)),
-which the clean-checkout runs rebuilt byte for byte and signed off again. The
-top's are from its fifth pass, built by `make -k signoff` in a fresh clone
+Figures come from the runs named. The tile's are from its sign-off run on
+the routed tile of the sixth pass, built from commit efb685b
+([Top, sixth pass](runs/top_pass6.rst)), except where a row names the third
+sign-off run of the tile built by commit 1ca0101 ([Tile routing](runs/tile_route.rst)).
+The top's and the whole block's are from the top's fifth pass, built by `make -k signoff` in a fresh clone
 from the placement on (commits bfe176e to 878d6f0, stages as the stamps
 record them), its sign-off run and the same make's own checks
 ([Top, fifth pass: crossing registers balanced to the tiles' window](runs/top_pass5.rst),
@@ -96,25 +102,25 @@ All sign-off timing uses extracted parasitics at SS, TT and FF with 5% derates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps) at SS | tile: setup +11.4 ps at SS, hold +3.2 ps at FF; top: setup +0.8 ps at SS, hold +6.5 ps at FF; flat: setup -33.8 ps at SS (open), hold +4.9 ps at FF | tile and top sign-off runs, `scripts/flat_timing.sh` |
+| Core clock | 1.125 GHz (888.9 ps) at SS | tile (sixth pass): setup +12.9 ps at SS, hold +5.3 ps at FF; top: setup +0.8 ps at SS, hold +6.5 ps at FF; flat: setup -33.8 ps at SS (open), hold +4.9 ps at FF | tile and top sign-off runs, `scripts/flat_timing.sh` |
 | Fabric clock | 500 MHz (2.0 ns) | met in the top's sign-off run at every corner; flat fab_clk skew 5.2 ps at SS (the third pass read setup +559.6 ps and hold +26.6 ps at SS flat) | top sign-off run, `scripts/flat_timing.sh` |
-| Scan shift | 100 MHz, hold met | tile: hold +17.0, +11.8 and +3.2 ps at SS, TT and FF; top: +8.8, +7.9 and +6.5 ps; flat: +8.8, +7.8 and +4.9 ps | tile and top sign-off runs, `scripts/flat_timing.sh` |
+| Scan shift | 100 MHz, hold met | tile (sixth pass): hold +16.1, +9.6 and +5.3 ps at SS, TT and FF; top: +8.8, +7.9 and +6.5 ps; flat: +8.8, +7.8 and +4.9 ps | tile and top sign-off runs, `scripts/flat_timing.sh` |
 | Throughput | 4 symbols per cycle | 4.0 | bench `+test=workload` |
 | Latency | at most 21 cycles, fixed | 20 in every run | bench |
 | Size | about 435,000 placed cells | 470,154 without taps and fill (12 x 36,249 routed tile + 35,166 routed top cells), +8.1% | `scripts/slvt_share.tcl` |
-| Tile outline | square, 58% at start | 92.88 x 92.88 um, 58.0% at placement, 59.8% routed | `make ci-tile`, tile sign-off run |
+| Tile outline | square, 58% at start | 92.88 x 92.88 um, 58.0% at placement, 59.5% routed (sixth pass) | `make ci-tile`, tile sign-off run |
 | Channels | at most 12 um | 10.8 um | flow/juliet_cpe/floorplan.tcl |
 | Top outline | near-square | 416.88 x 343.44 um (1.21 to 1, open) | [Top, second pass to GDS](runs/top_pass2.rst) |
 | Layers | tile M1 to M5, top to M7, M8 and M9 for power | tile routed on M2 to M5 (0 router markers, 0 DRC); top on M2 to M7, 0 router markers after the route stage's five passes, 0 DRC markers in 294 sampled windows | tile and top sign-off runs |
 | Scan chains | at most 2,000 flops | tile 1,453 and 1,454, top 1,543, 1,544 and 481; all 27 flushed through the routed netlists of both levels, every tile copy included | `scripts/scan_flush.sh` |
 | SLVT share | at most 28% of cells | 21.0% of the whole block (routed tile 21.4%, routed top 16.1%) | `scripts/slvt_share.tcl` |
 | Static IR drop | 3% (top 2.25%, tile 0.75%) | tile 0.165%; top VDD 1.83%, VSS 1.97% (fifth pass, as in the fourth) | tile and top sign-off runs |
-| Skew | 100 ps across the hierarchy, 40 ps at crossings | 86.9 ps over all 37,971 core_clk registers of both levels at SS, 78.9 ps at TT, 77.6 ps at FF; crossings 42.6, 46.9 and 50.8 ps (open; fourth pass 70.6, 58.0 and 55.1) | `scripts/flat_timing.sh` |
+| Skew | 100 ps across the hierarchy, 40 ps at crossings | 86.9 ps over all 37,971 core_clk registers of both levels at SS, 78.9 ps at TT, 77.6 ps at FF; crossings 42.6, 46.9 and 50.8 ps (open; fourth pass 70.6, 58.0 and 55.1). Sixth pass at global route, estimate at SS: 82.0 ps and crossings 26.8 ps | `scripts/flat_timing.sh`, `make flat-estimate` |
 | Power at idle and half load | at most 15% and 60% of full load | idle 8.1%, half load 56.0% of 294.5 mW at full load (TT), on the routed netlists and SPEF of both levels (fifth pass; the third and fourth gave the same figures) | `scripts/power_ratios.sh` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make bench` |
 | Coverage | 90% of lines and branches | 100% of 391 lines and 112 branches | `make bench` |
 | Control outputs after reset | never unknown (four-state simulation) | known after power-on and a 1-cycle core reset (492 core and 218 fabric edges, 331 output groups), on the RTL and on the routed netlists of both levels | `make reset-x`, `scripts/reset_x_check.sh --netlist` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, recorded in runs/signoff.csv; top (fifth pass): SIGNOFF OPEN, 27 checks passed with electrical open on 16 standard-cell pins up to 2.4% over their limit (signoff/pending); slack passes at every mode and corner (setup +0.8 ps at SS, hold +6.5 ps at FF); routing, LVS, DRC (294 sampled windows) and IR pass; figures recorded in runs/signoff.csv | tile and top sign-off runs |
+| Sign-off | SIGNOFF PASS at both levels | tile (sixth pass): SIGNOFF PASS, 27 checks passed, recorded in runs/signoff.csv; top (fifth pass): SIGNOFF OPEN, 27 checks passed with electrical open on 16 standard-cell pins up to 2.4% over their limit (signoff/pending); slack passes at every mode and corner (setup +0.8 ps at SS, hold +6.5 ps at FF); routing, LVS, DRC (294 sampled windows) and IR pass; figures recorded in runs/signoff.csv | tile and top sign-off runs |
 
 ## Own checks
 
@@ -141,42 +147,38 @@ Closed: the specification, interface and design review table
 RTL of both levels at full size, the testbench with all 12 runs passing against
 the model, mutants and coverage in CI, constraints for both modes and levels,
 scan chains at both levels, both levels routed to GDS with a whole sign-off
-run each, the tile's sign-off (SIGNOFF PASS, reproduced from a clean
-checkout), the top's routing, LVS, DRC, IR drop, slack at every mode and corner,
-crossings and level checks, and the project's own checks on the routed
+run each, the tile's sign-off (SIGNOFF PASS on the sixth pass's tile; the
+tile of commit 1ca0101 was also reproduced from a clean checkout), the
+top's routing, LVS, DRC, IR drop, slack at every mode and corner, crossings
+and level checks on the fifth pass, and the project's own checks on the routed
 netlists. The RTL is
 frozen at commit 2deeff5; a later change to rtl/ needs a reason from a report,
 a review or a failing test.
 
-A clean-checkout build is closed too: in a fresh clone with an empty build
-folder, `make -k signoff` rebuilt the tile byte for byte and signed it off
-(twice, SIGNOFF PASS), and built the top's fifth pass from its placement to
-GDS, its sign-off run, the own checks and the hand-off views
-([Rebuild from a clean checkout](runs/clean_build.rst)). The run spans
-several invocations of make in that folder, pulling the commits named there
-before the stages they changed; the content stamps record what each stage
-ran with, and the last invocation, at commit 878d6f0, rebuilt no stage.
+A clean-checkout build was shown for the fifth pass: in a fresh clone with an
+empty build folder, `make -k signoff` rebuilt the tile of commit 1ca0101 byte
+for byte and signed it off (twice, SIGNOFF PASS), and built the top's fifth
+pass from its placement to GDS, its sign-off run, the own checks and the
+hand-off views ([Rebuild from a clean checkout](runs/clean_build.rst)). The
+sixth pass has not been rebuilt from a clean checkout.
 
-Open, each in signoff/pending with its figure and cause:
+Open, each in signoff/pending with its figure and cause (the top's items are
+the fifth pass's until the sixth pass is routed and signed off):
 
-- The top's sign-off: electrical only. 5 standard-cell pins are over their
-  320 ps transition limit at SS (up to 327.7 ps, at the clock gates'
-  enables of one sample-path stage) and 11 at FF (up to 322.0 ps). The
-  repair stage left the route as it was rather than route it a second time
-  (2 h), and the finishing stage swaps only the drivers of tile pins.
-- Flat timing across the hierarchy: crossing skew 42.6, 46.9 and 50.8 ps at
-  SS, TT and FF (at most 40; the fourth pass had 70.6, 58.0 and 55.1). The
-  clock tree stage now places each crossing register against a table of the
-  tile's port-register latency pin by pin; its estimate read the worst pair
-  11 ps short of flat timing after routing. Flat setup at SS is -33.8 ps on
-  paths into the tiles' input hold buffers, where the top with the tile's
-  Liberty views passes (+0.8 ps); the fourth pass showed the same gap
-  ([juliet-cpe design review](doc/design_review.rst), R12).
+- The top's sign-off: electrical only on the fifth pass. 5 standard-cell
+  pins are over their 320 ps transition limit at SS (up to 327.7 ps, at the
+  clock gates' enables of one sample-path stage) and 11 at FF (up to
+  322.0 ps). The sixth pass keeps a 20% transition margin in repair at
+  placement, clock tree and global route, and its finishing stage swaps the
+  drivers of every violator.
+- Flat timing across the hierarchy: on the fifth pass, crossing skew 42.6,
+  46.9 and 50.8 ps at SS, TT and FF and flat setup -33.8 ps at SS. The sixth
+  pass's global route reads setup -2.1 ps and crossing skew 26.8 ps at SS
+  in the flat estimate ([juliet-cpe design review](doc/design_review.rst),
+  R12 and R16).
+- The tile's views against flat timing: optimistic on a trial, not yet run on
+  routed data.
 - The top's outline (1.21 to 1).
-
-About 174 inverters in each tile drive nothing (Yosys keeps a kept register
-wire behind the QN of the flop, and the logic reads QN), 2,088 cells in the
-block; the next synthesis or floorplan stage should remove them.
 
 ## Layout of the repository
 
