@@ -274,3 +274,25 @@ and detailed routing.
      - 0 router markers
      - 5,246 (top cells)
      - *Top, fifth pass: crossing registers balanced to the tiles' window*
+   * - tile-route-6
+     - cpe_tile
+     - efb685b
+     - port branch in the clock tree, shift hold budget at global route, route, ECO, sign-off run of every check
+     - +12.9 (sign-off)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 (sign-off)
+     - 4,896
+     - *Top, sixth pass: array turned and the tiles' clock as an H-tree*
+   * - top-grt-6
+     - juliet_cpe
+     - b578166 to 047fb63
+     - array turned, H-tree, global route with a 20 ps setup margin; flat estimate with the routed tile
+     - +16.8 (global route, after repair); flat estimate -2.1
+     - 0; flat estimate -2.8
+     - +9.4 (FF)
+     - 0
+     -
+     -
+     - *Top, sixth pass: array turned and the tiles' clock as an H-tree*
