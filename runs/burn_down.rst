@@ -1,0 +1,75 @@
+Closure burn-down
+=================
+
+Each class of violation at the start of the closure (the fifth pass's routed
+top and its sign-off run, *Top, fifth pass: crossing registers balanced to
+the tiles' window*), its cause, the fix, and the latest figure with the run
+that gave it. The sixth pass is built through global route at the top, so
+the top's latest figures there are estimates (*Top, sixth pass: array turned
+and the tiles' clock as an H-tree*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 24 24 22
+
+   * - Class
+     - At the start
+     - Cause
+     - Fix
+     - Latest
+   * - Setup
+     - flat -33.8 ps at SS (TNS -814.0 ps); the top with the tiles' views
+       +0.8 ps
+     - distribution paths into the tiles' input hold buffers, a top row of
+       tiles facing the die's edge, 700 ps of unshared clock latency
+     - array turned, H-tree with the band fed from C01, tile port branch,
+       20 ps setup margin at the top's global route
+     - flat estimate at the top's global route -2.1 ps (TNS -2.8 ps, 2
+       endpoints); tile sign-off +12.9 ps
+   * - Hold
+     - flat +4.9 ps at FF; met
+     - none
+     - hold margin of 10 ps kept; the tile's scan inputs repaired with shift
+       mode's 0 ps budget at global route
+     - flat estimate +24.1 ps at SS; tile sign-off +5.3 ps at FF (shift and
+       func)
+   * - Transition and capacitance
+     - 16 standard-cell pins up to 2.4% over their 320 ps limit (the clock
+       gates' enables of u_sample_path.g_stage[12])
+     - the enables' fan-out and wire, read as met at placement
+     - 20% transition and 10% capacitance margins in repair at placement,
+       clock tree and global route of both levels; the finishing stage swaps
+       the drivers of every violator
+     - tile sign-off: electrical passes; top: not yet routed
+   * - Crossing skew
+     - 42.6, 46.9 and 50.8 ps at SS, TT and FF
+     - tiles' clock pins from the stock tree with delay chains, port
+       registers 35 ps apart inside each tile
+     - H-tree (clock pins within 2.8 ps), port branch within 9.2 ps,
+       crossing balance against the routed tile's table
+     - flat estimate at the top's global route 26.8 ps at SS
+   * - View against flat
+     - about 35 ps optimistic on distribution paths (fifth and fourth pass)
+     - derates on the tile's internal clock and input paths that the view
+       does not carry, and an ideal input transition (inferred on a trial)
+     - ``scripts/view_vs_flat.sh`` compares every pin; the top's global
+       route repairs with a 20 ps margin meanwhile
+     - trial only: up to 35.9 ps in setup and 24.3 ps in hold at SS (*Tile
+       views against flat timing, trial*)
+   * - Cells that drive nothing
+     - 2,088 inverters (174 a tile)
+     - Yosys kept a register wire behind each flop's QN
+     - canonicalize renames kept registers; floorplan and finish stop on
+       any such cell
+     - none in the tile (sign-off build) nor the top's clock tree stage,
+       which removes three buffers its band stage left
+   * - DRC and antenna
+     - 0 markers in 294 sampled windows; 0 antenna violations
+     - none
+     - none
+     - tile sign-off passes; top not yet routed
+   * - IR drop
+     - VDD 1.83%, VSS 1.97% of the top's 2.25%; tile 0.165% of 0.75%
+     - none
+     - none
+     - tile sign-off passes; top not yet routed
