@@ -36,7 +36,7 @@ and the tiles' clock as an H-tree*).
    * - Transition and capacitance
      - 16 standard-cell pins up to 2.4% over their 320 ps limit (the clock
        gates' enables of u_sample_path.g_stage[12])
-     - the enables' fan-out and wire, read as met at placement
+     - the enables' fan-out and wire
      - 20% transition and 10% capacitance margins in repair at placement,
        clock tree and global route of both levels; the finishing stage swaps
        the drivers of every violator
