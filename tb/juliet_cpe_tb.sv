@@ -14,7 +14,6 @@ module juliet_cpe_tb;
   localparam int MAX_COMMANDS = 2048;
   localparam int MAX_MESSAGES = 256;
   localparam int MAX_CANDIDATES = 32;
-  localparam int PHASE_HISTORY = 96;
   localparam int ERROR_PRINT_LIMIT = 12;
 
   // Programme operations
@@ -80,11 +79,11 @@ module juliet_cpe_tb;
 
   // Vectors
   logic [31:0]  header_mem      [0:15];
-  logic [7:0]   control_mem     [0:MAX_EDGES-1];
+  logic [31:0]  control_mem     [0:MAX_EDGES-1];
   logic [95:0]  input_mem       [0:MAX_GROUPS-1];
   logic [101:0] output_mem      [0:MAX_GROUPS-1];
   logic [159:0] alternative_mem [0:MAX_ALTERNATIVES-1];
-  logic [63:0]  segment_mem     [0:MAX_SEGMENTS-1];
+  logic [95:0]  segment_mem     [0:MAX_SEGMENTS-1];
   logic [127:0] command_mem     [0:MAX_COMMANDS-1];
   logic [511:0] message_mem     [0:MAX_MESSAGES-1];
 
@@ -102,6 +101,8 @@ module juliet_cpe_tb;
   string prefix;
   real   core_period;
   real   core_high;
+  real   fab_period;
+  real   fab_phase;
   bit    loaded = 1'b0;
 
   int errors;
@@ -146,11 +147,23 @@ module juliet_cpe_tb;
   bit           poll_matched;
   int           fab_slot;
 
-  // Phase readout history
-  logic [5:0] phase_history [0:PHASE_HISTORY-1];
-  int         phase_history_count;
-  int         phase_history_next;
-  int         zero_phase_until;
+  // Phase readout: p as sampled at each core edge, and the readout's lag bound in core edges
+  logic [5:0] sampled_phase [0:MAX_EDGES-1];
+  bit         phase_cleared;
+  int         phase_lag;
+  int         fab_zero_until;
+  int         phase_reads;
+  int         largest_phase_lag;
+
+  // Load edges that the crossing gives
+  int    crossing_load [0:MAX_SEGMENTS-1];
+  bit    crossing_either [0:MAX_SEGMENTS-1];
+  int    request_countdown = 0;
+  int    request_boundary;
+  bit    request_waiting = 1'b0;
+  realtime request_time;
+  realtime last_core_rise_time = -1.0;
+  int    last_core_rise_edge;
 
   function automatic string message_text(int index);
     string text;
@@ -206,8 +219,16 @@ module juliet_cpe_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.8889;
+    if (!$value$plusargs("fab_period_ns=%f", fab_period)) fab_period = 2.0;
+    if (!$value$plusargs("fab_phase_ns=%f", fab_phase)) fab_phase = 0.3;
     prefix = {"tests/cases/", test_name};
-    $display("test %s, core_clk period %0.4f ns, fab_clk period 2.0 ns", test_name, core_period);
+    $display("test %s, core_clk period %0.4f ns, fab_clk period %0.4f ns with its first edge at %0.3f ns",
+             test_name, core_period, fab_period, fab_phase + fab_period / 2.0);
+
+    // One four-phase cycle of the readout and the next request and acknowledge: three
+    // passes into fab_clk and two into core_clk, each within three edges of its clock,
+    // and the core edge at which the holding register takes p.
+    phase_lag = $rtoi($ceil((9.0 * fab_period + 7.0 * core_period) / core_period)) + 1;
 
     $readmemh({prefix, ".hdr"}, header_mem);
     if (header_mem[0] != 32'h4A43_5045) begin
@@ -243,6 +264,11 @@ module juliet_cpe_tb;
     if (message_count > 0) $readmemh({prefix, ".msg"}, message_mem);
     $display("%0d core edges, %0d input groups, %0d output groups, %0d AHB commands",
              edge_count, input_count, output_count, command_count);
+
+    for (int b = 0; b < segment_count; b++) begin
+      crossing_load[b] = -1;
+      crossing_either[b] = 0;
+    end
     loaded = 1;
   end
 
@@ -257,11 +283,12 @@ module juliet_cpe_tb;
     end
   end
 
-  // fab_clk edges sit 0.3 ns away from the first core edges
+  // fab_clk rises first at half a period after its phase
   initial begin
     fab_clk = 1'b0;
-    #0.3;
-    forever #1.0 fab_clk = ~fab_clk;
+    wait (loaded);
+    #(fab_phase);
+    forever #(fab_period / 2.0) fab_clk = ~fab_clk;
   end
 
   // Watchdog
@@ -285,7 +312,7 @@ module juliet_cpe_tb;
   endfunction
 
   task automatic drive_edge(int e, bit repeat_edge);
-    logic [7:0] control;
+    logic [31:0] control;
     control = control_mem[e];
     core_rst_n = control[1];
     in_valid = control[0];
@@ -310,22 +337,66 @@ module juliet_cpe_tb;
     return value;
   endfunction
 
-  task automatic close_segment();
-    int first_edge;
-    int candidates;
+  // Boundaries, one for each apply whose load edge the vectors leave open
+  function automatic int boundary_first(int b);
+    return int'(segment_mem[b][23:8]);
+  endfunction
+
+  function automatic int boundary_options(int b);
+    return int'(segment_mem[b][31:24]);
+  endfunction
+
+  function automatic bit boundary_changes_outputs(int b);
+    return segment_mem[b][1];
+  endfunction
+
+  function automatic int next_output_boundary(int from);
+    for (int b = from; b < segment_count; b++) begin
+      if (boundary_changes_outputs(b)) return b;
+    end
+    return segment_count;
+  endfunction
+
+  function automatic string candidate_list(int b, logic [MAX_CANDIDATES-1:0] mask);
     string found;
-    first_edge = int'(segment_mem[segment_index][23:8]);
-    candidates = int'(segment_mem[segment_index][31:24]);
     found = "";
-    for (int k = 0; k < candidates; k++) begin
-      if (candidate_mask[k]) begin
-        if (segment_mem[segment_index][0] && k == candidates - 1) found = {found, " none"};
-        else found = {found, $sformatf(" %0d", first_edge + k)};
+    for (int k = 0; k < boundary_options(b); k++) begin
+      if (mask[k]) begin
+        if (segment_mem[b][0] && k == boundary_options(b) - 1) found = {found, " none"};
+        else found = {found, $sformatf(" %0d", boundary_first(b) + k)};
       end
     end
-    $display("configuration boundary %0d: load edges that match:%s", segment_index, found);
+    return (found == "") ? " none of them" : found;
+  endfunction
+
+  // Candidates that hold the load edge the crossing gives
+  function automatic logic [MAX_CANDIDATES-1:0] crossing_candidates(int b);
+    logic [MAX_CANDIDATES-1:0] mask;
+    mask = '0;
+    for (int k = 0; k < boundary_options(b); k++) begin
+      if (boundary_first(b) + k == crossing_load[b]
+          || (crossing_either[b] && boundary_first(b) + k == crossing_load[b] + 1)) begin
+        mask[k] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic string crossing_text(int b);
+    if (crossing_load[b] < 0) return "";
+    if (crossing_either[b]) return $sformatf("; the crossing gives %0d or the edge after", crossing_load[b]);
+    return $sformatf("; the crossing gives %0d", crossing_load[b]);
+  endfunction
+
+  task automatic close_segment();
+    $display("configuration boundary %0d: load edges that match:%s%s", segment_index,
+             candidate_list(segment_index, candidate_mask), crossing_text(segment_index));
+    if (crossing_load[segment_index] >= 0 && (crossing_candidates(segment_index) & candidate_mask) == '0) begin
+      report_error($sformatf("configuration boundary %0d: the outputs fit load edges%s, not edge %0d that the crossing gives",
+                             segment_index, candidate_list(segment_index, candidate_mask), crossing_load[segment_index]));
+    end
     in_segment = 0;
-    segment_index++;
+    segment_index = next_output_boundary(segment_index + 1);
   endtask
 
   task automatic check_group(int e);
@@ -345,14 +416,14 @@ module juliet_cpe_tb;
         && int'(segment_mem[segment_index][63:48]) == output_index) begin
       in_segment = 1;
       candidate_mask = '0;
-      candidates = int'(segment_mem[segment_index][31:24]);
+      candidates = boundary_options(segment_index);
       for (int k = 0; k < candidates; k++) candidate_mask[k] = 1'b1;
     end
 
     if (in_segment) begin
       logic [MAX_CANDIDATES-1:0] previous_mask;
       previous_mask = candidate_mask;
-      candidates = int'(segment_mem[segment_index][31:24]);
+      candidates = boundary_options(segment_index);
       for (int k = 0; k < candidates; k++) begin
         if (candidate_mask[k] && candidate_value(k, base) !== got) candidate_mask[k] = 1'b0;
       end
@@ -399,7 +470,13 @@ module juliet_cpe_tb;
   task automatic check_outputs(int e);
     logic expected_valid;
     expected_valid = control_mem[e][2];
-    if (e >= 2 && !control_mem[e-2][1]) zero_phase_until = MAX_EDGES * 4;
+
+    // p as sampled at edge e - 2 shows on out_phase at edge e, except that a core
+    // reset clears p at once while out_phase keeps the last group's value
+    if (e >= 5 && !control_mem[e-5][1]) phase_cleared = 1;
+    if (out_valid === 1'b1 && e >= check_from_edge) phase_cleared = 0;
+    if (e >= 2) sampled_phase[e-2] = phase_cleared ? 6'd0 : out_phase;
+
     if (e < check_from_edge) return;
 
     if (out_valid !== expected_valid) begin
@@ -414,7 +491,6 @@ module juliet_cpe_tb;
       valid_outputs++;
       last_data = out_data;
       last_phase = out_phase;
-      if (zero_phase_until > e + PHASE_HISTORY) zero_phase_until = e + PHASE_HISTORY;
     end else begin
       if (expected_valid) skip_group(e);
       if (seen_valid && (out_data !== last_data || out_phase !== last_phase)) begin
@@ -423,12 +499,6 @@ module juliet_cpe_tb;
         last_data = out_data;
         last_phase = out_phase;
       end
-    end
-
-    if (seen_valid) begin
-      phase_history[phase_history_next] = out_phase;
-      phase_history_next = (phase_history_next + 1) % PHASE_HISTORY;
-      if (phase_history_count < PHASE_HISTORY) phase_history_count++;
     end
   endtask
 
@@ -441,7 +511,6 @@ module juliet_cpe_tb;
     input_index = 0;
     output_index = 0;
     alternative_index = 0;
-    segment_index = 0;
     in_segment = 0;
     candidate_mask = '0;
     seen_valid = 0;
@@ -452,12 +521,14 @@ module juliet_cpe_tb;
     valid_outputs = 0;
     stalled_edges = 0;
     junk_state = 64'h9E37_79B9_7F4A_7C15;
-    phase_history_count = 0;
-    phase_history_next = 0;
-    zero_phase_until = MAX_EDGES * 4;
-    for (int i = 0; i < PHASE_HISTORY; i++) phase_history[i] = '0;
+    phase_cleared = 1;
+    fab_zero_until = -1;
+    phase_reads = 0;
+    largest_phase_lag = 0;
+    for (int i = 0; i < MAX_EDGES; i++) sampled_phase[i] = 'x;
 
     wait (loaded);
+    segment_index = next_output_boundary(0);
     drive_edge(0, 0);
 
     forever begin
@@ -478,19 +549,22 @@ module juliet_cpe_tb;
     core_done = 1;
   end
 
-  // AHB-Lite master
+  // AHB-Lite master. PHASE holds a value that p had within the readout's lag. The core's p is known up
+  // to two edges back from out_phase, and nearer than that from the expected groups.
   function automatic bit phase_allowed(logic [5:0] value);
     int index;
-    if (value == 6'd0 && next_edge <= zero_phase_until) return 1;
-    for (int i = 0; i < phase_history_count; i++) begin
-      if (phase_history[i] == value) return 1;
-    end
-    // p reaches the unwrap register two edges before out_phase shows it
+    if (value == 6'd0 && (phase_cleared || next_edge <= fab_zero_until)) return 1;
     index = output_index;
     for (int e = next_edge + 1; e <= next_edge + 4 && e < edge_count; e++) begin
       if (control_mem[e][2]) begin
         if (index < output_count && output_mem[index][101:96] == value) return 1;
         index++;
+      end
+    end
+    for (int e = next_edge - 2; e >= 0 && e >= next_edge - phase_lag; e--) begin
+      if (sampled_phase[e] === value) begin
+        if (next_edge - e > largest_phase_lag) largest_phase_lag = next_edge - e;
+        return 1;
       end
     end
     return 0;
@@ -520,9 +594,10 @@ module juliet_cpe_tb;
         end
       end
       OP_READ_PHASE: begin
+        phase_reads++;
         if (value[31:6] !== '0 || $isunknown(value) || !phase_allowed(value[5:0])) begin
-          report_error($sformatf("fab slot %0d, core edge %0d: PHASE read %08h is not a recent phase index",
-                                 fab_slot, next_edge, value));
+          report_error($sformatf("fab slot %0d, core edge %0d: PHASE read %08h is not a value of p from the last %0d core edges",
+                                 fab_slot, next_edge, value, phase_lag));
         end
       end
       OP_POLL: begin
@@ -614,6 +689,10 @@ module juliet_cpe_tb;
               data_phase_write = (op == OP_WRITE);
               data_phase_command = command;
               data_phase_wdata = command[63:32];
+              if (op == OP_WRITE && command[119:104] != '0) begin
+                request_countdown = 3;
+                request_boundary = int'(command[119:104]) - 1;
+              end
             end else if (op == OP_WRITE) begin
               data_phase_junk = 1;
               data_phase_wdata = command[63:32];
@@ -675,7 +754,7 @@ module juliet_cpe_tb;
             end
             fab_rst_n = 1'b0;
             reset_left--;
-            if (zero_phase_until < next_edge + 2 * PHASE_HISTORY) zero_phase_until = next_edge + 2 * PHASE_HISTORY;
+            fab_zero_until = next_edge + phase_lag;
             if (reset_left <= 0) begin
               reset_left = 0;
               command_index++;
@@ -699,6 +778,63 @@ module juliet_cpe_tb;
     end
   end
 
+  // An apply's request rises at the fab_clk edge after the write that asks for it takes
+  // effect. The core's two synchronizer flops take it at the next two core edges, and
+  // the load follows at the third, the first edge at which the core sees the request
+  // and is out of reset. A core edge at the very time of the request may or may not
+  // take it.
+  task automatic set_crossing(int b, int first_edge, bit either);
+    int load;
+    load = first_edge + 2;
+    while (load >= 2 && load < edge_count && !control_mem[load - 2][1]) load++;
+    for (int e = first_edge; e <= load + 1 && e < edge_count; e++) begin
+      if (control_mem[e][3]) report_error($sformatf("configuration boundary %0d: its load meets a wait point", b));
+    end
+    crossing_load[b] = load;
+    crossing_either[b] = either;
+  endtask
+
+  always @(posedge fab_clk) begin
+    if (request_countdown > 0) begin
+      request_countdown--;
+      if (request_countdown == 0) begin
+        if (last_core_rise_time == $realtime) begin
+          set_crossing(request_boundary, last_core_rise_edge, 1);
+        end else begin
+          request_time = $realtime;
+          request_waiting = 1;
+        end
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    last_core_rise_time = $realtime;
+    last_core_rise_edge = next_edge;
+    if (request_waiting) begin
+      request_waiting = 0;
+      set_crossing(request_boundary, next_edge, $realtime == request_time);
+    end
+  end
+
+  // Every apply in traffic must have been seen to cross
+  task automatic check_boundaries();
+    bit requested [0:MAX_SEGMENTS-1];
+    for (int b = 0; b < segment_count; b++) requested[b] = 0;
+    for (int i = 0; i < command_count; i++) begin
+      if (command_mem[i][127:120] == OP_WRITE && command_mem[i][119:104] != '0) requested[int'(command_mem[i][119:104]) - 1] = 1;
+    end
+
+    for (int b = 0; b < segment_count; b++) begin
+      if (requested[b] && crossing_load[b] < 0) begin
+        report_error($sformatf("configuration boundary %0d: the request of its apply was never seen", b));
+      end
+      if (!boundary_changes_outputs(b)) begin
+        $display("configuration boundary %0d: no output shows its load edge%s", b, crossing_text(b));
+      end
+    end
+  endtask
+
   // End of test
   initial begin
     wait (loaded);
@@ -710,10 +846,13 @@ module juliet_cpe_tb;
     end
     if (in_segment) close_segment();
     if (segment_index != segment_count) begin
-      report_error($sformatf("%0d of %0d configuration boundaries checked", segment_index, segment_count));
+      report_error($sformatf("configuration boundary %0d was never reached in the output stream", segment_index));
     end
+    check_boundaries();
     $display("%0d core edges run (%0d stalled), %0d output groups checked, %0d fab cycles",
              next_edge, stalled_edges, output_index, fab_slot);
+    $display("%0d PHASE reads within %0d core edges of p (the largest lag %0d)", phase_reads, phase_lag,
+             largest_phase_lag);
 
     if (valid_outputs > 0) begin
       $display("FIGURE symbols_per_cycle %0.3f",
@@ -724,3 +863,4 @@ module juliet_cpe_tb;
   end
 
 endmodule
+

@@ -50,6 +50,12 @@ IDLE = 0
 LOAD_FIRST = 4
 LOAD_COUNT = 24
 
+# Output index of a boundary that changes no output
+NO_OUTPUT = 0xFFFF
+
+# Mask history of a tile's gates, in cycles
+MASK_HISTORY = 5
+
 # Core edges per fab_clk cycle, and the longest an apply handshake may take
 FAB_EDGES = 2.0 / 0.8889
 POLL_SLOTS = 40
@@ -312,15 +318,17 @@ class Run:
         self.at(apply_edge, strict=1)
         assert self.apply()
         cfg = self.regs.config()
-        self.candidates(apply_edge, cfg)
+        self.candidates(apply_edge, cfg, write=len(self.commands) - 1)
         self.poll(0, APPLY_BUSY)
         return cfg
 
-    def candidates(self, apply_edge, cfg, first=LOAD_FIRST, count=LOAD_COUNT, none=False):
+    def candidates(self, apply_edge, cfg, first=LOAD_FIRST, count=LOAD_COUNT, none=False, write=None):
+        """write is the index of the CTRL write that requests the apply, so the bench can time its crossing."""
         options = [[(apply_edge + first + k, cfg)] for k in range(count)]
         if none:
             options.append([])
-        self.events.append({"first_edge": apply_edge + first, "options": options, "none": none, "base": count // 2})
+        self.events.append({"first_edge": apply_edge + first, "options": options, "none": none, "base": count // 2,
+                            "write": write})
 
 
 # Timelines for the model
@@ -401,18 +409,36 @@ def emit(run, pool, args):
                 low, high = spans.get(k, (ordinal[e], ordinal[e]))
                 spans[k] = (min(low, ordinal[e]), max(high, ordinal[e]))
     alternatives = sorted((o, mask, word) for (o, word), mask in differing.items())
-    segments = []
+
+    # One boundary per event, in time order. Events don't overlap, so the mask before
+    # one is that of the base timeline just before its first candidate edge.
+    base_configs = timeline(run, base_choice)
+    boundaries = []
     for k, event in enumerate(run.events):
-        if k not in spans:
-            print(f"  {run.name}: configuration event {k} changes no output")
-            continue
-        low, high = spans[k]
-        segments.append((low, high, len(event["options"]), event["first_edge"], int(event["none"])))
-    segments.sort()
-    for a, b in zip(segments, segments[1:]):
+        loaded = [option[0][1] for option in event["options"] if option]
+        old_mask = base_configs[event["first_edge"] - 1].mask
+        new_mask = loaded[0].mask
+        if event["none"]:
+            assert old_mask == new_mask, f"{run.name}: an apply that may not load changes the mask"
+        if k in spans:
+            low, high = spans[k]
+        else:
+            print(f"  {run.name}: configuration event {k} changes no output"
+                  + (", only the clock gates tell its load edge" if old_mask != new_mask else ""))
+            low, high = NO_OUTPUT, NO_OUTPUT
+        assert len(event["options"]) <= 32
+        boundaries.append((low, high, len(event["options"]), event["first_edge"], int(event["none"]),
+                           int(k in spans), old_mask, new_mask, event["write"]))
+    for a, b in zip(boundaries, boundaries[1:]):
+        assert a[3] + a[2] + MASK_HISTORY <= b[3], f"{run.name}: candidate load edges of two events overlap"
+    outputs_changed = [b for b in boundaries if b[5]]
+    for a, b in zip(outputs_changed, outputs_changed[1:]):
         assert a[1] < b[0], f"{run.name}: configuration events overlap in the output stream"
-    for segment in segments:
-        assert segment[2] <= 32
+    for index, boundary in enumerate(boundaries):
+        write = boundary[8]
+        if write is not None:
+            assert run.commands[write] >> 120 == OP_WRITE
+            run.commands[write] |= (index + 1) << 104
 
     # Coverage notes from the base stream
     records = [base[e][3] for e in valid_edges]
@@ -431,13 +457,14 @@ def emit(run, pool, args):
     inputs = []
     for e, edge in enumerate(run.edges):
         bits = edge["valid"] | (edge["rst_n"] << 1) | (base[e][0] << 2) | (edge["wait"] << 3) | (edge["junk"] << 4)
-        control.append(f"{bits:02x}")
+        bits |= base_configs[e].mask << 16
+        control.append(f"{bits:08x}")
         if edge["valid"]:
             inputs.append(f"{edge['data']:024x}")
     outputs = [f"{output_word(base[e]):026x}" for e in valid_edges]
     alternative_lines = [f"{(o << 144) | (mask << 112) | v:040x}" for o, mask, v in alternatives]
-    segment_lines = [f"{(low << 48) | (high << 32) | (k << 24) | (first << 8) | none:016x}"
-                     for low, high, k, first, none in segments]
+    segment_lines = [f"{(new << 80) | (old << 64) | (low << 48) | (high << 32) | (k << 24) | (first << 8) | (out << 1) | none:024x}"
+                     for low, high, k, first, none, out, old, new, _ in boundaries]
     command_lines = [f"{word:032x}" for word in run.commands]
     message_lines = [text.encode().ljust(64, b"\0").hex() for text in run.messages]
     header = [MAGIC, run.n, count, len(inputs), len(outputs), len(alternative_lines), len(segment_lines),
@@ -882,6 +909,7 @@ def run_core_reset(n):
     run.write(COEF + 4 * 4, coef_word(58, 26), 2)
     run.write(PENALTY1, 0x50, 2)
     assert run.apply()
+    apply_write = len(run.commands) - 1
     cfg = run.regs.config()
     run.fab_idle(2)
     run.read(STATUS, expect=APPLY_BUSY | CORE_RESET, mask=APPLY_BUSY | CORE_RESET)
@@ -889,7 +917,7 @@ def run_core_reset(n):
     reset_end = run.now() - 1
     run.at(reset_end - 6)
     run.read(STATUS, expect=APPLY_BUSY | CORE_RESET, mask=APPLY_BUSY | CORE_RESET)
-    run.candidates(reset_end - 2, cfg, first=0)
+    run.candidates(reset_end - 2, cfg, first=0, write=apply_write)
     run.poll(0, APPLY_BUSY | CORE_RESET)
     run.traffic(100, 26.0, noise=1.0)
     run.read_phase()
@@ -947,7 +975,8 @@ def run_fab_reset(n):
         run.idle(LATENCY + 4)
         run.wait_point()
         run.idle(8)
-        run.events.append({"first_edge": start, "options": [[(start, cfg)], []], "none": True, "base": 0})
+        run.events.append({"first_edge": start, "options": [[(start, cfg)], []], "none": True, "base": 0,
+                           "write": None})
         run.traffic(60, theta(n, 7) + 0.5, noise=1.0)
         run.idle(LATENCY + 4)
         run.core_reset(2)
