@@ -110,3 +110,25 @@ scheme = "qualified"
 from = ["u_phase_readout.held_phase"]
 reason = "the held phase is stable while the readout request or acknowledge is up, and the fabric loads it only on the synchronized acknowledge"
 
+# The gate bench: the same testbench with a monitor bound into every clock gate,
+# which checks each stage's gated clock edges against the valid pattern. The main
+# bench may not reach inside the design, so this check has a bench of its own. It
+# runs every test, tile_mask with fab_clk at another period and phase.
+[[extra_bench]]
+top = "juliet_cpe_gate_tb"
+files = ["tb/juliet_cpe_tb.sv", "tb/juliet_cpe_gate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload",
+  "+test=half_load",
+  "+test=idle",
+  "+test=bursts",
+  "+test=phase_ramp",
+  "+test=extremes",
+  "+test=config_apply",
+  "+test=tile_mask +fab_period_ns=1.7 +fab_phase_ns=0.55",
+  "+test=core_reset",
+  "+test=fab_reset",
+  "+test=both_resets",
+  "+test=ahb_access",
+]

@@ -2,6 +2,27 @@
 
 `timescale 1ns/1ps
 
+// Rising edges of the clock gates' outputs by stage, which monitors bound into every
+// ICG cell count when the gate bench runs this testbench. A package holds the counts,
+// so that the monitors need no reference into the testbench's hierarchy.
+package juliet_cpe_gate_pkg;
+
+  localparam int MAX_TILES = 16;
+  localparam int STAGES = 20;
+
+  bit    monitored = 1'b0;
+  int    tile_count [0:MAX_TILES-1][0:STAGES] = '{default: '{default: 0}};
+  int    tile_pulses [0:MAX_TILES-1][0:STAGES] = '{default: '{default: 0}};
+  int    top_count [0:STAGES] = '{default: 0};
+  int    top_pulses [0:STAGES] = '{default: 0};
+  int    pool_count [0:MAX_TILES-1] = '{default: 0};
+  int    pool_pulses [0:MAX_TILES-1] = '{default: 0};
+  int    unchecked = 0;
+  int    unplaced = 0;
+  string unplaced_name = "";
+
+endpackage
+
 module juliet_cpe_tb;
 
   localparam int N = 12;
@@ -15,6 +36,14 @@ module juliet_cpe_tb;
   localparam int MAX_MESSAGES = 256;
   localparam int MAX_CANDIDATES = 32;
   localparam int ERROR_PRINT_LIMIT = 12;
+
+  // Clock gates of a tile by stage, and the first edge checked. Stages 9 to 16 split the
+  // look-ahead line, the three earlier groups, the past part and out_wsum by the edge
+  // at which each loads.
+  localparam int STAGES = juliet_cpe_gate_pkg::STAGES;
+  localparam int TILE_GATES = 97;
+  localparam int FIRST_GATE_EDGE = 4;
+  localparam int TILE_STAGE_GATES [3:16] = '{16, 8, 16, 32, 8, 4, 2, 2, 2, 1, 2, 2, 1, 1};
 
   // Programme operations
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -155,7 +184,19 @@ module juliet_cpe_tb;
   int         phase_reads;
   int         largest_phase_lag;
 
-  // Load edges that the crossing gives
+  // Clock gates
+  int    gated_edges;
+  int    tiles_checked;
+  int    stages_checked;
+  int    last_tile_stage;
+  int    last_reset_low [0:MAX_EDGES-1];
+  int    boundary_at [0:MAX_EDGES-1];
+  logic [MAX_CANDIDATES-1:0] gate_candidates [0:MAX_SEGMENTS-1];
+  bit    gate_misfit [0:MAX_SEGMENTS-1];
+
+  // Load edges: what the outputs allow, and what the crossing gives
+  logic [MAX_CANDIDATES-1:0] output_candidates [0:MAX_SEGMENTS-1];
+  bit    output_closed [0:MAX_SEGMENTS-1];
   int    crossing_load [0:MAX_SEGMENTS-1];
   bit    crossing_either [0:MAX_SEGMENTS-1];
   int    request_countdown = 0;
@@ -265,9 +306,32 @@ module juliet_cpe_tb;
     $display("%0d core edges, %0d input groups, %0d output groups, %0d AHB commands",
              edge_count, input_count, output_count, command_count);
 
+    // Loop bounds as variables, so that the build does not unroll the checks of every edge
+    tiles_checked = N;
+    stages_checked = STAGES;
+    last_tile_stage = 16;
+
+    // Last edge at or before each edge with core_rst_n low
+    for (int e = 0; e < edge_count; e++) begin
+      if (!control_mem[e][1]) last_reset_low[e] = e;
+      else last_reset_low[e] = (e > 0) ? last_reset_low[e-1] : -1;
+    end
+
+    // Candidate load edges of each boundary that changes the tile mask
+    for (int e = 0; e < MAX_EDGES; e++) boundary_at[e] = -1;
     for (int b = 0; b < segment_count; b++) begin
+      gate_candidates[b] = '0;
+      for (int k = 0; k < boundary_options(b); k++) gate_candidates[b][k] = 1'b1;
+      gate_misfit[b] = 0;
+      output_candidates[b] = '0;
+      output_closed[b] = 0;
       crossing_load[b] = -1;
       crossing_either[b] = 0;
+      if (boundary_old_mask(b) != boundary_new_mask(b)) begin
+        for (int e = boundary_first(b); e < boundary_first(b) + boundary_options(b) && e < MAX_EDGES; e++) begin
+          boundary_at[e] = b;
+        end
+      end
     end
     loaded = 1;
   end
@@ -350,6 +414,14 @@ module juliet_cpe_tb;
     return segment_mem[b][1];
   endfunction
 
+  function automatic logic [15:0] boundary_old_mask(int b);
+    return segment_mem[b][79:64];
+  endfunction
+
+  function automatic logic [15:0] boundary_new_mask(int b);
+    return segment_mem[b][95:80];
+  endfunction
+
   function automatic int next_output_boundary(int from);
     for (int b = from; b < segment_count; b++) begin
       if (boundary_changes_outputs(b)) return b;
@@ -389,6 +461,8 @@ module juliet_cpe_tb;
   endfunction
 
   task automatic close_segment();
+    output_candidates[segment_index] = candidate_mask;
+    output_closed[segment_index] = 1;
     $display("configuration boundary %0d: load edges that match:%s%s", segment_index,
              candidate_list(segment_index, candidate_mask), crossing_text(segment_index));
     if (crossing_load[segment_index] >= 0 && (crossing_candidates(segment_index) & candidate_mask) == '0) begin
@@ -502,6 +576,155 @@ module juliet_cpe_tb;
     end
   endtask
 
+  // Clock gates. A stage's gates pulse at the edge at which its registers load, so a
+  // group sampled at edge c clocks stage n at edge c + n - 1 while it is in flight.
+  // The tile's stages also need the tile enabled in one of cycles c - 4 to c.
+  function automatic bit group_in_flight(int c, int through);
+    int last_low;
+    if (c < 2 || c >= edge_count || !control_mem[c][0]) return 0;
+    last_low = last_reset_low[(through - 2 < edge_count) ? through - 2 : edge_count - 1];
+    return last_low < c - 2;
+  endfunction
+
+  function automatic bit tile_enabled(int k, int c, int b, int option);
+    for (int d = c - 4; d <= c; d++) begin
+      int cycle;
+      logic [15:0] mask;
+      cycle = (d < 0) ? 0 : d;
+      if (b >= 0 && cycle >= boundary_first(b) && cycle < boundary_first(b) + boundary_options(b)) begin
+        mask = (cycle >= boundary_first(b) + option) ? boundary_new_mask(b) : boundary_old_mask(b);
+      end else begin
+        mask = control_mem[cycle][31:16];
+      end
+      if (mask[k]) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic compare_gates(int pulses, int count, bit expected, int e, int stage, int tile);
+    if (pulses != (expected ? count : 0)) begin
+      report_error($sformatf("edge %0d: %0d of the %0d clock gates of stage %0d in %s pulsed, expected %0d",
+                             e, pulses, count, stage, (tile < 0) ? "the top" : $sformatf("tile %0d", tile),
+                             expected ? count : 0));
+    end
+  endtask
+
+  // A gate whose name the simulator shortened is known by its tile alone. Such gates
+  // make up their tile's pool, which must pulse as many times as the stages they are
+  // missing from.
+  task automatic check_gate_census();
+    int top_gates;
+    int pooled;
+    if (juliet_cpe_gate_pkg::unplaced > 0) begin
+      report_error($sformatf("%0d clock gates have no stage, for example %s", juliet_cpe_gate_pkg::unplaced,
+                             juliet_cpe_gate_pkg::unplaced_name));
+    end
+    top_gates = 0;
+    for (int n = 1; n <= stages_checked; n++) begin
+      if (juliet_cpe_gate_pkg::top_count[n] == 0) report_error($sformatf("no clock gate found for stage %0d of the top", n));
+      top_gates += juliet_cpe_gate_pkg::top_count[n];
+    end
+    pooled = 0;
+    for (int k = 0; k < tiles_checked; k++) begin
+      int missing;
+      missing = 0;
+      for (int n = 3; n <= last_tile_stage; n++) begin
+        if (juliet_cpe_gate_pkg::tile_count[k][n] > TILE_STAGE_GATES[n]) begin
+          report_error($sformatf("tile %0d has %0d clock gates in stage %0d, the specification %0d",
+                                 k, juliet_cpe_gate_pkg::tile_count[k][n], n, TILE_STAGE_GATES[n]));
+        end
+        missing += TILE_STAGE_GATES[n] - juliet_cpe_gate_pkg::tile_count[k][n];
+      end
+      if (missing != juliet_cpe_gate_pkg::pool_count[k]) begin
+        report_error($sformatf("tile %0d has %0d clock gates, the specification %0d", k,
+                               TILE_GATES - missing + juliet_cpe_gate_pkg::pool_count[k], TILE_GATES));
+      end
+      pooled += juliet_cpe_gate_pkg::pool_count[k];
+    end
+    $display("clock gates: %0d in the tiles (%0d known by tile alone) and %0d in the top checked at every edge, %0d configuration gates not",
+             N * TILE_GATES, pooled, top_gates, juliet_cpe_gate_pkg::unchecked);
+  endtask
+
+  // Whether tile k's stages 3 to 16 pulsed as the valid pattern and the mask give, with
+  // boundary b's load at candidate option
+  function automatic bit tile_gates_fit(int k, int e, int b, int option);
+    int pool_expected;
+    pool_expected = 0;
+    for (int n = 3; n <= last_tile_stage; n++) begin
+      int c;
+      bit expected;
+      c = e - n + 1;
+      expected = group_in_flight(c, e - 1) && tile_enabled(k, c, b, option);
+      if (juliet_cpe_gate_pkg::tile_pulses[k][n] != (expected ? juliet_cpe_gate_pkg::tile_count[k][n] : 0)) return 0;
+      if (expected) pool_expected += TILE_STAGE_GATES[n] - juliet_cpe_gate_pkg::tile_count[k][n];
+    end
+    return juliet_cpe_gate_pkg::pool_pulses[k] == pool_expected;
+  endfunction
+
+  task automatic report_tile_gates(int k, int e);
+    string pulsed;
+    pulsed = "";
+    for (int n = 3; n <= last_tile_stage; n++) begin
+      pulsed = {pulsed, $sformatf(" %0d", juliet_cpe_gate_pkg::tile_pulses[k][n])};
+    end
+    report_error($sformatf("edge %0d: clock gates of tile %0d pulsed%s in stages 3 to 16 and %0d of its pool, which %s",
+                           e, k, pulsed, juliet_cpe_gate_pkg::pool_pulses[k],
+                           "the valid pattern and the mask do not give"));
+  endtask
+
+  task automatic check_gates(int e);
+    if (!juliet_cpe_gate_pkg::monitored) return;
+    if (e == FIRST_GATE_EDGE) check_gate_census();
+    if (e >= FIRST_GATE_EDGE) begin
+      // The input registers load on in_valid at the pin, reset or not, and the output
+      // registers hold at the edge at which a reset acts
+      for (int n = 1; n <= stages_checked; n++) begin
+        bit expected;
+        if (n == 1) expected = control_mem[e][0];
+        else if (n == STAGES) expected = group_in_flight(e - n + 1, e);
+        else expected = group_in_flight(e - n + 1, e - 1);
+        compare_gates(juliet_cpe_gate_pkg::top_pulses[n], juliet_cpe_gate_pkg::top_count[n], expected, e, n, -1);
+        gated_edges += juliet_cpe_gate_pkg::top_pulses[n];
+      end
+
+      // Near an apply that changes the mask, every candidate load edge that still fits is tried
+      for (int k = 0; k < tiles_checked; k++) begin
+        int b;
+        b = -1;
+        for (int d = (e < 19) ? 0 : e - 19; d <= e - 2; d++) begin
+          if (boundary_at[d] >= 0 && boundary_old_mask(boundary_at[d])[k] != boundary_new_mask(boundary_at[d])[k]) begin
+            b = boundary_at[d];
+          end
+        end
+        for (int n = 3; n <= last_tile_stage; n++) gated_edges += juliet_cpe_gate_pkg::tile_pulses[k][n];
+        gated_edges += juliet_cpe_gate_pkg::pool_pulses[k];
+        if (b < 0) begin
+          if (!tile_gates_fit(k, e, -1, 0)) report_tile_gates(k, e);
+        end else begin
+          logic [MAX_CANDIDATES-1:0] previous;
+          previous = gate_candidates[b];
+          for (int option = 0; option < boundary_options(b); option++) begin
+            if (gate_candidates[b][option] && !tile_gates_fit(k, e, b, option)) gate_candidates[b][option] = 1'b0;
+          end
+          if (gate_candidates[b] == '0) begin
+            if (!gate_misfit[b]) begin
+              report_tile_gates(k, e);
+              report_error($sformatf("configuration boundary %0d: no candidate load edge fits the clock gates of tile %0d", b, k));
+            end
+            gate_misfit[b] = 1;
+            gate_candidates[b] = previous;
+          end
+        end
+      end
+    end
+
+    for (int n = 0; n <= stages_checked; n++) juliet_cpe_gate_pkg::top_pulses[n] = 0;
+    for (int k = 0; k < tiles_checked; k++) begin
+      for (int n = 0; n <= stages_checked; n++) juliet_cpe_gate_pkg::tile_pulses[k][n] = 0;
+      juliet_cpe_gate_pkg::pool_pulses[k] = 0;
+    end
+  endtask
+
   initial begin
     core_rst_n = 1'b0;
     in_valid = 1'b0;
@@ -525,6 +748,7 @@ module juliet_cpe_tb;
     fab_zero_until = -1;
     phase_reads = 0;
     largest_phase_lag = 0;
+    gated_edges = 0;
     for (int i = 0; i < MAX_EDGES; i++) sampled_phase[i] = 'x;
 
     wait (loaded);
@@ -533,6 +757,7 @@ module juliet_cpe_tb;
 
     forever begin
       @(negedge core_clk);
+      check_gates(next_edge);
       if (control_mem[next_edge][3] && releases <= waits_passed) begin
         stalled_edges++;
         drive_edge(next_edge, 1);
@@ -817,7 +1042,7 @@ module juliet_cpe_tb;
     end
   end
 
-  // Every apply in traffic must have been seen to cross
+  // Load edges of every boundary, from outputs, clock gates and the crossing
   task automatic check_boundaries();
     bit requested [0:MAX_SEGMENTS-1];
     for (int b = 0; b < segment_count; b++) requested[b] = 0;
@@ -829,7 +1054,17 @@ module juliet_cpe_tb;
       if (requested[b] && crossing_load[b] < 0) begin
         report_error($sformatf("configuration boundary %0d: the request of its apply was never seen", b));
       end
-      if (!boundary_changes_outputs(b)) begin
+      if (juliet_cpe_gate_pkg::monitored && boundary_old_mask(b) != boundary_new_mask(b)) begin
+        $display("configuration boundary %0d: load edges that the clock gates match:%s%s", b,
+                 candidate_list(b, gate_candidates[b]), crossing_text(b));
+        if (crossing_load[b] >= 0 && (crossing_candidates(b) & gate_candidates[b]) == '0) begin
+          report_error($sformatf("configuration boundary %0d: the clock gates fit load edges%s, not edge %0d that the crossing gives",
+                                 b, candidate_list(b, gate_candidates[b]), crossing_load[b]));
+        end
+        if (output_closed[b] && (output_candidates[b] & gate_candidates[b]) == '0) begin
+          report_error($sformatf("configuration boundary %0d: the outputs and the clock gates fit no common load edge", b));
+        end
+      end else if (!boundary_changes_outputs(b)) begin
         $display("configuration boundary %0d: no output shows its load edge%s", b, crossing_text(b));
       end
     end
@@ -851,6 +1086,7 @@ module juliet_cpe_tb;
     check_boundaries();
     $display("%0d core edges run (%0d stalled), %0d output groups checked, %0d fab cycles",
              next_edge, stalled_edges, output_index, fab_slot);
+    if (juliet_cpe_gate_pkg::monitored) $display("%0d gated clock edges checked", gated_edges);
     $display("%0d PHASE reads within %0d core edges of p (the largest lag %0d)", phase_reads, phase_lag,
              largest_phase_lag);
 
