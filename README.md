@@ -60,12 +60,17 @@ floorplan and clock tree.
   SS, with the clock network's share and that of the ungated port and
   return registers; it has run only on synthesized netlists so far.
 
+* The testbench checks each stage's gated clock edges against the valid
+  pattern in a gate bench of its own, which catches mutants 8 and 25, and it
+  checks the load edge of every apply in traffic against the crossing and
+  PHASE against the readout's lag (*Testbench*, sections Clock gates and
+  Applies in traffic).
+
 Still open from the closure: the top's detailed route, repair and finishing
 on the sixth pass, its flat timing at every corner and mode, the views'
 optimism against flat timing and the tile's input hold budget derived from
-flat timing at FF, the top's sign-off run, the burn-down of every class of
-violation on the final build, and a testbench check of clock-gating
-activity (mutants 8 and 25 survive).
+flat timing at FF, the top's sign-off run, and the burn-down of every class
+of violation on the final build.
 
 ## Test command
 
@@ -117,7 +122,7 @@ All sign-off timing uses extracted parasitics at SS, TT and FF with 5% derates.
 | Static IR drop | 3% (top 2.25%, tile 0.75%) | tile 0.165%; top VDD 1.83%, VSS 1.97% (fifth pass, as in the fourth) | tile and top sign-off runs |
 | Skew | 100 ps across the hierarchy, 40 ps at crossings | 86.9 ps over all 37,971 core_clk registers of both levels at SS, 78.9 ps at TT, 77.6 ps at FF; crossings 42.6, 46.9 and 50.8 ps (open; fourth pass 70.6, 58.0 and 55.1). Sixth pass at global route, estimate at SS: 82.0 ps and crossings 26.8 ps | `scripts/flat_timing.sh`, `make flat-estimate` |
 | Power at idle and half load | at most 15% and 60% of full load | idle 8.1%, half load 56.0% of 294.5 mW at full load (TT), on the routed netlists and SPEF of both levels (fifth pass; the third and fourth gave the same figures) | `scripts/power_ratios.sh` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make bench` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the bench alone 27 and 19, the rest by the gate bench) | `make bench` |
 | Coverage | 90% of lines and branches | 100% of 391 lines and 112 branches | `make bench` |
 | Control outputs after reset | never unknown (four-state simulation) | known after power-on and a 1-cycle core reset (492 core and 218 fabric edges, 331 output groups), on the RTL and on the routed netlists of both levels | `make reset-x`, `scripts/reset_x_check.sh --netlist` |
 | Sign-off | SIGNOFF PASS at both levels | tile (sixth pass): SIGNOFF PASS, 27 checks passed, recorded in runs/signoff.csv; top (fifth pass): SIGNOFF OPEN, 27 checks passed with electrical open on 16 standard-cell pins up to 2.4% over their limit (signoff/pending); slack passes at every mode and corner (setup +0.8 ps at SS, hold +6.5 ps at FF); routing, LVS, DRC (294 sampled windows) and IR pass; figures recorded in runs/signoff.csv | tile and top sign-off runs |
