@@ -292,9 +292,9 @@ cases through them in the same way. R16 to R23 are the findings.
        registers' mean and stops when the branch is more than 20 ps early,
        14 ps late or spread more than 10 ps.
      - the tile's clock tree stage
-     - passes: the branch at 291.7 to 300.9 ps against the core
-       registers' mean of 295.7 ps on the stage's estimate (*Top, sixth
-       pass*)
+     - passes on the stage's estimate: the branch at 291.7 to 300.9 ps
+       against the core registers' mean of 295.7 ps. Routed, the branch
+       spreads 19.9 ps, over its 10 ps budget (*Top, sixth pass*)
    * - R21
      - The two sides of a crossing may scale differently from SS to FF by 4
        to 11 ps, which no line of the skew budget holds.

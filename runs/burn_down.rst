@@ -45,9 +45,11 @@ and the tiles' clock as an H-tree*).
      - 42.6, 46.9 and 50.8 ps at SS, TT and FF
      - tiles' clock pins from the stock tree with delay chains, port
        registers 35 ps apart inside each tile
-     - H-tree (clock pins within 2.8 ps), port branch within 9.2 ps,
-       crossing balance against the routed tile's table
-     - flat estimate at the top's global route 26.8 ps at SS
+     - H-tree (clock pins within 2.8 ps), port branch within 9.2 ps on
+       its stage's estimate, crossing balance against the routed tile's
+       table
+     - flat estimate at the top's global route 26.8 ps at SS; the routed
+       tile's port registers 19.9 ps apart (budget 10 ps)
    * - View against flat
      - about 35 ps optimistic on distribution paths (fifth and fourth pass)
      - derates on the tile's internal clock and input paths that the view

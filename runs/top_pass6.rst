@@ -42,6 +42,15 @@ SS on the placement estimate:
      - 291.7 to 300.9 ps
      - 9.2 ps, mean 295.2 ps against the core registers' 295.7 ps (kept)
 
+On the routed tile the branch reads wider. The top's latency table
+(``flow/juliet_cpe/port_latency.tcl``, routed netlist and SPEF at SS, no
+derate) gives 188.1 to 208.0 ps from the clock pin over the 169 data pins:
+the ``out_wsum`` registers behind their gate at 188.1 to 189.2 ps and the
+rest at 192.7 to 208.0 ps, with ``in_valid``'s four registers the latest.
+That is 19.9 ps against the branch's budget of 10 ps, where the fifth
+pass's stock tree spread them 35.0 ps. The stage balances on the placement
+estimate only; a balance on global route's parasitics is not built yet.
+
 The kept branch hangs the gate straight from the node one level above its
 leaves' parent (port_clock_tree_0_1), the nearest of 18 choices at -6.4 ps
 against the leaves, and needs one delay buffer in its chain. The stage's log counts 15 port registers

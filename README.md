@@ -36,8 +36,10 @@ floorplan and clock tree.
 * The tile's 317 port registers and the `out_wsum` registers' clock gate sit
   on a branch of their own, a binary tree with sized leaves and a delay
   chain, within 9.2 ps at SS on the clock tree stage's estimate (291.7 to
-  300.9 ps, against the core registers' mean of 295.7 ps). The stock tree
-  had spread them 35 ps.
+  300.9 ps, against the core registers' mean of 295.7 ps). On the routed
+  tile they spread 19.9 ps (188.1 to 208.0 ps from the clock pin, the
+  `out_wsum` registers the earliest), against 35 ps on the stock tree, so
+  the branch's 10 ps budget is not met after routing.
 * Row 0 of the array is mirrored and rows 1 and 2 are not, so that no tile's
   pins face the die's edge, and the band is planned at 22%.
 * The top's clock to the tiles is a placed H-tree of BUFx12, with the
