@@ -288,12 +288,12 @@ SS unless another corner is given.
      - fifth pass
    * - share of it: the twelve tiles' clock pins
      - 5 ps
-     - not measured yet
-     - closure
+     - 2.8 ps (435.6 to 438.4 ps, clock tree stage's estimate)
+     - sixth pass, not yet routed
    * - share of it: a tile's port and ``out_wsum`` registers
      - 10 ps
-     - 35.0 ps (186.3 to 221.3 ps after the tile's clock pin)
-     - tile of 1ca0101, table read in the fifth pass
+     - 19.9 ps (188.1 to 208.0 ps after the tile's clock pin, open)
+     - routed tile of the sixth pass
    * - share of it: the top's crossing registers within their window
      - 15 ps
      - 26.1 ps (577.1 to 603.2 ps)
