@@ -24,15 +24,17 @@ and the tiles' clock as an H-tree*).
        tiles facing the die's edge, 700 ps of unshared clock latency
      - array turned, H-tree with the band fed from C01, tile port branch,
        20 ps setup margin at the top's global route
-     - flat estimate at the top's global route -2.1 ps (TNS -2.8 ps, 2
-       endpoints); tile sign-off +12.9 ps
+     - flat -31.9 ps at SS (TNS -610.5 ps) on the routed sixth pass, through
+       a tile's input hold buffer (global route's estimate had read
+       -2.1 ps); tile sign-off +12.9 ps
    * - Hold
      - flat +4.9 ps at FF; met
      - none
      - hold margin of 10 ps kept; the tile's scan inputs repaired with shift
        mode's 0 ps budget at global route
-     - flat estimate +24.1 ps at SS; tile sign-off +5.3 ps at FF (shift and
-       func)
+     - flat +23.6 ps at SS, -2.7 ps at FF in func (TNS -4.9 ps, two of the
+       top's input paths; the top's own timing +4.6 ps); tile sign-off
+       +5.3 ps at FF (shift and func)
    * - Transition and capacitance
      - 16 standard-cell pins up to 2.4% over their 320 ps limit (the clock
        gates' enables of u_sample_path.g_stage[12])
@@ -40,7 +42,8 @@ and the tiles' clock as an H-tree*).
      - 20% transition and 10% capacitance margins in repair at placement,
        clock tree and global route of both levels; the finishing stage swaps
        the drivers of every violator
-     - tile sign-off: electrical passes; top: not yet routed
+     - tile sign-off: electrical passes; top routed sixth pass: 0 pins over
+       a transition limit before and after the finishing stage
    * - Crossing skew
      - 42.6, 46.9 and 50.8 ps at SS, TT and FF
      - tiles' clock pins from the stock tree with delay chains, port
@@ -48,8 +51,9 @@ and the tiles' clock as an H-tree*).
      - H-tree (clock pins within 2.8 ps), port branch within 9.2 ps on
        its stage's estimate, crossing balance against the routed tile's
        table
-     - flat estimate at the top's global route 26.8 ps at SS; the routed
-       tile's port registers 19.9 ps apart (budget 10 ps)
+     - flat 42.1, 42.1 and 41.8 ps at SS, TT and FF on the routed sixth
+       pass (estimate at global route 26.8 ps); the routed tile's port
+       registers 19.9 ps apart (budget 10 ps)
    * - View against flat
      - about 35 ps optimistic on distribution paths (fifth and fourth pass)
      - derates on the tile's internal clock and input paths that the view
@@ -69,7 +73,8 @@ and the tiles' clock as an H-tree*).
      - 0 markers in 294 sampled windows; 0 antenna violations
      - none
      - none
-     - tile sign-off passes; top not yet routed
+     - tile sign-off passes; top routed with 0 router markers, its sign-off
+       run not finished
    * - IR drop
      - VDD 1.83%, VSS 1.97% of the top's 2.25%; tile 0.165% of 0.75%
      - none

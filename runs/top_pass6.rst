@@ -178,3 +178,94 @@ to the center line, up the trunk to the split node between C01 and C12, out
 along both channels to the quarter and column nodes and a leaf beside each
 tile's clock pin (red), and from C01's node down to the band's root
 (orange).
+
+Detailed route, repair and finishing
+------------------------------------
+
+The route stage (passes 0 to 4, 12 threads) took 51 minutes: 7,619, 996,
+659, 4 and 0 markers, ``router markers left: 0``. On the extracted route the
+top read setup -31.4 ps at SS (TNS -302.0 ps) with the tiles' views, hold
++23.9 ps at SS and +4.6 ps at FF, and no pin over its transition limit, so
+the repair stage kept the route::
+
+   pins over their transition limit before repair: 0, worst 0.0% of its limit
+   detailed route kept: 0 pins over their limit, left to the finishing stage
+
+The finishing stage's clock trims took setup to -2.4 ps in 9 swaps (two of
+them on the H-tree, clock_column_1_3 and clock_leaf_9 to RVT), and one round
+of SLVT swaps on 39 cells to +0.1 ps; no pin was over an electrical limit,
+and the final database has no cell that drives nothing.
+
+.. image:: juliet_cpe_route_pass6.png
+
+Flat timing of the routed top
+-----------------------------
+
+``make flat-timing`` on the routed netlists of both levels with their SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Skew over 37,971 registers (ps)
+     - Crossing skew (ps)
+   * - func SS
+     - -31.9 (TNS -610.5)
+     - +23.6
+     - 79.4
+     - 42.1
+   * - func TT
+     - +181.7
+     - +12.4
+     - 60.3
+     - 42.1
+   * - func FF
+     - +293.7
+     - -2.7 (TNS -4.9, 2 endpoints)
+     - 50.9
+     - 41.8
+   * - shift SS
+     - +573.9
+     - +23.6
+     - 79.4
+     - 42.1
+   * - shift TT
+     - +656.0
+     - +12.4
+     - 60.3
+     - 42.1
+   * - shift FF
+     - SHIFT_FF_SETUP
+     - SHIFT_FF_HOLD
+     - SHIFT_FF_SKEW
+     - SHIFT_FF_CROSS
+
+The flat estimate at global route had read setup -2.1 ps and crossing skew
+26.8 ps at SS, so the route moved both by about 30 and 15 ps, where the
+fifth pass's estimate and route had differed by about 11 ps in crossing
+skew. Against the fifth pass, setup at SS is 1.9 ps better, hold at SS
+better by 14.8 ps, the skew over all registers 7.5 ps lower, and the
+crossing skew 0.5 ps lower at SS and 9 ps lower at FF: it no longer grows
+from SS to FF. Neither setup at SS nor the crossing skew is met.
+
+* Setup at SS: the worst path runs from port lane 2's lane_data[19] to tile
+  10's data_port[67] through a hold buffer behind the tile's input pin
+  (hold4478, 63.4 ps), as on the fifth pass. The tile's repair puts those
+  buffers in against its 30 ps input hold budget, which the routed top's
+  flat hold at FF does not need on these paths. Deriving that budget from
+  the top's flat minimum arrival at FF, and rebuilding the tile, is the next
+  fix.
+* Crossing skew: the worst pair at every corner is tile 3's out_wsum[14]
+  against the argmin's key[65]. The tiles' port registers arrive over 616.6
+  to 656.7 ps at SS, against 647.8 to 671.4 ps in the estimate: the routed
+  tile's own port registers spread 19.9 ps, with the ``out_wsum`` registers
+  the earliest. How much of the rest the route added at the tiles' clock
+  pins was not read.
+* Hold at FF in func: two paths from the top's own input ports (in_data[76]
+  to port lane 3's lane_data[4], through five hold buffers) miss by up to
+  2.7 ps flat, where the top's own timing read +4.6 ps at FF. The input
+  budgets count from the mean clock arrival, which flat timing takes over
+  the registers of both levels; that this is the whole difference is a
+  reading, not checked.

@@ -10,19 +10,20 @@ hardened test-phase tile `cpe_tile`, placed NUM_TILES = 12 times, and the top
 `juliet_cpe`. The function is specified in [juliet-cpe specification](doc/specification.rst)
 and the ports and registers in [juliet-cpe interface](doc/interface.rst).
 
-![Routed top level](runs/juliet_cpe_route_pass5.png)
+![Routed top level, sixth pass](runs/juliet_cpe_route_pass6.png)
 
 The tile is signed off at this closure's sixth pass: its whole sign-off run
 gave SIGNOFF PASS on the routed tile built from commit efb685b, with the
 port budgets moved to the top and the port registers on a clock branch of
 their own, and the run's figures are recorded in runs/signoff.csv. The top is
 not signed off. Its sixth pass, with the array turned and the tiles' clock
-on an H-tree, is built through global route: no overflow, and a flat estimate
-of setup -2.1 ps and crossing skew 26.8 ps at SS against 40 ps
-([Top, sixth pass](runs/top_pass6.rst)). Its detailed route, repair,
-finishing, flat timing and sign-off run are not done yet, so the top's
-sign-off figures below are still the fifth pass's, on the fifth pass's
-floorplan and clock tree.
+on an H-tree, is routed (0 router markers, no pin over a transition limit)
+and meets setup at SS in its own timing with the tiles' views (+0.1 ps),
+but flat timing still misses setup at SS by 31.9 ps, hold at FF by 2.7 ps
+on two of the top's input paths, and the crossing skew limit with 42.1,
+42.1 and 41.8 ps at SS, TT and FF against 40
+([Top, sixth pass](runs/top_pass6.rst)). Its sign-off run is not finished,
+so the top's sign-off figures below are still the fifth pass's.
 
 ## Closure: what the sixth pass changed
 
@@ -68,11 +69,12 @@ floorplan and clock tree.
   PHASE against the readout's lag (*Testbench*, sections Clock gates and
   Applies in traffic).
 
-Still open from the closure: the top's detailed route, repair and finishing
-on the sixth pass, its flat timing at every corner and mode, the views'
-optimism against flat timing and the tile's input hold budget derived from
-flat timing at FF, the top's sign-off run, and the burn-down of every class
-of violation on the final build.
+Still open from the closure: flat setup at SS (-31.9 ps, through a hold
+buffer behind a tile's input pin) and the tile's input hold budget derived
+from flat timing at FF, the crossing skew (42.1 ps) and the routed tile's
+port-register spread (19.9 ps), flat hold at FF on two of the top's input
+paths (-2.7 ps), the views' optimism against flat timing on routed data, and
+the top's sign-off run on the sixth pass ([Closure burn-down](runs/burn_down.rst)).
 
 ## Test command
 
@@ -109,7 +111,7 @@ All sign-off timing uses extracted parasitics at SS, TT and FF with 5% derates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps) at SS | tile (sixth pass): setup +12.9 ps at SS, hold +5.3 ps at FF; top: setup +0.8 ps at SS, hold +6.5 ps at FF; flat: setup -33.8 ps at SS (open), hold +4.9 ps at FF | tile and top sign-off runs, `scripts/flat_timing.sh` |
+| Core clock | 1.125 GHz (888.9 ps) at SS | tile (sixth pass): setup +12.9 ps at SS, hold +5.3 ps at FF; top (fifth pass): setup +0.8 ps at SS, hold +6.5 ps at FF; flat (fifth pass): setup -33.8 ps at SS, hold +4.9 ps at FF; top (sixth pass, finishing stage): setup +0.1 ps at SS, hold +4.6 ps at FF; flat (sixth pass): setup -31.9 ps at SS (open), hold -2.7 ps at FF (open) | tile and top sign-off runs, `scripts/flat_timing.sh` |
 | Fabric clock | 500 MHz (2.0 ns) | met in the top's sign-off run at every corner; flat fab_clk skew 5.2 ps at SS (the third pass read setup +559.6 ps and hold +26.6 ps at SS flat) | top sign-off run, `scripts/flat_timing.sh` |
 | Scan shift | 100 MHz, hold met | tile (sixth pass): hold +16.1, +9.6 and +5.3 ps at SS, TT and FF; top: +8.8, +7.9 and +6.5 ps; flat: +8.8, +7.8 and +4.9 ps | tile and top sign-off runs, `scripts/flat_timing.sh` |
 | Throughput | 4 symbols per cycle | 4.0 | bench `+test=workload` |
@@ -122,7 +124,7 @@ All sign-off timing uses extracted parasitics at SS, TT and FF with 5% derates.
 | Scan chains | at most 2,000 flops | tile 1,453 and 1,454, top 1,543, 1,544 and 481; all 27 flushed through the routed netlists of both levels, every tile copy included | `scripts/scan_flush.sh` |
 | SLVT share | at most 28% of cells | 21.0% of the whole block (routed tile 21.4%, routed top 16.1%) | `scripts/slvt_share.tcl` |
 | Static IR drop | 3% (top 2.25%, tile 0.75%) | tile 0.165%; top VDD 1.83%, VSS 1.97% (fifth pass, as in the fourth) | tile and top sign-off runs |
-| Skew | 100 ps across the hierarchy, 40 ps at crossings | 86.9 ps over all 37,971 core_clk registers of both levels at SS, 78.9 ps at TT, 77.6 ps at FF; crossings 42.6, 46.9 and 50.8 ps (open; fourth pass 70.6, 58.0 and 55.1). Sixth pass at global route, estimate at SS: 82.0 ps and crossings 26.8 ps | `scripts/flat_timing.sh`, `make flat-estimate` |
+| Skew | 100 ps across the hierarchy, 40 ps at crossings | 86.9 ps over all 37,971 core_clk registers of both levels at SS, 78.9 ps at TT, 77.6 ps at FF; crossings 42.6, 46.9 and 50.8 ps (open; fourth pass 70.6, 58.0 and 55.1). Sixth pass, routed: 79.4, 60.3 and 50.9 ps, crossings 42.1, 42.1 and 41.8 ps (open; its global route's estimate read 26.8 ps at SS) | `scripts/flat_timing.sh`, `make flat-estimate` |
 | Power at idle and half load | at most 15% and 60% of full load | idle 8.1%, half load 56.0% of 294.5 mW at full load (TT), on the routed netlists and SPEF of both levels (fifth pass; the third and fourth gave the same figures) | `scripts/power_ratios.sh` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the bench alone 27 and 19, the rest by the gate bench) | `make bench` |
 | Coverage | 90% of lines and branches | 100% of 391 lines and 112 branches | `make bench` |
