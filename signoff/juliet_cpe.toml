@@ -90,7 +90,7 @@ reason = "request and acknowledge of the apply and phase readout handshakes, eac
 
 [[crossing]]
 scheme = "reset"
-from = ["core_reset_n", "fab_reset_pin_n"]
+from = ["core_reset_n", "u_regs.fab_reset_pin_n"]
 reason = "each domain's registered reset reaches the other domain only through a two-flop cpe_sync"
 
 [[crossing]]
