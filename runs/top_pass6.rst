@@ -237,10 +237,10 @@ Flat timing of the routed top
      - 60.3
      - 42.1
    * - shift FF
-     - SHIFT_FF_SETUP
-     - SHIFT_FF_HOLD
-     - SHIFT_FF_SKEW
-     - SHIFT_FF_CROSS
+     - +705.3
+     - -2.7 (TNS -4.9, the same two paths)
+     - 50.9
+     - 41.8
 
 The flat estimate at global route had read setup -2.1 ps and crossing skew
 26.8 ps at SS, so the route moved both by about 30 and 15 ps, where the
