@@ -238,7 +238,7 @@ Flat timing of the routed top
      - 42.1
    * - shift FF
      - +705.3
-     - -2.7 (TNS -4.9, the same two paths)
+     - -2.7 (TNS -4.9, as in func)
      - 50.9
      - 41.8
 
