@@ -98,7 +98,10 @@ First review
        top's return registers are not gated, and the tile has no output valid.
      - placed timing of the top and the tile port budgets in signoff
      - placed timing of the top is within 5% of the period (WNS -0.3 ps,
-       *Top placement*), and the tile's port budgets pass ``signoff --early``
+       *Top placement*), and the tile's port budgets pass ``signoff --early``.
+       Flat timing of the routed sixth pass misses setup at SS by 31.9 ps on
+       a sample lane's path into tile 10 through a hold buffer behind the
+       tile's input pin, not on a gate enable (*Top, sixth pass*)
    * - R9
      - A re-enabled tile could win with a partial window, an exact N/2 jump
        down could slip the quadrant for good, and an all-masked array had no
@@ -132,8 +135,10 @@ First review
      - flat timing at FF and the skew script
      - open: the sixth pass turned the array, gives the tiles' clock an
        H-tree and each tile's port registers a branch of their own within
-       9.2 ps. At its global route the flat estimate reads 26.8 ps at SS
-       (*Top, sixth pass*); the routed top is not timed flat yet. The fifth
+       9.2 ps on its stage's estimate (19.9 ps routed). Flat timing of the
+       routed sixth pass gives 42.1, 42.1 and 41.8 ps at SS, TT and FF, with
+       hold met at SS and TT and missed by 2.7 ps at FF on two of the top's
+       input paths (*Top, sixth pass*). The fifth
        routed top gave 42.6, 46.9 and 50.8 ps at SS, TT and FF over 4,044
        crossing pairs (*Top, fifth pass: crossing registers balanced to the
        tiles' window*), the fourth 70.6, 58.0 and 55.1 ps.
@@ -250,9 +255,9 @@ cases through them in the same way. R16 to R23 are the findings.
        node and C01's node are shared. The tile's port branch is matched to
        the tile's mean clock arrival rather than left free.
      - flat timing at SS, TT and FF
-     - open until the routed top is timed flat: at global route the flat
-       estimate reads setup -2.1 ps and crossing skew 26.8 ps at SS (*Top,
-       sixth pass*)
+     - open: the routed sixth pass reads flat setup -31.9 ps at SS and
+       crossing skew 42.1, 42.1 and 41.8 ps at SS, TT and FF (*Top, sixth
+       pass*)
    * - R17
      - The specification's insertion estimates were low: root to split node
        170 to 181 ps and split node to a pin 160 to 176 ps at SS (99 to 107 ps
@@ -281,8 +286,9 @@ cases through them in the same way. R16 to R23 are the findings.
        is judged in flat timing, and if not the configuration's source
        registers must sit nearer the array's center.
      - flat timing at SS
-     - open until the routed top is timed flat: at global route no
-       configuration path is among the two that miss (*Top, sixth pass*)
+     - passes on the routed sixth pass: no configuration path misses in
+       flat timing at SS, where the worst is a sample lane to tile 10
+       (*Top, sixth pass*)
    * - R20
      - Nothing bounded the offset between the tile's port branch and the
        rest of the tile's tree, so the paths between port and core registers
@@ -302,7 +308,9 @@ cases through them in the same way. R16 to R23 are the findings.
      - Both sides are built of LVT buffers and mostly wire, so that they scale
        alike. The margin is judged at every corner in flat timing.
      - flat timing at SS, TT and FF
-     - open until the routed top is timed flat at TT and FF
+     - open: the crossing skew of the routed sixth pass no longer grows
+       from SS to FF (42.1 and 41.8 ps), but misses at both (*Top, sixth
+       pass*)
    * - R22
      - In C01 a column node drives two leaves and in C12 one, so the C12 pins
        arrive about 1.5 ps earlier.
