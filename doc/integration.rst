@@ -279,17 +279,17 @@ SS unless another corner is given.
      - Run
    * - core_clk skew over every register of both levels
      - 100 ps
-     - 86.9, 78.9 and 77.6 ps at SS, TT and FF
-     - fifth pass
+     - 79.4, 60.3 and 50.9 ps at SS, TT and FF
+     - sixth pass, routed
    * - skew between the top's crossing registers and the tiles' port
        registers
      - 40 ps
-     - 42.6, 46.9 and 50.8 ps at SS, TT and FF (open)
-     - fifth pass
+     - 42.1, 42.1 and 41.8 ps at SS, TT and FF (open)
+     - sixth pass, routed
    * - share of it: the twelve tiles' clock pins
      - 5 ps
      - 2.8 ps (435.6 to 438.4 ps, clock tree stage's estimate)
-     - sixth pass, not yet routed
+     - sixth pass, before routing
    * - share of it: a tile's port and ``out_wsum`` registers
      - 10 ps
      - 19.9 ps (188.1 to 208.0 ps after the tile's clock pin, open)
@@ -507,25 +507,24 @@ results and are not committed.
      - juliet_cpe_func.sdc, juliet_cpe_shift.sdc
      - Constraints of the top by mode.
 
-The views now in build/handoff were written by ``make handoff`` from the
-fifth pass (*Rebuild from a clean checkout*), with the tile of 1ca0101.
+The last views written by ``make handoff`` came from the fifth pass
+(*Rebuild from a clean checkout*), with the tile of 1ca0101.
 
 What is open
 ============
 
-* The closure pass has not run. The hand-off views are still the fifth
-  pass's, with rows 0 and 2 mirrored, row 2's pins facing a channel along the
-  north edge and a band of 32.4 um. Their scan pins for tiles 0 to 7 are at
-  y = 128.41 to 132.88 um and for tiles 8 to 11 at 336.92 to 339.08 um. The
-  south pins and the west pins along the band are where this note puts them.
-* The tile has not been rebuilt or signed off with its new budgets, and the
-  top's clock to the tiles is not yet the H-tree.
-* The top is not signed off. Its sign-off run of the fifth pass ends SIGNOFF
-  OPEN, with 16 standard-cell pins up to 2.4% over their 320 ps transition
-  limit.
-* Flat timing of the fifth pass fails setup at SS by 33.8 ps into the tiles'
-  input hold buffers, where the top timed with the tile's Liberty views passes
-  (+0.8 ps), and the crossing skew is over 40 ps at every corner.
+* The hand-off views have not been written from the sixth pass. The last
+  views written by ``make handoff`` are the fifth pass's, with rows 0 and 2
+  mirrored, row 2's pins facing a channel along the north edge and a band of
+  32.4 um, and the tile of 1ca0101.
+* The tile of the sixth pass is signed off with its new budgets and its port
+  branch. The top's sixth pass, with the H-tree, is routed and its own
+  timing with the tile's views meets setup at SS (+0.1 ps); its sign-off run
+  is not recorded here yet, and the fifth pass's ended SIGNOFF OPEN on 16
+  pins over their transition limit, which the sixth pass no longer has.
+* Flat timing of the sixth pass fails setup at SS by 31.9 ps into a tile's
+  input hold buffer, hold at FF by 2.7 ps on two of the top's input paths,
+  and the crossing skew limit with 42.1, 42.1 and 41.8 ps at SS, TT and FF.
 * The outline is 1.21 to 1, where the requirement asks for a near-square top.
 * The SDC files take their reference for the budgets from the ``signoff``
   tool's ``at_mean_arrival``, so a chip flow without that tool must put the
