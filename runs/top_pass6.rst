@@ -269,3 +269,32 @@ from SS to FF. Neither setup at SS nor the crossing skew is met.
   budgets count from the mean clock arrival, which flat timing takes over
   the registers of both levels; that this is the whole difference is a
   reading, not checked.
+
+The tile's views against flat timing
+------------------------------------
+
+``scripts/view_vs_flat.sh`` on the routed sixth pass, func at SS: 2,076 of
+2,100 tile pins compared on 12 copies in 372 s, and the check fails. The
+worst optimism of each port, over its bits and copies (ps):
+
+::
+
+   port               setup      hold
+   cfg_enable        +27.88     +4.25
+   core_rst_n        +31.79    +13.93
+   in_valid          +19.65    +16.04
+   cfg_cos           +30.12    +14.40
+   cfg_penalty       +31.82    +16.76
+   cfg_sin           +42.10    +15.39
+   in_data           +35.81    +13.86
+   out_wsum           +7.24     +9.78
+   scan_in          +217.96         -
+   scan_out         -208.11         -
+
+The functional inputs are 20 to 42 ps optimistic in setup, which is more than
+the 20 ps margin that the top's global route repairs with, and matches the
+gap between the top's own timing (+0.1 ps) and flat timing (-31.9 ps). The
+scan ports' figures come from the func SDC's ``set_max_delay
+-ignore_clock_latency`` bound, which the view, with the tile's clock
+insertion folded into its values, cannot carry. The other corners and shift
+mode were still running when this record was written.
