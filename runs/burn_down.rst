@@ -60,8 +60,8 @@ and the tiles' clock as an H-tree*).
        does not carry, and an ideal input transition (inferred on a trial)
      - ``scripts/view_vs_flat.sh`` compares every pin; the top's global
        route repairs with a 20 ps margin meanwhile
-     - trial only: up to 35.9 ps in setup and 24.3 ps in hold at SS (*Tile
-       views against flat timing, trial*)
+     - routed sixth pass at SS: functional inputs up to 42.1 ps optimistic
+       in setup and 16.8 ps in hold (*Top, sixth pass*)
    * - Cells that drive nothing
      - 2,088 inverters (174 a tile)
      - Yosys kept a register wire behind each flop's QN

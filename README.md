@@ -54,10 +54,11 @@ so the top's sign-off figures below are still the fifth pass's.
   is judged before its detailed route. `make clock-image` draws the core
   clock's distribution ([picture](runs/juliet_cpe_clock_pass6.png)).
 * The tile's Liberty views are compared with flat timing pin by pin
-  (`scripts/view_vs_flat.sh`, `make view-vs-flat`), not yet on routed data.
-  On a trial with estimated parasitics the views are optimistic at nearly
-  every tile pin, at SS by up to 36 ps in setup and 24 ps in hold on the
-  functional pins, and at FF by up to 17 ps in hold
+  (`scripts/view_vs_flat.sh`, `make view-vs-flat`). On the routed sixth pass
+  at SS the functional inputs are up to 42.1 ps optimistic in setup and
+  16.8 ps in hold, which is the gap between the top's own timing and flat
+  timing ([Top, sixth pass](runs/top_pass6.rst)); a trial on estimated
+  parasitics had shown the same
   ([Tile views against flat timing, trial](runs/view_vs_flat_trial.rst)).
 * The power check gives tables of the tile, the top and the block at TT and
   SS, with the clock network's share and that of the ungated port and
@@ -73,8 +74,8 @@ Still open from the closure: flat setup at SS (-31.9 ps, through a hold
 buffer behind a tile's input pin) and the tile's input hold budget derived
 from flat timing at FF, the crossing skew (42.1 ps) and the routed tile's
 port-register spread (19.9 ps), flat hold at FF on two of the top's input
-paths (-2.7 ps), the views' optimism against flat timing on routed data, and
-the top's sign-off run on the sixth pass ([Closure burn-down](runs/burn_down.rst)).
+paths (-2.7 ps), the views' optimism against flat timing (up to 42.1 ps in
+setup at SS), and the top's sign-off run on the sixth pass ([Closure burn-down](runs/burn_down.rst)).
 
 ## Test command
 
