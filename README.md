@@ -172,22 +172,19 @@ pass from its placement to GDS, its sign-off run, the own checks and the
 hand-off views ([Rebuild from a clean checkout](runs/clean_build.rst)). The
 sixth pass has not been rebuilt from a clean checkout.
 
-Open, each in signoff/pending with its figure and cause (the top's items are
-the fifth pass's until the sixth pass is routed and signed off):
+Open, each in signoff/pending with its figure and cause:
 
-- The top's sign-off: electrical only on the fifth pass. 5 standard-cell
-  pins are over their 320 ps transition limit at SS (up to 327.7 ps, at the
-  clock gates' enables of one sample-path stage) and 11 at FF (up to
-  322.0 ps). The sixth pass keeps a 20% transition margin in repair at
-  placement, clock tree and global route, and its finishing stage swaps the
-  drivers of every violator.
-- Flat timing across the hierarchy: on the fifth pass, crossing skew 42.6,
-  46.9 and 50.8 ps at SS, TT and FF and flat setup -33.8 ps at SS. The sixth
-  pass's global route reads setup -2.1 ps and crossing skew 26.8 ps at SS
-  in the flat estimate ([juliet-cpe design review](doc/design_review.rst),
+- The top's sign-off run on the sixth pass, which was still running when
+  this was written. The fifth pass's ended SIGNOFF OPEN on 16 standard-cell
+  pins up to 2.4% over their 320 ps transition limit; the sixth pass has no
+  pin over a transition limit, and that row has left signoff/pending.
+- Flat timing across the hierarchy: on the routed sixth pass, setup
+  -31.9 ps at SS, hold -2.7 ps at FF on two of the top's input paths, and
+  crossing skew 42.1, 42.1 and 41.8 ps at SS, TT and FF (the fifth pass:
+  -33.8 ps, and 42.6, 46.9 and 50.8 ps) ([juliet-cpe design review](doc/design_review.rst),
   R12 and R16).
-- The tile's views against flat timing: optimistic on a trial, not yet run on
-  routed data.
+- The tile's views against flat timing: up to 42.1 ps optimistic in setup at
+  SS on the routed sixth pass.
 - The top's outline (1.21 to 1).
 
 ## Layout of the repository
