@@ -396,7 +396,16 @@ Phase readout
 The core's phase holding register loads p whenever no phase request is
 outstanding, and crosses to PHASE through its own four-phase handshake. PHASE
 is therefore always a whole value that p had a few ``fab_clk`` cycles earlier,
-and a read never waits on the core.
+and a read never waits on the core. The lag is at most one pass of the
+handshake and the next request and acknowledge, three synchronized edges of
+``fab_clk`` and two of ``core_clk`` each within three edges of its clock,
+plus the core edge at which the holding register takes p:
+
+::
+
+   lag  <=  ceil((9 T_fab + 7 T_core) / T_core) + 1  core edges
+
+which is 29 core edges at the nominal clocks.
 
 Where requests meet
 -------------------
@@ -462,8 +471,13 @@ eligibility history of the mask. Groups sampled before L use the old
 configuration. A group's ``out_data`` and ``out_phase`` are therefore bit-exact
 against the reference model given the edge L of each apply, and the window of
 a group near L can mix scores made with the old and the new configuration.
-Edge L follows the CTRL write by the handshake's synchronizer delays, so
-software sees it only as a time within a few ``fab_clk`` cycles of the write.
+Edge L follows the CTRL write by the handshake's synchronizer delays. The
+write takes effect at the ``fab_clk`` edge that ends its data phase, and the
+apply's snapshot and request follow at the next ``fab_clk`` edge. The core's
+two synchronizer flops take the request at the next two ``core_clk`` edges,
+and L is the third, provided ``core_rst_n`` is high two edges before it.
+Software sees L only as a time a few ``fab_clk`` cycles after the write (8 to
+10 core edges at the nominal clocks).
 The rule holds exactly across a core reset alone, which neither cancels nor
 delays a load that the core has taken.
 
