@@ -73,10 +73,10 @@ and the tiles' clock as an H-tree*).
      - 0 markers in 294 sampled windows; 0 antenna violations
      - none
      - none
-     - tile sign-off passes; top routed with 0 router markers, its sign-off
-       run not finished
+     - tile and top sign-off runs of the sixth pass pass (top: 294 sampled
+       windows, 0 router markers)
    * - IR drop
      - VDD 1.83%, VSS 1.97% of the top's 2.25%; tile 0.165% of 0.75%
      - none
      - none
-     - tile sign-off passes; top not yet routed
+     - tile sign-off passes; top sign-off of the sixth pass 1.98%

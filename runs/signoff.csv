@@ -15,16 +15,16 @@ cpe_tile,timed_endpoints,11858
 cpe_tile,wire_length_um,136453
 juliet_cpe,bench_latency_cycles,20
 juliet_cpe,bench_symbols_per_cycle,4
-juliet_cpe,cell_area_um2,5245.64
+juliet_cpe,cell_area_um2,5092.46
 juliet_cpe,core_area_um2,141536
 juliet_cpe,die_area_um2,143173
 juliet_cpe,excepted_endpoints,1044
 juliet_cpe,exceptions,14
-juliet_cpe,hold_slack_ns,0.00646
+juliet_cpe,hold_slack_ns,0.004629
 juliet_cpe,max_delays_ns,2.6667
 juliet_cpe,period_ns,0.8889
-juliet_cpe,power_mw,266.302
-juliet_cpe,setup_slack_ns,0.0008
-juliet_cpe,synth_cells,22840
+juliet_cpe,power_mw,263.496
+juliet_cpe,setup_slack_ns,6.4e-05
+juliet_cpe,synth_cells,22913
 juliet_cpe,timed_endpoints,18582
-juliet_cpe,wire_length_um,659034
+juliet_cpe,wire_length_um,594483

@@ -298,3 +298,41 @@ scan ports' figures come from the func SDC's ``set_max_delay
 -ignore_clock_latency`` bound, which the view, with the tile's clock
 insertion folded into its values, cannot carry. The other corners and shift
 mode were still running when this record was written.
+
+Sign-off run and power
+----------------------
+
+``signoff run signoff/juliet_cpe.toml -j 12 --record`` on the routed sixth
+pass, after two changes to the configuration: the fabric reset's source
+register is named ``u_regs.fab_reset_pin_n`` since synthesis renames kept
+registers (the first run's crossings check failed on it), and the pending
+slew row went, since nothing failed under it::
+
+   PASS  electrical   13 of 13 items passed, 521 s
+   PASS  slack        30 of 30 items passed, 522 s
+   PASS  ir           2 of 2 items passed, 747 s
+   PASS  drc          3 of 3 items passed, 1969 s
+   SIGNOFF PASS juliet_cpe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its slack is the top's own timing with the tiles' views (setup +0.06 ps at
+SS, hold +4.6 ps at FF), not flat timing, which still misses as above. IR
+drop reads 1.98% (13.8 mV) against the top's 2.25%. DRC ran on 294 sampled
+windows. The figures went into runs/signoff.csv.
+
+``make power-ratios`` on the routed netlists and SPEF of both levels, with
+activity from ``+test=idle``, ``+test=half_load`` and ``+test=workload``
+(every cell pin annotated), whole block:
+
+::
+
+   corner load       internal switching  leakage     total  of full  clock  ungated
+   TT     idle         14.256     6.309    1.317    21.883      7.5   58.6     26.0
+   TT     half load   100.296    60.978    0.990   162.264     55.7   22.7      4.1
+   TT     full load   179.707   110.863    0.980   291.551    100.0   20.3      2.7
+   SS     idle         11.946     4.921    9.122    25.988     10.7   40.9     19.6
+   SS     half load    84.535    46.958    6.899   138.391     56.8   21.5      4.2
+   SS     full load   151.631    85.275    6.780   243.686    100.0   19.6      2.8
+
+The ratios are judged at TT: idle 7.5% and half load 55.7% of full load,
+against 15% and 60%. The tables of the top and the tile are in the check's
+report (build/power/power_report.txt).

@@ -22,8 +22,11 @@ and meets setup at SS in its own timing with the tiles' views (+0.1 ps),
 but flat timing still misses setup at SS by 31.9 ps, hold at FF by 2.7 ps
 on two of the top's input paths, and the crossing skew limit with 42.1,
 42.1 and 41.8 ps at SS, TT and FF against 40
-([Top, sixth pass](runs/top_pass6.rst)). Its sign-off run is not finished,
-so the top's sign-off figures below are still the fifth pass's.
+([Top, sixth pass](runs/top_pass6.rst)). Its whole sign-off run on the
+sixth pass gave SIGNOFF PASS (29 checks, recorded in runs/signoff.csv), but
+`signoff` times the top with the tiles' Liberty views, which flat timing
+shows to be optimistic, so the block is not closed until flat timing
+passes. Rows below that name the fifth pass are not yet redone.
 
 ## Closure: what the sixth pass changed
 
@@ -75,7 +78,7 @@ buffer behind a tile's input pin) and the tile's input hold budget derived
 from flat timing at FF, the crossing skew (42.1 ps) and the routed tile's
 port-register spread (19.9 ps), flat hold at FF on two of the top's input
 paths (-2.7 ps), the views' optimism against flat timing (up to 42.1 ps in
-setup at SS), and the top's sign-off run on the sixth pass ([Closure burn-down](runs/burn_down.rst)).
+setup at SS), and a clean-checkout rebuild of the sixth pass ([Closure burn-down](runs/burn_down.rst)).
 
 ## Test command
 
@@ -124,13 +127,13 @@ All sign-off timing uses extracted parasitics at SS, TT and FF with 5% derates.
 | Layers | tile M1 to M5, top to M7, M8 and M9 for power | tile routed on M2 to M5 (0 router markers, 0 DRC); top on M2 to M7, 0 router markers after the route stage's five passes, 0 DRC markers in 294 sampled windows | tile and top sign-off runs |
 | Scan chains | at most 2,000 flops | tile 1,453 and 1,454, top 1,543, 1,544 and 481; all 27 flushed through the routed netlists of both levels, every tile copy included | `scripts/scan_flush.sh` |
 | SLVT share | at most 28% of cells | 21.0% of the whole block (routed tile 21.4%, routed top 16.1%) | `scripts/slvt_share.tcl` |
-| Static IR drop | 3% (top 2.25%, tile 0.75%) | tile 0.165%; top VDD 1.83%, VSS 1.97% (fifth pass, as in the fourth) | tile and top sign-off runs |
+| Static IR drop | 3% (top 2.25%, tile 0.75%) | tile 0.165% (tile of 1ca0101); top 1.98% (sixth pass sign-off run; fifth pass VDD 1.83%, VSS 1.97%) | tile and top sign-off runs |
 | Skew | 100 ps across the hierarchy, 40 ps at crossings | 86.9 ps over all 37,971 core_clk registers of both levels at SS, 78.9 ps at TT, 77.6 ps at FF; crossings 42.6, 46.9 and 50.8 ps (open; fourth pass 70.6, 58.0 and 55.1). Sixth pass, routed: 79.4, 60.3 and 50.9 ps, crossings 42.1, 42.1 and 41.8 ps (open; its global route's estimate read 26.8 ps at SS) | `scripts/flat_timing.sh`, `make flat-estimate` |
-| Power at idle and half load | at most 15% and 60% of full load | idle 8.1%, half load 56.0% of 294.5 mW at full load (TT), on the routed netlists and SPEF of both levels (fifth pass; the third and fourth gave the same figures) | `scripts/power_ratios.sh` |
+| Power at idle and half load | at most 15% and 60% of full load | idle 7.5%, half load 55.7% of 291.6 mW at full load (TT), on the routed netlists and SPEF of both levels (sixth pass; SS: 10.7% and 56.8% of 243.7 mW) | `scripts/power_ratios.sh` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the bench alone 27 and 19, the rest by the gate bench) | `make bench` |
 | Coverage | 90% of lines and branches | 100% of 391 lines and 112 branches | `make bench` |
 | Control outputs after reset | never unknown (four-state simulation) | known after power-on and a 1-cycle core reset (492 core and 218 fabric edges, 331 output groups), on the RTL and on the routed netlists of both levels | `make reset-x`, `scripts/reset_x_check.sh --netlist` |
-| Sign-off | SIGNOFF PASS at both levels | tile (sixth pass): SIGNOFF PASS, 27 checks passed, recorded in runs/signoff.csv; top (fifth pass): SIGNOFF OPEN, 27 checks passed with electrical open on 16 standard-cell pins up to 2.4% over their limit (signoff/pending); slack passes at every mode and corner (setup +0.8 ps at SS, hold +6.5 ps at FF); routing, LVS, DRC (294 sampled windows) and IR pass; figures recorded in runs/signoff.csv | tile and top sign-off runs |
+| Sign-off | SIGNOFF PASS at both levels | tile (sixth pass): SIGNOFF PASS, 28 checks; top (sixth pass): SIGNOFF PASS, 29 checks (slack by the tiles' views: setup +0.06 ps at SS, hold +4.6 ps at FF; IR 1.98%; DRC in 294 sampled windows); both recorded in runs/signoff.csv. Flat timing of the same build misses (above) | tile and top sign-off runs |
 
 ## Own checks
 
@@ -174,10 +177,6 @@ sixth pass has not been rebuilt from a clean checkout.
 
 Open, each in signoff/pending with its figure and cause:
 
-- The top's sign-off run on the sixth pass, which was still running when
-  this was written. The fifth pass's ended SIGNOFF OPEN on 16 standard-cell
-  pins up to 2.4% over their 320 ps transition limit; the sixth pass has no
-  pin over a transition limit, and that row has left signoff/pending.
 - Flat timing across the hierarchy: on the routed sixth pass, setup
   -31.9 ps at SS, hold -2.7 ps at FF on two of the top's input paths, and
   crossing skew 42.1, 42.1 and 41.8 ps at SS, TT and FF (the fifth pass:
