@@ -26,17 +26,19 @@ set outside [at_mean_arrival core_clk]
 # 71 ps at SS and the buffered M6/M7 run of up to 519 um to the farthest tile
 # takes up to 290 ps there, with about 50 ps of derate and routing detour on
 # top, so the top keeps 420 ps and the tile the rest of the cycle: the tile's
-# side is a pin-to-register path with no logic. The shortest crossing, about
-# 70 ps at FF less the 40 ps of skew allowed between the levels, gives the
-# hold budget of 30 ps.
+# side is a pin-to-register path with no logic. The hold budget of 60 ps is
+# taken from flat timing of the routed sixth pass at FF, where the earliest
+# distributed bit reached a tile 66.1 ps after that tile's mean clock arrival
+# (in_data 98.9 ps). With 30 ps, the tile put a hold buffer behind every
+# in_data pin, and one of them held the worst flat setup path.
 set distributed [get_ports {core_rst_n in_data[*] cfg_cos[*] cfg_sin[*] cfg_penalty[*] cfg_enable}]
 set_input_delay {*}$outside -max 420 $distributed
-set_input_delay {*}$outside -min 30 $distributed
+set_input_delay {*}$outside -min 60 $distributed
 
 # in_valid leaves the top's valid register in the band, which also loads the
 # band's own valid pipeline, so it is given 20 ps more on the same wire.
 set_input_delay {*}$outside -max 440 [get_ports in_valid]
-set_input_delay {*}$outside -min 30 [get_ports in_valid]
+set_input_delay {*}$outside -min 60 [get_ports in_valid]
 
 # Return of the window sums over up to 387 um (about 210 ps at SS, with
 # derate and detour up to 300 ps) into the top's return register, whose setup

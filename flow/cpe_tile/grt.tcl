@@ -15,8 +15,8 @@ unset_case_analysis [get_ports scan_en]
 
 # The scan inputs get shift mode's hold budget of 0 ps here, because the
 # chains' first flops are port registers on the port branch, whose clock no
-# check of the finishing stage can trim, and with the functional budget of
-# 30 ps the routed tile missed hold in shift at FF by 3.2 ps.
+# check of the finishing stage can trim, and with the functional budget
+# (then 30 ps) the routed tile missed hold in shift at FF by 3.2 ps.
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[*]}]
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}

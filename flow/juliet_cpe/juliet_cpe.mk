@@ -22,7 +22,7 @@ tile-views: $(TILE_VIEWS)/cpe_tile.lef $(TILE_VIEWS)/cpe_tile_slow.lib $(TILE_VI
   $(TILE_VIEWS)/cpe_tile_typ.lib
 
 $(TILE_VIEWS)/views.stamp: $(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) constraints/cpe_tile_func.sdc \
-    flow/juliet_cpe/abstract.tcl FORCE
+    flow/juliet_cpe/abstract.tcl flow/common/timed_liberty.tcl FORCE
 	$(call hash-inputs,$(ABSTRACT_SOURCE))
 
 tile_view = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_SPEF=$(ABSTRACT_SPEF) CORNER=$(1) \

@@ -11,10 +11,12 @@ set channel [open $view]
 set lines [split [read $channel] "\n"]
 close $channel
 
-# Setup constraints of the pin, rise and fall, lowered by the amount
+# Setup constraints of the pin, rise and fall, lowered by the amount. A
+# table's values may run over several lines.
 set pin ""
 set check ""
 set changed 0
+set in_values 0
 set out {}
 foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
@@ -23,9 +25,14 @@ foreach line $lines {
   } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
     set check $type
   } elseif {$pin eq $target && $check eq "setup_rising"
-            && [regexp {^(\s*values\(")([-0-9.]+)("\);.*)$} $line -> head value tail]} {
-    set line $head[format %.5f [expr {$value - $amount}]]$tail
-    incr changed
+            && ($in_values || [regexp {^\s*values\("} $line])} {
+    if {!$in_values} {
+      incr changed
+    }
+    set in_values [expr {![string match {*);*} $line]}]
+    regexp {^([^"]*)(".*")([^"]*)$} $line -> head quoted tail
+    set numbers [regsub -all {[-0-9.]+(e[-+]?[0-9]+)?} $quoted {[format %.5f [expr {\0 - $amount}]]}]
+    set line $head[subst -nobackslashes -novariables $numbers]$tail
   }
   lappend out $line
 }
