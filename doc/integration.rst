@@ -223,14 +223,18 @@ sums over up to 387 um into its return register.
      - Mode
      - Max outside
      - Min outside
-   * - ``core_rst_n``, ``in_data``, ``cfg_*``, ``scan_in``
+   * - ``core_rst_n``, ``in_data``, ``cfg_*``
+     - func
+     - 420 ps input
+     - 60 ps
+   * - ``scan_in``
      - func
      - 420 ps input
      - 30 ps
    * - ``in_valid``
      - func
      - 440 ps input
-     - 30 ps
+     - 60 ps
    * - ``out_wsum``, ``scan_out``
      - func
      - 330 ps output
@@ -238,7 +242,7 @@ sums over up to 387 um into its return register.
    * - ``core_rst_n``, ``in_valid``, ``in_data``, ``cfg_*``
      - shift
      - 440 ps input
-     - 30 ps
+     - 60 ps
    * - ``out_wsum``
      - shift
      - 330 ps output

@@ -674,7 +674,7 @@ edge.
 
 The tile's port budgets split each crossing cycle with the top, and count
 from the mean clock arrival at the tile's registers. In ``shift`` every
-functional input takes 440 ps and 30 ps, ``out_wsum`` keeps its ``func``
+functional input takes 440 ps and 60 ps, ``out_wsum`` keeps its ``func``
 budget, and the scan ports are timed as below.
 
 .. list-table::
@@ -688,11 +688,11 @@ budget, and the scan ports are timed as below.
    * - core_rst_n, in_data, cfg_cos, cfg_sin, cfg_penalty, cfg_enable
      - func
      - 420 ps input
-     - 30 ps input
+     - 60 ps input
    * - in_valid
      - func
      - 440 ps input
-     - 30 ps input
+     - 60 ps input
    * - out_wsum
      - func
      - 330 ps output

@@ -966,8 +966,14 @@ tile row are short, though, about 70 ps at FF. With the hold uncertainty and
 about 20 ps of hold time at the port register, 100 ps of skew would fail hold
 by about 58 ps on some 1,200 port bits. We therefore hold the skew between the
 top's crossing registers and the tiles' port registers to 40 ps. The shortest
-crossing then keeps 30 ps after the skew, which is the hold budget at the
-tile's inputs.
+crossing then keeps 30 ps after the skew. The tile's inputs count on 60 ps,
+though, which flat timing of the routed sixth pass gave at FF: the earliest
+distributed bit reached its tile 66.1 ps after that tile's mean clock arrival
+(``cfg_penalty``), and ``in_data`` 98.9 ps after it. With 30 ps the tile put a
+hold buffer behind each of its 96 ``in_data`` pins, on the distribution's
+setup path. Where the top's wire is shorter, its own hold repair adds the
+delay, since the tile's timing views carry the tile's hold requirement at
+each pin.
 
 The 40 ps are shared out as below. Each figure is the spread of arrival times
 at SS with 5% derates, as flat timing reads it.

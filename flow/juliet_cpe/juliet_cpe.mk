@@ -22,7 +22,7 @@ tile-views: $(TILE_VIEWS)/cpe_tile.lef $(TILE_VIEWS)/cpe_tile_slow.lib $(TILE_VI
   $(TILE_VIEWS)/cpe_tile_typ.lib
 
 $(TILE_VIEWS)/views.stamp: $(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) constraints/cpe_tile_func.sdc \
-    flow/juliet_cpe/abstract.tcl flow/common/timed_liberty.tcl FORCE
+    flow/juliet_cpe/abstract.tcl flow/common/view_tables.tcl flow/common/timed_liberty.tcl FORCE
 	$(call hash-inputs,$(ABSTRACT_SOURCE))
 
 tile_view = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_SPEF=$(ABSTRACT_SPEF) CORNER=$(1) \
@@ -187,21 +187,39 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_KLAYOUT_TECH) build/cpe_tile/6_fina
 HANDOFF := build/handoff
 .PHONY: handoff
 handoff: $(HANDOFF)/juliet_cpe_slow.lib $(HANDOFF)/juliet_cpe_fast.lib $(HANDOFF)/juliet_cpe_typ.lib \
-    $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef build/cpe_tile/6_final.gds \
-    build/cpe_tile/6_final.v build/cpe_tile/6_final.spef tile-views
+    $(HANDOFF)/juliet_cpe.v.gz $(HANDOFF)/cpe_tile.v.gz $(HANDOFF)/juliet_cpe_func.sdc \
+    $(TOP)/6_final.gds $(TOP)/6_final.spef build/cpe_tile/6_final.gds build/cpe_tile/6_final.spef tile-views
 	cp $(TOP)/6_final.gds $(HANDOFF)/juliet_cpe.gds
-	cp $(TOP)/6_final.v $(HANDOFF)/juliet_cpe.v
 	cp $(TOP)/6_final.spef $(HANDOFF)/juliet_cpe.spef
-	cp constraints/juliet_cpe_func.sdc constraints/juliet_cpe_shift.sdc $(HANDOFF)/
 	cp build/cpe_tile/6_final.gds $(HANDOFF)/cpe_tile.gds
-	cp build/cpe_tile/6_final.v $(HANDOFF)/cpe_tile.v
 	cp build/cpe_tile/6_final.spef $(HANDOFF)/cpe_tile.spef
 	cp $(TILE_VIEWS)/cpe_tile.lef $(TILE_VIEWS)/cpe_tile_slow.lib $(TILE_VIEWS)/cpe_tile_fast.lib \
 	  $(TILE_VIEWS)/cpe_tile_typ.lib $(HANDOFF)/
+	git rev-parse HEAD > $(HANDOFF)/commit.txt
+	git diff --quiet HEAD -- flow constraints scripts rtl Makefile || echo "with uncommitted changes" >> $(HANDOFF)/commit.txt
 	@ls -l $(HANDOFF)
 
+# Netlists compressed without a time stamp, so that a rebuild gives the same
+# bytes, and the modes' constraints as they are
+$(HANDOFF)/juliet_cpe.v.gz: $(TOP)/6_final.v
+	mkdir -p $(HANDOFF)
+	gzip -n -c $< > $@
+
+$(HANDOFF)/cpe_tile.v.gz: build/cpe_tile/6_final.v
+	mkdir -p $(HANDOFF)
+	gzip -n -c $< > $@
+
+$(HANDOFF)/juliet_cpe_func.sdc: constraints/juliet_cpe_func.sdc constraints/juliet_cpe_shift.sdc
+	mkdir -p $(HANDOFF)
+	cp constraints/juliet_cpe_func.sdc constraints/juliet_cpe_shift.sdc $(HANDOFF)/
+
+# The folder of views committed for a chip team (handoff/), from the build
+.PHONY: handoff-folder
+handoff-folder: handoff
+	scripts/handoff_folder.sh $(HANDOFF) handoff
+
 $(HANDOFF)/views.stamp: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_TILE_LIBS) $(TILE_VIEWS)/cpe_tile_typ.lib \
-    constraints/juliet_cpe_func.sdc flow/juliet_cpe/views.tcl flow/common/timed_liberty.tcl FORCE
+    constraints/juliet_cpe_func.sdc flow/juliet_cpe/views.tcl flow/common/view_tables.tcl flow/common/timed_liberty.tcl FORCE
 	$(hash-inputs)
 
 top_view = CORNER=$(1) $(call run_top_openroad,flow/juliet_cpe/views.tcl,$(TOP)/logs/views_$(1).log)

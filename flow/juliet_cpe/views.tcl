@@ -41,6 +41,19 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name juliet_cpe_$corner -cell_name juliet_cpe $views/juliet_cpe_$corner.lib
 
+# Derated checks and clock-to-output on the pins' edge rates
+# (flow/common/view_tables.tcl). The scan ports keep the model's figures,
+# since the functional mode bounds them without clock latency.
+source flow/common/view_tables.tcl
+set core_ports [list [get_ports {core_rst_n in_valid in_data[*]}] [get_ports {out_valid out_data[*] out_phase[*]}]]
+set bus_ports [list [get_ports {fab_rst_n ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}] \
+  [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]]
+lassign [view_tables $views/juliet_cpe_$corner.lib $text [list [list core_clk {*}$core_ports] [list fab_clk {*}$bus_ports]]] \
+  tables load_tables
+if {$tables < 4 * 100 || $load_tables < 4 * 100} {
+  error "only $tables check tables and $load_tables output tables written"
+}
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/juliet_cpe.lef
 }
