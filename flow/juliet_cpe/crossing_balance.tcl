@@ -21,10 +21,6 @@ set crossing_limit 40.0
 # trial, units moved up to their parent nets slowed their neighbours, and the
 # rounds diverged to a worst pair of 127 ps.
 set crossing_margin 12.0
-# Registers that capture from the tiles keep 10 ps more on each side. The
-# sixth pass's route moved the argmin's key registers 15 to 20 ps later than
-# the placement estimate had them.
-set return_margin 10.0
 
 proc read_port_latency {path} {
   set channel [open $path]
@@ -213,21 +209,19 @@ for {set round 0} {$round < 8} {incr round} {
   set inside 0
   dict for {unit -} $members {
     lassign [unit_range $unit] low high worst
-    set roles [unit_roles $unit]
-    set extra [expr {$roles eq "input" ? 0.0 : min($return_margin, max(0.0, ($high - $low) / 2.0 - 2.0))}]
-    if {$low + $extra <= 0.0 && $high - $extra >= 0.0} {
+    if {$low <= 0.0 && $high >= 0.0} {
       incr inside
       continue
     }
     # Registers that only launch into the tiles aim at the window's early
-    # edge, since the derates cost the distribution's setup about 5% of each
-    # side's unshared clock latency. The rest aim at its middle. Capture
-    # registers of the window sums once aimed at the late edge too, and the
-    # route of the sixth pass took the argmin's key registers 42 ps past the
-    # tiles' out_wsum registers, while the return had 314 ps of setup slack
-    # flat at SS.
+    # edge, and those that only capture from them at its late edge, since
+    # the derates cost the crossing paths' setup about 5% of each side's
+    # unshared clock latency. Others aim at its middle.
+    set roles [unit_roles $unit]
     if {$roles eq "input"} {
       set want [expr {min($low + 5.0, ($low + $high) / 2.0)}]
+    } elseif {$roles eq "output"} {
+      set want [expr {max($high - 5.0, ($low + $high) / 2.0)}]
     } else {
       set want [expr {($low + $high) / 2.0}]
     }
