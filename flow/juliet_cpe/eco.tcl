@@ -349,6 +349,90 @@ for {set step 0} {$step < 40 && $wns < 0} {incr step} {
 puts [format "clock trims: %d swaps; setup %.1f ps, hold at FF %.1f ps, crossing pairs %.1f ps; %d endpoints left as they were" \
   $trim_swaps $wns $hold [trim_max $crossing] [llength $trim_stuck]]
 
+# Crossing trims (Requirements, R12)
+# The crossing register that stands farthest from its tiles' port registers
+# moves toward them by a Vt swap of a clock buffer on its own branch (at most
+# 128 registers and no tile below it): one Vt faster where it is late, one
+# slower where it is early. A swap stays only if it lowers the worst
+# register's difference by at least 0.5 ps, keeps every other register
+# within the limit or what it had, leaves setup at SS no lower than it was
+# (or 0), and hold at FF at or above the floor. On the sixth pass the
+# argmin's key registers stood 42.1 ps after the tiles' out_wsum registers
+# in flat timing, while the clock trims above only guard the crossing.
+proc trim_worst {crossing} {
+  set worst_name ""
+  set worst -1.0
+  dict for {name value} $crossing {
+    if {$value > $worst} {
+      set worst $value
+      set worst_name $name
+    }
+  }
+  return [list $worst_name $worst]
+}
+
+proc trim_late {name} {
+  global trim_partners trim_pin
+  set arrival [trim_nominal [dict get $trim_pin $name]]
+  set late 0.0
+  set early 0.0
+  foreach partner [dict get $trim_partners $name] {
+    lassign $partner tile_clock low high
+    set base [trim_nominal $tile_clock]
+    set late [expr {max($late, $arrival - $base - $low)}]
+    set early [expr {max($early, $base + $high - $arrival)}]
+  }
+  return [expr {$late >= $early}]
+}
+
+set crossing_swaps 0
+set crossing_stuck {}
+lassign [trim_state] wns tns hold crossing
+puts [format "crossing trims: before, worst register %.1f ps, setup %.1f ps, hold at FF %.1f ps" \
+  [trim_max $crossing] $wns $hold]
+set wns_floor [expr {min($wns, 0.0)}]
+for {set step 0} {$step < 24} {incr step} {
+  set remaining {}
+  dict for {name value} $crossing {
+    if {$name ni $crossing_stuck} {
+      dict set remaining $name $value
+    }
+  }
+  lassign [trim_worst $remaining] name worst
+  if {$name eq "" || $worst < [trim_max $crossing] - 0.05} break
+  set direction [expr {[trim_late $name] ? "faster" : "slower"}]
+  set best ""
+  foreach buffer [lrange [trim_branch [sta::sta_to_db_pin [dict get $trim_pin $name]]] 0 2] {
+    lassign [trim_sinks [[$buffer findITerm Y] getNet]] registers tiles
+    if {$tiles != 0 || $registers > 128} continue
+    set target [trim_flavour [$buffer getMaster] $direction]
+    if {$target eq ""} continue
+    set master [$buffer getMaster]
+    trim_swap $buffer $target
+    lassign [trim_state] new_wns new_tns new_hold new_crossing
+    trim_swap $buffer $master
+    if {$new_wns < max($wns_floor, $wns) - 0.1 || $new_hold < $hold_floor} continue
+    if {[dict get $new_crossing $name] > $worst - 0.5} continue
+    set others [dict remove $new_crossing $name]
+    if {![trim_crossing_kept [dict remove $crossing $name] $others]} continue
+    set new_worst [trim_max $new_crossing]
+    if {$best eq "" || $new_worst < [lindex $best 2]} {
+      set best [list $buffer $target $new_worst $new_wns $new_tns $new_hold $new_crossing]
+    }
+  }
+  if {$best eq ""} {
+    lappend crossing_stuck $name
+    continue
+  }
+  lassign $best buffer target new_worst wns tns hold crossing
+  set old_master [[$buffer getMaster] getName]
+  trim_swap $buffer $target
+  puts [format "crossing trim %d: %s for %s, %s -> %s; worst register %.1f ps, setup %.1f ps, hold %.1f ps" \
+    [incr crossing_swaps] [$buffer getName] $name $old_master [$target getName] $new_worst $wns $hold]
+}
+puts [format "crossing trims: %d swaps; worst register %.1f ps, setup %.1f ps, hold at FF %.1f ps; %d registers left as they were" \
+  $crossing_swaps [trim_max $crossing] $wns $hold [llength $crossing_stuck]]
+
 # Failing setup paths, a round at a time
 for {set round 1} {$round <= 10} {incr round} {
   set ends [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
