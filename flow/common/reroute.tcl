@@ -6,15 +6,3 @@ proc marker_count {report} {
   close $channel
   return $count
 }
-
-# Nets named in the router's markers
-proc marker_nets {report} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set nets {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    dict set nets $name 1
-  }
-  return [dict keys $nets]
-}

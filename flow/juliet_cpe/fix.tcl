@@ -15,6 +15,18 @@ source flow/common/stage.tcl
 source flow/common/corners.tcl
 source flow/common/timed_liberty.tcl
 source flow/common/reroute.tcl
+
+# Nets named in the router's markers
+proc marker_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set nets $name 1
+  }
+  return [dict keys $nets]
+}
 set_thread_count 12
 
 read_db build/juliet_cpe/6_route.odb
