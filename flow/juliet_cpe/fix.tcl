@@ -15,45 +15,6 @@ source flow/common/stage.tcl
 source flow/common/corners.tcl
 source flow/common/timed_liberty.tcl
 source flow/common/reroute.tcl
-
-# Nets named in the router's markers
-proc marker_nets {report} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set nets {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    dict set nets $name 1
-  }
-  return [dict keys $nets]
-}
-
-# Where the route is kept, the nets in its markers lose their wires and are
-# routed again from their guides with every other wire in place. The seventh
-# pass's route ended with 3 markers on M2 (Lef58EolKeepOut between two nets).
-proc route_marker_nets {block reports} {
-  set marker_report $reports/6_route_drc.rpt
-  set nets [marker_nets $marker_report]
-  if {[marker_count $marker_report] > 0 && [llength $nets] == 0} {
-    error "$marker_report has markers but names no net"
-  }
-  if {[llength $nets] == 0} {
-    return
-  }
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "marker net $name is not in the design"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "nets in the router's markers routed again: [join $nets {, }]"
-  detailed_route -verbose 1 -droute_end_iter 5 -output_drc $reports/6_fix_drc.rpt
-  puts "router markers left: [marker_count $reports/6_fix_drc.rpt]"
-  check_antennas -report_file $reports/6_fix_antennas.rpt
-}
 set_thread_count 12
 
 read_db build/juliet_cpe/6_route.odb
@@ -114,7 +75,6 @@ puts [format "pins over their transition limit before repair: %d, worst %.1f%% o
 # stands when at most 20 pins are over and none by more than 10%.
 if {$slew_count <= 20 && $slew_ratio <= 1.10} {
   puts "detailed route kept: $slew_count pins over their limit, left to the finishing stage"
-  route_marker_nets $block $reports
   save_stage build/juliet_cpe/6_fix.odb
   exit
 }
@@ -169,12 +129,10 @@ foreach inst [$block getInsts] {
 }
 puts "repair added $added cells and resized or moved $changed; [dict size $touched] nets to route again"
 
-# Nothing to repair: the route stands as it is, but for the nets in its
-# markers
+# Nothing to repair: the route stands as it is
 if {$added == 0 && $changed == 0} {
   global_route -end_incremental
   puts "no repair needed: detailed route kept"
-  route_marker_nets $block $reports
   save_stage build/juliet_cpe/6_fix.odb
   exit
 }
