@@ -184,14 +184,15 @@ signoff: signoff-tile signoff-top checks handoff
 SIGNOFF_JOBS_TILE ?= 4
 SIGNOFF_JOBS_TOP ?= 12
 
-signoff-tile: $(TILE)/6_final.odb $(TILE)/6_final.gds
+# Each run holds the committed hand-off views equal to the build's ([[rebuilt]])
+signoff-tile: $(TILE)/6_final.odb $(TILE)/6_final.gds tile-views build/handoff/cpe_tile.v.gz
 	mkdir -p build/signoff
 	signoff run signoff/cpe_tile.toml -j $(SIGNOFF_JOBS_TILE) 2>&1 | tee build/signoff/cpe_tile.log
 
 # The top's level check reads the tile's own run, which comes first.
 # SIGNOFF_TILE_RUN= leaves it out where the tile's run is already there.
 SIGNOFF_TILE_RUN ?= signoff-tile
-signoff-top: $(SIGNOFF_TILE_RUN) $(TOP)/6_final.odb $(TOP)/6_final.gds tile-views
+signoff-top: $(SIGNOFF_TILE_RUN) $(TOP)/6_final.odb $(TOP)/6_final.gds tile-views handoff
 	mkdir -p build/signoff
 	signoff run signoff/juliet_cpe.toml -j $(SIGNOFF_JOBS_TOP) 2>&1 | tee build/signoff/juliet_cpe.log
 

@@ -56,3 +56,16 @@ name = ["*"]
 modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# Hand-off views committed for a chip team (handoff/README.rst)
+[[rebuilt]]
+committed = "handoff/cpe_tile_*.lib"
+built = "build/juliet_cpe/tile/cpe_tile_*.lib"
+
+[[rebuilt]]
+committed = "handoff/cpe_tile.lef"
+built = "build/juliet_cpe/tile/cpe_tile.lef"
+
+[[rebuilt]]
+committed = "handoff/cpe_tile.v.gz"
+built = "build/handoff/cpe_tile.v.gz"

@@ -132,3 +132,24 @@ plusargs = [
   "+test=both_resets",
   "+test=ahb_access",
 ]
+
+# Hand-off views committed for a chip team (handoff/README.rst)
+[[rebuilt]]
+committed = "handoff/juliet_cpe_*.lib"
+built = "build/handoff/juliet_cpe_*.lib"
+
+[[rebuilt]]
+committed = "handoff/juliet_cpe.lef"
+built = "build/handoff/juliet_cpe.lef"
+
+[[rebuilt]]
+committed = "handoff/juliet_cpe_func.sdc"
+built = "build/handoff/juliet_cpe_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/juliet_cpe_shift.sdc"
+built = "build/handoff/juliet_cpe_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/juliet_cpe.v.gz"
+built = "build/handoff/juliet_cpe.v.gz"
