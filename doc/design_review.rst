@@ -99,9 +99,11 @@ First review
      - placed timing of the top and the tile port budgets in signoff
      - placed timing of the top is within 5% of the period (WNS -0.3 ps,
        *Top placement*), and the tile's port budgets pass ``signoff --early``.
-       Flat timing of the routed sixth pass misses setup at SS by 31.9 ps on
-       a sample lane's path into tile 10 through a hold buffer behind the
-       tile's input pin, not on a gate enable (*Top, sixth pass*)
+       Flat timing of the routed seventh pass meets setup in func at SS
+       (+2.3 ps), TT and FF, with no hold buffer behind a tile's functional
+       input (*Seventh pass: honest views, the tile's hold budget from flat
+       timing, crossing trims*). The sixth pass had missed by 31.9 ps
+       through such a buffer, not on a gate enable
    * - R9
      - A re-enabled tile could win with a partial window, an exact N/2 jump
        down could slip the quadrant for good, and an all-masked array had no
@@ -133,12 +135,15 @@ First review
        the tile's insertion delay, and the channels keep room for hold
        buffers.
      - flat timing at FF and the skew script
-     - open: the sixth pass turned the array, gives the tiles' clock an
-       H-tree and each tile's port registers a branch of their own within
-       9.2 ps on its stage's estimate (19.9 ps routed). Flat timing of the
-       routed sixth pass gives 42.1, 42.1 and 41.8 ps at SS, TT and FF, with
-       hold met at SS and TT and missed by 2.7 ps at FF on two of the top's
-       input paths (*Top, sixth pass*). The fifth
+     - flat timing of the routed seventh pass gives a crossing skew of
+       36.7, 35.6 and 38.7 ps at SS, TT and FF and meets hold at every
+       corner in func and shift (+1.5 ps at FF), after the finishing
+       stage's crossing trims (*Seventh pass: honest views, the tile's hold
+       budget from flat timing, crossing trims*). The port branch still
+       spreads 19.4 ps routed against its budget of 10 ps. The sixth pass
+       turned the array, gave the tiles' clock an H-tree and each tile's
+       port registers a branch of their own, and read 42.1, 42.1 and
+       41.8 ps, with hold missed by 2.7 ps at FF (*Top, sixth pass*). The fifth
        routed top gave 42.6, 46.9 and 50.8 ps at SS, TT and FF over 4,044
        crossing pairs (*Top, fifth pass: crossing registers balanced to the
        tiles' window*), the fourth 70.6, 58.0 and 55.1 ps.

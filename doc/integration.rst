@@ -11,20 +11,11 @@ resets, the AHB-Lite register port and scan come in on the west edge. The chip
 places 16 instances for each carrier.
 
 This note gives the block as *juliet-cpe specification* and the constraints
-now define it. That includes two changes that the closure now in progress has
-not yet built, the array with only row 0 mirrored and the tile's port budgets
-of 420, 440 and 330 ps. Measured figures come from two runs, and each table
-names its run:
-
-* the fifth pass, the top's build to GDS, its sign-off run and the project's
-  own checks on its routed netlists (*Top, fifth pass: crossing registers
-  balanced to the tiles' window*), whose views are the current hand-off;
-* the tile of 1ca0101, the routed tile built by commit 1ca0101 and its third
-  sign-off run (*Tile routing, hold repair of the shift paths and
-  finishing*), which the fifth pass reads.
-
-Both runs predate the closure, so where the closure pass will give a figure
-we say it is not measured yet.
+define it. Measured figures come from the seventh pass, the build of both
+levels in a fresh clone, their sign-off runs and the project's own checks on
+their routed netlists (*Seventh pass: honest views, the tile's hold budget
+from flat timing, crossing trims*), unless a table names another run. The
+hand-off views in ``handoff/`` come from that build.
 
 Outline and placement
 =====================
@@ -255,9 +246,8 @@ sums over up to 387 um into its return register.
 ``in_valid`` gets 20 ps more than the other inputs, because the top's valid
 register that drives it also loads the band's own valid pipeline. The tile's
 Liberty views give every signal input a transition limit of 160 ps, which the
-top's repair and sign-off hold. The tile of 1ca0101 was built with the earlier
-budgets (360 ps in, 260 ps out), and the tile under these budgets is not
-measured yet.
+top's repair and sign-off hold. The tile of the seventh pass is built and
+signed off with these budgets.
 
 Crossings and clock latency
 ===========================
@@ -283,49 +273,45 @@ SS unless another corner is given.
      - Run
    * - core_clk skew over every register of both levels
      - 100 ps
-     - 79.4, 60.3 and 50.9 ps at SS, TT and FF
-     - sixth pass, routed
+     - 68.4, 54.5 and 51.5 ps at SS, TT and FF
+     - seventh pass
    * - skew between the top's crossing registers and the tiles' port
        registers
      - 40 ps
-     - 42.1, 42.1 and 41.8 ps at SS, TT and FF (open)
-     - sixth pass, routed
+     - 36.7, 35.6 and 38.7 ps at SS, TT and FF
+     - seventh pass
    * - share of it: the twelve tiles' clock pins
      - 5 ps
      - 2.8 ps (435.6 to 438.4 ps, clock tree stage's estimate)
      - sixth pass, before routing
    * - share of it: a tile's port and ``out_wsum`` registers
      - 10 ps
-     - 19.9 ps (188.1 to 208.0 ps after the tile's clock pin, open)
-     - routed tile of the sixth pass
+     - 19.4 ps (188.7 to 208.1 ps after the tile's clock pin, open)
+     - routed tile of the seventh pass
    * - share of it: the top's crossing registers within their window
      - 15 ps
-     - 26.1 ps (577.1 to 603.2 ps)
-     - fifth pass
+     - 52.6 ps over all of them (605.4 to 658.0 ps); each sits within the
+       crossing limit of its own tiles' port registers
+     - seventh pass
    * - share of it: derates on the clock paths that the two sides do not
        have in common
      - 10 ps
      - not measured apart
      -
-   * - hold margin left at the tile's inputs after skew
-     - 30 ps
-     - hold met over both levels, worst +8.8, +7.8 and +4.9 ps at SS, TT
+   * - hold at the tile's inputs, counted from the tile's mean clock
+       arrival
+     - 60 ps
+     - hold met over both levels, worst +13.0, +5.8 and +1.5 ps at SS, TT
        and FF
-     - fifth pass
+     - seventh pass
 
 The clock latency that the chip balances to is the insertion delay from the
 ``core_clk`` pin to the block's sample registers, which the Liberty views
-carry. In the fifth pass the clock reached the top's 510 crossing registers,
-the input registers among them, at 577.1 to 603.2 ps at SS, and the tiles'
-4,044 port registers at 563.6 to 623.4 ps. The output registers were not
-reported apart. Inside the tile of 1ca0101 the clock tree latency was 237.3 ps
-at SS by its sign-off run, and the fifth pass read 197.3 ps as the mean over
-the tile's registers in its Liberty view.
-
-The closure replaces the top's clock to the tiles with a placed H-tree from a
-root beside the ``core_clk`` pin, with the band's tree tapped at its split
-node. Its latencies and every skew figure above are not measured yet, and the
-Liberty views will change with them.
+carry. The top's clock to the tiles is a placed H-tree from a root beside the
+``core_clk`` pin, with the band's tree fed from C01's node. In flat timing of
+the seventh pass at SS the clock reaches the top's 510 crossing registers at
+605.4 to 658.0 ps and the tiles' 4,044 port registers at 612.5 to 653.8 ps,
+and every register of both levels at 599.1 to 667.4 ps.
 
 Resets
 ======
@@ -475,8 +461,11 @@ runs the project's own checks and then writes the views, which takes several
 hours. Where the tile's sign-off run already exists, ``make -k signoff-top
 checks handoff SIGNOFF_TILE_RUN=`` carries on from it. The flow needs OpenROAD
 with OpenSTA, OpenROAD-flow-scripts at ``$FLOW_HOME``, Yosys and KLayout, and
-the sign-off runs need the machine's ``signoff`` command. The views are build
-results and are not committed.
+the sign-off runs need the machine's ``signoff`` command. The views that a chip
+team reads as text are committed in ``handoff/`` with the commit that built
+them (``make handoff-folder``), and the GDS and SPEF appear there by size and
+SHA-256 only. Both sign-off configurations hold the committed views equal to
+a fresh build.
 
 .. list-table::
    :header-rows: 1
@@ -511,24 +500,28 @@ results and are not committed.
      - juliet_cpe_func.sdc, juliet_cpe_shift.sdc
      - Constraints of the top by mode.
 
-The last views written by ``make handoff`` came from the fifth pass
-(*Rebuild from a clean checkout*), with the tile of 1ca0101.
+The timing views carry each input's setup and hold as a table on the clock
+pin's and the input pin's transitions, timed with the block's 5% derates and
+a guard of 3 ps, and each output's clock-to-output as a table on the clock
+pin's transition and the load, with 1 ps more. The stock model takes ideal
+edges and no derates, and on the sixth pass that left the tile's inputs up
+to 42.1 ps optimistic against flat timing. The committed views are the
+seventh pass's (*Seventh pass: honest views, the tile's hold budget from flat
+timing, crossing trims*).
 
 What is open
 ============
 
-* The hand-off views have not been written from the sixth pass. The last
-  views written by ``make handoff`` are the fifth pass's, with rows 0 and 2
-  mirrored, row 2's pins facing a channel along the north edge and a band of
-  32.4 um, and the tile of 1ca0101.
-* The tile of the sixth pass is signed off with its new budgets and its port
-  branch. The top's sixth pass, with the H-tree, is routed and its own
-  timing with the tile's views meets setup at SS (+0.1 ps); its sign-off run
-  is not recorded here yet, and the fifth pass's ended SIGNOFF OPEN on 16
-  pins over their transition limit, which the sixth pass no longer has.
-* Flat timing of the sixth pass fails setup at SS by 31.9 ps into a tile's
-  input hold buffer, hold at FF by 2.7 ps on two of the top's input paths,
-  and the crossing skew limit with 42.1, 42.1 and 41.8 ps at SS, TT and FF.
+* The top's route left 3 router markers (end-of-line keep-out on M2, between
+  two nets at x = 201.46 um, y = 21.78 um). A reroute of the two nets
+  re-ran every router pass over the whole top and was stopped.
+* A view's clock-to-output table is its latest path, which serves setup, so
+  hold checks on the tile's ``out_wsum`` read up to 16.3 ps optimistic
+  against flat timing at SS (11.3 ps at TT), where the paths through those
+  pins keep at least 90.5 ps of hold slack in flat timing at FF. The scan ports keep the model's own figures, since
+  the functional mode bounds them without clock latency.
+* The tile's port registers spread 19.4 ps on the routed tile, against their
+  budget of 10 ps; the crossing skew is met regardless.
 * The outline is 1.21 to 1, where the requirement asks for a near-square top.
 * The SDC files take their reference for the budgets from the ``signoff``
   tool's ``at_mean_arrival``, so a chip flow without that tool must put the

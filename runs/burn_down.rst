@@ -4,9 +4,9 @@ Closure burn-down
 Each class of violation at the start of the closure (the fifth pass's routed
 top and its sign-off run, *Top, fifth pass: crossing registers balanced to
 the tiles' window*), its cause, the fix, and the latest figure with the run
-that gave it. The sixth pass is built through global route at the top, so
-the top's latest figures there are estimates (*Top, sixth pass: array turned
-and the tiles' clock as an H-tree*).
+that gave it. The latest figures are from the seventh pass, built in a fresh
+clone (*Seventh pass: honest views, the tile's hold budget from flat timing,
+crossing trims*), unless a cell names another run.
 
 .. list-table::
    :header-rows: 1
@@ -24,17 +24,18 @@ and the tiles' clock as an H-tree*).
        tiles facing the die's edge, 700 ps of unshared clock latency
      - array turned, H-tree with the band fed from C01, tile port branch,
        20 ps setup margin at the top's global route
-     - flat -31.9 ps at SS (TNS -610.5 ps) on the routed sixth pass, through
-       a tile's input hold buffer (global route's estimate had read
-       -2.1 ps); tile sign-off +12.9 ps
+     - flat +2.3 ps at SS, +186.9 ps at TT, +279.8 ps at FF in func
+       (seventh pass; the sixth read -31.9 ps at SS through a tile's input
+       hold buffer); seventh-pass fixes: tile input hold budget 60 ps from
+       flat timing at FF, derated views on the pins' edge rates
    * - Hold
      - flat +4.9 ps at FF; met
      - none
      - hold margin of 10 ps kept; the tile's scan inputs repaired with shift
        mode's 0 ps budget at global route
-     - flat +23.6 ps at SS, -2.7 ps at FF in func (TNS -4.9 ps, two of the
-       top's input paths; the top's own timing +4.6 ps); tile sign-off
-       +5.3 ps at FF (shift and func)
+     - flat +13.0 ps at SS, +5.8 ps at TT, +1.5 ps at FF in func (seventh
+       pass; the sixth read -2.7 ps at FF on two of the top's input paths,
+       whose repair now counts from 15 ps before the top's mean)
    * - Transition and capacitance
      - 16 standard-cell pins up to 2.4% over their 320 ps limit (the clock
        gates' enables of u_sample_path.g_stage[12])
@@ -51,17 +52,21 @@ and the tiles' clock as an H-tree*).
      - H-tree (clock pins within 2.8 ps), port branch within 9.2 ps on
        its stage's estimate, crossing balance against the routed tile's
        table
-     - flat 42.1, 42.1 and 41.8 ps at SS, TT and FF on the routed sixth
-       pass (estimate at global route 26.8 ps); the routed tile's port
-       registers 19.9 ps apart (budget 10 ps)
+     - flat 36.7, 35.6 and 38.7 ps at SS, TT and FF (seventh pass, after
+       14 crossing trims in the finishing stage; the sixth read 42.1, 42.1
+       and 41.8 ps); the routed tile's port registers still 19.4 ps apart
+       against their 10 ps budget
    * - View against flat
      - about 35 ps optimistic on distribution paths (fifth and fourth pass)
      - derates on the tile's internal clock and input paths that the view
        does not carry, and an ideal input transition (inferred on a trial)
      - ``scripts/view_vs_flat.sh`` compares every pin; the top's global
        route repairs with a 20 ps margin meanwhile
-     - routed sixth pass at SS: functional inputs up to 42.1 ps optimistic
-       in setup and 16.8 ps in hold (*Top, sixth pass*)
+     - seventh pass: every functional input pessimistic at SS, TT and FF
+       (setup by 1.1 to 1.6 ps, hold by 2.8 to 3.4 ps); open: ``out_wsum``
+       hold up to 16.3 ps optimistic (the view's one clock-to-output table
+       is the latest path) and ``scan_in`` in func (bounded without clock
+       latency, which the view cannot carry)
    * - Cells that drive nothing
      - 2,088 inverters (174 a tile)
      - Yosys kept a register wire behind each flop's QN

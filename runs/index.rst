@@ -296,3 +296,36 @@ and detailed routing.
      -
      -
      - *Top, sixth pass: array turned and the tiles' clock as an H-tree*
+   * - tile-route-7
+     - cpe_tile
+     - 2363b81
+     - fresh clone: input hold budget 60 ps, synthesis to GDS, sign-off run of every check
+     - +10.9 (sign-off)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 (sign-off)
+     - 4,889
+     - *Seventh pass: honest views, the tile's hold budget from flat timing, crossing trims*
+   * - top-grt-7
+     - juliet_cpe
+     - 90d55e8
+     - fresh clone: derated views on the pins' edge rates, global route; flat estimate with the routed tile
+     - +20.2 (global route, after repair); flat estimate +13.7
+     - 0; flat estimate 0
+     - +9.9 (FF)
+     - 0
+     -
+     -
+     - *Seventh pass: honest views, the tile's hold budget from flat timing, crossing trims*
+   * - top-route-7
+     - juliet_cpe
+     - f24b6ab to 3ee2bfc
+     - route, clock and crossing trims, Vt swaps, views, sign-off run of every check, own checks
+     - +0.9 (extracted, after swaps); flat +2.3
+     - 0; flat 0
+     - +1.5 (FF); flat +1.5
+     - 0
+     - 3 router markers (open)
+     - TOP_AREA_ROW (top cells)
+     - *Seventh pass: honest views, the tile's hold budget from flat timing, crossing trims*

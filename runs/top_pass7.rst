@@ -74,3 +74,166 @@ branch on the global route's parasitics was judged from the sixth pass's
 tile: global route read the port registers 210.8 to 222.4 ps and the
 detailed route 188.1 to 208.0 ps, not in the same order, so it was not
 tried.
+
+Build
+-----
+
+Both levels were built by make in a fresh clone with an empty build folder,
+the tile at 2363b81 and the top's stages as the commits above landed: the
+stamps hold the content of each stage's inputs, so a later commit that
+leaves a stage's inputs alone reuses it. On this machine at 8 threads the
+tile took 48 min 41 s from synthesis to GDS, the top 8 min 23 s from its
+floorplan to global route (the clock tree stage twice, see above).
+
+The tile's clock tree stage put in 551 hold buffers where the sixth pass had
+put 649, and only the two ``scan_in`` pins have hold buffers behind them now
+(two each, from shift mode's 0 ps budget). The port registers spread 188.7
+to 208.1 ps from the clock pin on the routed tile (19.4 ps against the
+branch's budget of 10 ps, open). The tile's finishing stage read shift hold
+at +15.4 ps at SS and +4.6 ps at FF.
+
+Two stamps were set back by hand. A commit that moved a helper into
+``flow/common/reroute.tcl`` changed the route stage's inputs, and the make
+that followed started the route stage again (stopped at once) and rewrote the
+route and repair stamps; the helper went back out (66b7bb6, 3ee2bfc), and
+the two stamps were given back the hashes of the files that had built the
+databases, with their old dates. A make of the top's final database at
+3ee2bfc then ran nothing.
+
+The top's global route, repaired with the 20 ps setup margin, read setup
++20.2 ps at SS and hold +9.9 ps at FF with the new views, and its flat
+estimate (``make flat-estimate``, global route's netlist and parasitics with
+the routed tile) read::
+
+   ok   setup worst slack 13.7 ps, TNS 0.0 ps (at least 0)
+   ok   hold worst slack 17.3 ps, TNS 0.0 ps (at least 0)
+   ok   core_clk crossing skew 33.4 ps at worst over 4044 pairs on 2028 tile pins
+
+The sixth pass's estimate had read -2.1 ps and 26.8 ps.
+
+Route and finishing
+-------------------
+
+The route stage (passes 0 to 4, 12 threads) left 7,534, 966, 688, 3 and 3
+markers and ended with ``router markers left: 3``, all on one spot of M2::
+
+   violation type: Lef58EolKeepOut
+           srcs: net:_00796_ net:_12045_
+           bbox = (201.4610, 21.7800) - (201.4870, 21.7980) on Layer M2
+
+The stage's log was overwritten by a run of the route stage that was
+started by mistake and stopped at once, so these counts are the ones read
+from the log while the route ran; the marker report itself is intact. An
+attempt to route the two nets again in the repair stage, with every other
+wire kept, made the router run all its passes over the whole top again (792
+and 778 markers after passes 0 and 1, 14 minutes each). It was stopped, and
+the repair stage stands as the route was built with it. The three markers
+stay open; the sign-off deck's sampled windows did not include them (see
+below).
+
+On the extracted route the top's own timing with the new views read setup
+-56.9 ps at SS and hold +3.3 ps at FF, where the sixth pass had read
+-31.4 ps with the old views. The finishing stage then ran::
+
+   clock trims: 15 swaps; setup -22.5 ps, hold at FF 3.3 ps, crossing pairs 56.3 ps
+   crossing trims: 14 swaps; worst register 39.9 ps, setup -22.5 ps, hold at FF 1.5 ps
+   round 1: 4 failing endpoints, 43 cells to swap
+   After the swaps slow: setup WNS 0.9 TNS 0.0, hold WNS 13.0 TNS 0.0 ps
+   After the swaps fast: setup WNS 265.4 TNS 0.0, hold WNS 1.5 TNS 0.0 ps
+
+No pin was over an electrical limit before or after, and the final database
+has no cell that drives nothing.
+
+.. image:: juliet_cpe_route_pass7.png
+
+Flat timing of the routed top
+-----------------------------
+
+``scripts/flat_timing.sh`` on the routed netlists of both levels with every
+tile copy and its SPEF, all six runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Skew over 37,971 registers (ps)
+     - Crossing skew (ps)
+   * - func SS
+     - +2.3
+     - +13.0
+     - 68.4
+     - 36.7
+   * - func TT
+     - +186.9
+     - +5.8
+     - 54.5
+     - 35.6
+   * - func FF
+     - +279.8
+     - +1.5
+     - 51.5
+     - 38.7
+   * - shift SS
+     - +593.8
+     - +13.0
+     - 68.4
+     - 36.7
+   * - shift TT
+     - +677.9
+     - +5.8
+     - 54.5
+     - 35.6
+   * - shift FF
+     - +726.9
+     - +1.5
+     - 51.5
+     - 38.7
+
+Every run passes. The worst setup path at SS is now a distribution path
+without a hold buffer, the worst hold path at FF runs from the argmin's key
+register ``u_argmin.key[126]`` into the sample path, which the crossing trims
+made 1.8 ps earlier (the stage's floor keeps hold at FF within 2 ps of what
+it was), and the worst crossing pair at SS joins port lane 0's
+``lane_data[16]`` to tile 11's ``data_port[16]``: no longer an ``out_wsum``
+pair. The tiles' port registers arrive at 612.5 to 653.8 ps at SS and the
+top's crossing registers at 605.4 to 658.0 ps.
+
+The tile's views against flat timing
+------------------------------------
+
+``scripts/view_vs_flat.sh`` on the same build, worst optimism of each port
+over its bits and copies in ps (a negative figure is pessimism):
+
+::
+
+   port          func SS         func TT         func FF        shift SS
+                setup   hold    setup   hold    setup   hold    setup   hold
+   cfg_enable   -1.35  -3.28    -1.55  -3.44    -1.82  -3.45    -1.35  -3.28
+   core_rst_n   -1.36  -3.06    -1.63  -3.34    -1.76  -3.52    -1.36  -3.06
+   in_valid     -1.13  -3.27    -1.64  -3.30    -1.91  -3.36    -1.13  -3.27
+   cfg_cos      -1.17  -3.21    -1.48  -3.39    -1.78  -3.41    -1.17  -3.21
+   cfg_penalty  -1.14  -2.78    -1.44  -3.25    -1.69  -3.32    -1.14  -2.78
+   cfg_sin      -1.19  -3.26    -1.44  -3.42    -1.68  -3.44    -1.19  -3.26
+   in_data      -1.24  -2.83    -1.54  -2.99    -1.68  -3.07    -1.24  -2.83
+   out_wsum     -0.59 +16.26    -0.75 +11.31    -0.51  +8.25    -0.59 +16.26
+   scan_in    +180.94      -  +126.45      -   +95.99      -    -9.23  +6.31
+   scan_out   -216.03      -  -158.90      -  -126.07      -    +6.82 +15.21
+
+The check still fails, on three things that no table of this view can mend:
+
+* Hold at ``out_wsum`` and, in shift, at ``scan_out``: a Liberty arc has one
+  clock-to-output table for both analyses, and the model takes the latest
+  path. The earliest is 14 ps sooner at SS without derates (the clock gate's
+  and the register's other arcs), so hold at the top reads optimistic by
+  that much. The paths through ``out_wsum`` keep at least 90.5 ps of hold
+  slack in flat timing at FF.
+* ``scan_in`` in func: the top bounds the scan ports with
+  ``set_max_delay -ignore_clock_latency``, which takes the view's setup
+  figure without the tile's clock insertion that the figure contains.
+* In shift, the view's ``scan_in`` hold and ``scan_out`` setup (6.3 and
+  6.8 ps at SS, 9.4 and 13.0 ps at FF): the view is written from the
+  functional constraints, where the scan paths' clock gates follow their
+  enables. The shift run at FF also reads ``scan_in`` 15.1 ps pessimistic
+  in setup and ``scan_out`` 0.6 ps optimistic in hold.
