@@ -43,8 +43,8 @@ crossing trims*), unless a cell names another run.
      - 20% transition and 10% capacitance margins in repair at placement,
        clock tree and global route of both levels; the finishing stage swaps
        the drivers of every violator
-     - tile sign-off: electrical passes; top routed sixth pass: 0 pins over
-       a transition limit before and after the finishing stage
+     - seventh pass: 0 pins over a transition limit before and after the
+       top's finishing stage; electrical passes in both sign-off runs
    * - Crossing skew
      - 42.6, 46.9 and 50.8 ps at SS, TT and FF
      - tiles' clock pins from the stock tree with delay chains, port
@@ -76,12 +76,14 @@ crossing trims*), unless a cell names another run.
        which removes three buffers its band stage left
    * - DRC and antenna
      - 0 markers in 294 sampled windows; 0 antenna violations
-     - none
-     - none
-     - tile and top sign-off runs of the sixth pass pass (top: 294 sampled
-       windows, 0 router markers)
+     - the seventh pass's route left 3 end-of-line markers on M2 between two
+       nets (7,534, 966, 688, 3 and 3 after passes 0 to 4)
+     - rerouting the two nets in the repair stage re-ran every router pass
+       over the top and was stopped
+     - open: the top's sign-off run fails the 3 markers under routing
+       (signoff/pending); the tile's route is clean and its sign-off passes
    * - IR drop
      - VDD 1.83%, VSS 1.97% of the top's 2.25%; tile 0.165% of 0.75%
      - none
      - none
-     - tile sign-off passes; top sign-off of the sixth pass 1.98%
+     - seventh pass: tile 0.188%, top 1.97% in their sign-off runs

@@ -327,5 +327,5 @@ and detailed routing.
      - +1.5 (FF); flat +1.5
      - 0
      - 3 router markers (open)
-     - TOP_AREA_ROW (top cells)
+     - 5,092 (top cells)
      - *Seventh pass: honest views, the tile's hold budget from flat timing, crossing trims*

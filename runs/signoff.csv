@@ -1,30 +1,30 @@
 name,figure,value
 cpe_tile,bench_latency_cycles,20
 cpe_tile,bench_symbols_per_cycle,4
-cpe_tile,cell_area_um2,4895.56
+cpe_tile,cell_area_um2,4888.56
 cpe_tile,core_area_um2,8230.12
 cpe_tile,die_area_um2,8626.69
 cpe_tile,excepted_endpoints,0
 cpe_tile,exceptions,2
-cpe_tile,hold_slack_ns,0.005349
+cpe_tile,hold_slack_ns,0.004627
 cpe_tile,period_ns,0.8889
-cpe_tile,power_mw,19.648
-cpe_tile,setup_slack_ns,0.012902
+cpe_tile,power_mw,19.6124
+cpe_tile,setup_slack_ns,0.010913
 cpe_tile,synth_cells,36539
 cpe_tile,timed_endpoints,11858
-cpe_tile,wire_length_um,136453
+cpe_tile,wire_length_um,136170
 juliet_cpe,bench_latency_cycles,20
 juliet_cpe,bench_symbols_per_cycle,4
-juliet_cpe,cell_area_um2,5092.46
+juliet_cpe,cell_area_um2,5092.37
 juliet_cpe,core_area_um2,141536
 juliet_cpe,die_area_um2,143173
 juliet_cpe,excepted_endpoints,1044
 juliet_cpe,exceptions,14
-juliet_cpe,hold_slack_ns,0.004629
+juliet_cpe,hold_slack_ns,0.001535
 juliet_cpe,max_delays_ns,2.6667
 juliet_cpe,period_ns,0.8889
-juliet_cpe,power_mw,263.496
-juliet_cpe,setup_slack_ns,6.4e-05
+juliet_cpe,power_mw,263.134
+juliet_cpe,setup_slack_ns,0.000903
 juliet_cpe,synth_cells,22913
 juliet_cpe,timed_endpoints,18582
-juliet_cpe,wire_length_um,594483
+juliet_cpe,wire_length_um,598784

@@ -128,8 +128,8 @@ attempt to route the two nets again in the repair stage, with every other
 wire kept, made the router run all its passes over the whole top again (792
 and 778 markers after passes 0 and 1, 14 minutes each). It was stopped, and
 the repair stage stands as the route was built with it. The three markers
-stay open; the sign-off deck's sampled windows did not include them (see
-below).
+stay open, and the top's sign-off run fails them under routing (listed in
+signoff/pending, see below).
 
 On the extracted route the top's own timing with the new views read setup
 -56.9 ps at SS and hold +3.3 ps at FF, where the sixth pass had read
@@ -237,3 +237,79 @@ The check still fails, on three things that no table of this view can mend:
   functional constraints, where the scan paths' clock gates follow their
   enables. The shift run at FF also reads ``scan_in`` 15.1 ps pessimistic
   in setup and ``scan_out`` 0.6 ps optimistic in hold.
+
+Power and the other own checks
+------------------------------
+
+``scripts/power_ratios.sh`` on the routed netlists and SPEF of both levels,
+with activity from ``+test=idle``, ``+test=half_load`` and
+``+test=workload`` (1,725,744 of 1,725,744 cell pins annotated), whole
+block:
+
+::
+
+   corner load       internal switching  leakage     total  of full  clock  ungated
+   TT     idle         14.332     6.329    1.319    21.980      7.5   58.5     25.9
+   TT     half load   100.192    60.939    0.993   162.123     55.7   22.8      4.1
+   TT     full load   179.451   110.743    0.983   291.176    100.0   20.4      2.7
+   SS     idle         12.017     4.936    9.136    26.089     10.7   40.9     19.5
+   SS     half load    84.460    46.926    6.917   138.303     56.8   21.6      4.3
+   SS     full load   151.435    85.180    6.798   243.413    100.0   19.6      2.8
+
+The top alone and the twelve tiles together (``build/power/power_report.txt``)::
+
+   Top (juliet_cpe without its tiles)
+   TT     idle          2.167     1.071    0.134     3.372     11.1   61.5      0.3
+   TT     half load     9.836     7.513    0.096    17.446     57.2   22.3      0.1
+   TT     full load    17.030    13.364    0.095    30.490    100.0   18.3      0.1
+   Tile (cpe_tile, the 12 copies together)
+   TT     idle         12.165     5.259    1.185    18.608      7.1   58.0     30.5
+   TT     half load    90.363    53.425    0.896   144.684     55.5   22.8      4.6
+   TT     full load   162.431    97.380    0.888   260.699    100.0   20.6      3.0
+
+The ratios are judged at TT: idle 7.5% and half load 55.7% of full load,
+against 15% and 60%. ``scripts/scan_flush.sh`` flushed all 27 chains of the
+routed netlists (``SCAN_FLUSH PASS``), ``scripts/reset_x_check.sh
+--netlist`` found every control output known after reset (492 core and 218
+fabric edges, 331 output groups, ``RESET_X PASS``), and
+``scripts/slvt_share.tcl`` read 14.2% SLVT over the 476,898 cells of the
+block (the tile 14.2%, the top 13.9%).
+
+Sign-off runs
+-------------
+
+Both runs on the same build, after the hand-off views had been committed
+(b55ec56), with ``--record``. ``signoff run signoff/cpe_tile.toml -j 3
+--record``::
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 288 s
+   PASS  drc          3 of 3 items passed, 1757 s
+   SIGNOFF PASS cpe_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+Setup +10.9 ps at SS, hold +4.6 ps at FF, IR drop 0.188%.
+``signoff run signoff/juliet_cpe.toml -j 10 --record``::
+
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  slack        30 of 30 items passed, 576 s
+   PASS  ir           2 of 2 items passed, 898 s
+   OPEN  routing      5 of 6 items passed, 1293 s
+           fail rules/Lef58EolKeepOut/M2: 3 in .../routing/violations.txt: _00796_ and _12045_ at 201.474 21.780 um, ...
+   PASS  drc          3 of 3 items passed, 2837 s
+   SIGNOFF OPEN juliet_cpe (not signed off): 29 passed; open: routing; not applicable: frozen, antenna, faults, record
+
+The top's own timing with the tiles' views reads setup +0.9 ps at SS and
+hold +1.5 ps at FF, IR drop 1.97% (13.8 mV), and DRC ran on 294 sampled
+windows. The only open item is the route's three markers, which
+signoff/pending lists. The figures went into runs/signoff.csv. A first
+top run, started before that row was added, ended on the same routing
+failure and was stopped during its DRC.
+
+Not run or not met
+------------------
+
+* The three router markers (above).
+* The view check's remaining misses (above), listed in signoff/pending.
+* The routed tile's port branch spreads 19.4 ps against its 10 ps budget.
+* No second build from scratch was made to show the seventh pass byte for
+  byte, and release 1.0 was not run.

@@ -17,8 +17,8 @@ limits, and the tile is signed off, but the top is not: its route left 3
 router markers on M2, which the top's sign-off run fails and
 signoff/pending lists, so the top's run ends SIGNOFF OPEN. Both levels were
 built by make in a fresh clone with an empty build folder (the tile at commit
-2363b81, the top's stages by the commits up to 3ee2bfc, whose flow content is
-that of this commit). Flat timing of the routed netlists of both levels with
+2363b81, the top's stages by the commits up to 3ee2bfc; no stage's inputs
+have changed since). Flat timing of the routed netlists of both levels with
 every tile copy and its SPEF meets setup and hold in func and shift at SS, TT
 and FF, with a skew across the hierarchy of at most 68.4 ps and a crossing
 skew of at most 38.7 ps ([Seventh pass](runs/top_pass7.rst)). What stays open
@@ -84,7 +84,7 @@ parasitics at SS, TT and FF with 5% derates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps) at SS | flat: setup +2.3 ps at SS, +186.9 ps at TT, +279.8 ps at FF; hold +13.0, +5.8 and +1.5 ps; tile: setup +10.9 ps at SS, hold +4.6 ps at FF; top with the tiles' views: setup TOP_SETUP ps at SS, hold TOP_HOLD ps at FF | `scripts/flat_timing.sh`, tile and top sign-off runs |
+| Core clock | 1.125 GHz (888.9 ps) at SS | flat: setup +2.3 ps at SS, +186.9 ps at TT, +279.8 ps at FF; hold +13.0, +5.8 and +1.5 ps; tile: setup +10.9 ps at SS, hold +4.6 ps at FF; top with the tiles' views: setup +0.9 ps at SS, hold +1.5 ps at FF | `scripts/flat_timing.sh`, tile and top sign-off runs |
 | Fabric clock | 500 MHz (2.0 ns) | met in the top's sign-off run at every corner; flat fab_clk skew 5.2 ps at SS | top sign-off run, `scripts/flat_timing.sh` |
 | Scan shift | 100 MHz, hold met | flat: hold +13.0, +5.8 and +1.5 ps at SS, TT and FF, setup +593.8 ps at SS; the tile's finishing stage +15.4 ps at SS and +4.6 ps at FF | `scripts/flat_timing.sh`, tile finishing stage |
 | Throughput | 4 symbols per cycle | 4.0 | bench `+test=workload` |
@@ -96,13 +96,13 @@ parasitics at SS, TT and FF with 5% derates.
 | Layers | tile M1 to M5, top to M7, M8 and M9 for power | tile routed on M2 to M5 (0 router markers); top on M2 to M7 with 3 router markers left on M2 (open) | tile and top sign-off runs |
 | Scan chains | at most 2,000 flops | tile 1,453 and 1,454, top 1,543, 1,544 and 481; all 27 flushed through the routed netlists of both levels, every tile copy included | `scripts/scan_flush.sh` |
 | SLVT share | at most 28% of cells | 14.2% of the whole block (routed tile 14.2%, routed top 13.9%) | `scripts/slvt_share.tcl` |
-| Static IR drop | 3% (top 2.25%, tile 0.75%) | TOP_IR | tile and top sign-off runs |
+| Static IR drop | 3% (top 2.25%, tile 0.75%) | tile 0.188% (1.31 mV); top 1.97% (13.8 mV) | tile and top sign-off runs |
 | Skew | 100 ps across the hierarchy, 40 ps at crossings | 68.4, 54.5 and 51.5 ps over all 37,971 core_clk registers of both levels at SS, TT and FF; crossings 36.7, 35.6 and 38.7 ps (the sixth pass: 42.1, 42.1 and 41.8 ps) | `scripts/flat_timing.sh` |
-| Power at idle and half load | at most 15% and 60% of full load | POWER_LINE | `scripts/power_ratios.sh` |
+| Power at idle and half load | at most 15% and 60% of full load | idle 7.5%, half load 55.7% of 291.2 mW at full load (TT), on the routed netlists and SPEF of both levels with every cell pin annotated (SS: 10.7% and 56.8% of 243.4 mW) | `scripts/power_ratios.sh` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the bench alone 27 and 19, the rest by the gate bench) | `make bench` |
 | Coverage | 90% of lines and branches | 100% of 391 lines and 112 branches | `make bench` |
 | Control outputs after reset | never unknown (four-state simulation) | known after power-on and a 1-cycle core reset (492 core and 218 fabric edges, 331 output groups), on the RTL and on the routed netlists of both levels | `make reset-x`, `scripts/reset_x_check.sh --netlist` |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF_LINE | tile and top sign-off runs |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks (hand-off views held equal to the build); top: SIGNOFF OPEN, 29 passed and routing open on the 3 router markers (signoff/pending); both recorded in runs/signoff.csv | tile and top sign-off runs |
 
 ## Own checks
 
