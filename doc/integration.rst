@@ -392,17 +392,16 @@ drops add.
 ======== ============ ================================= =================
 Level    Share        Measured                          Run
 ======== ============ ================================= =================
-top      2.25%        VDD 1.83%, VSS 1.97%              fifth pass
-tile     0.75%        0.165%                            tile of 1ca0101
-both     3%           at most 2.14%                     sum of the two
+top      2.25%        1.97% (13.8 mV)                   seventh pass
+tile     0.75%        0.188% (1.31 mV)                  seventh pass
+both     3%           at most 2.16%                     sum of the two
 ======== ============ ================================= =================
 
-The closure's floorplan moves the band and row 2, so the top's drop after the
-closure pass is not measured yet, and neither is the rebuilt tile's.
-
-Standard-cell power at full load is 294.5 mW at TT, and at idle and half load
-it is 8.07% and 56.01% of that (fifth pass, on the routed netlists and SPEF of
-both levels with the testbench's activity).
+Standard-cell power at full load is 291.2 mW at TT (243.4 mW at SS), and at
+idle and half load it is 7.5% and 55.7% of that at TT (seventh pass, on the
+routed netlists and SPEF of both levels with the testbench's activity, every
+cell pin annotated). The tiles take 260.7 mW of the full load at TT and the
+top's own cells 30.5 mW.
 
 Scan
 ====
@@ -426,21 +425,19 @@ Both clocks shift at up to 100 MHz (10 ns), and capture runs at speed in func.
 ``scan_en`` is held by case analysis in each mode and is not timed as a
 signal, so the tester must settle it before the first shift or capture edge.
 In func the scan ports carry no data and are only bounded, as in the budget
-table above. The fifth pass flushed a pattern through all 27 chains of the
+table above. The seventh pass flushed a pattern through all 27 chains of the
 routed netlists, every tile copy included.
 
 ================ ====================== ======================= ================
 Shift mode       SS                     TT                      FF
 ================ ====================== ======================= ================
-top, hold        +8.8 ps                +7.9 ps                 +6.5 ps
-flat, setup      +552.3 ps              +644.1 ps               +696.1 ps
-flat, hold       +8.8 ps                +7.8 ps                 +4.9 ps
-tile, hold       +17.0 ps               +11.8 ps                +3.2 ps
+flat, setup      +593.8 ps              +677.9 ps               +726.9 ps
+flat, hold       +13.0 ps               +5.8 ps                 +1.5 ps
+tile, hold       +15.4 ps               +8.5 ps                 +4.6 ps
 ================ ====================== ======================= ================
 
-The top and flat rows are from the fifth pass, the top's own in its sign-off
-run and the flat ones from both routed levels. The tile row is from the tile
-of 1ca0101.
+The flat rows are from the seventh pass, both routed levels with every tile
+copy. The tile row is the seventh pass tile's finishing stage.
 
 Registers
 =========

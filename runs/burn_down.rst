@@ -63,7 +63,7 @@ crossing trims*), unless a cell names another run.
      - ``scripts/view_vs_flat.sh`` compares every pin; the top's global
        route repairs with a 20 ps margin meanwhile
      - seventh pass: every functional input pessimistic at SS, TT and FF
-       (setup by 1.1 to 1.6 ps, hold by 2.8 to 3.4 ps); open: ``out_wsum``
+       (setup by 1.1 to 1.9 ps, hold by 2.8 to 3.5 ps); open: ``out_wsum``
        hold up to 16.3 ps optimistic (the view's one clock-to-output table
        is the latest path) and ``scan_in`` in func (bounded without clock
        latency, which the view cannot carry)

@@ -37,8 +37,8 @@ is listed under Status. This is not release 1.0.
   (`flow/common/view_tables.tcl`). The stock model sets the derates aside
   and takes ideal edges, which left the tile's inputs up to 42.1 ps
   optimistic in setup against flat timing on the sixth pass. On the seventh
-  pass the functional inputs read 1.1 to 1.6 ps pessimistic in setup and
-  2.8 to 3.4 ps in hold at SS and TT.
+  pass the functional inputs read 1.1 to 1.9 ps pessimistic in setup and
+  2.8 to 3.5 ps in hold at SS, TT and FF.
 * The top's hold repair counts its sample inputs from 15 ps before its mean
   clock arrival, since flat timing takes the mean over the registers of both
   levels (13.7 ps earlier at FF on the sixth pass).
