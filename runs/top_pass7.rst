@@ -92,10 +92,10 @@ to 208.1 ps from the clock pin on the routed tile (19.4 ps against the
 branch's budget of 10 ps, open). The tile's finishing stage read shift hold
 at +15.4 ps at SS and +4.6 ps at FF.
 
-Two stamps were set back by hand. A commit that moved a helper into
+Two stamps were set back by hand. A commit that moved a procedure into
 ``flow/common/reroute.tcl`` changed the route stage's inputs, and the make
 that followed started the route stage again (stopped at once) and rewrote the
-route and repair stamps; the helper went back out (66b7bb6, 3ee2bfc), and
+route and repair stamps; the procedure went back out (66b7bb6, 3ee2bfc), and
 the two stamps were given back the hashes of the files that had built the
 databases, with their old dates. A make of the top's final database at
 3ee2bfc then ran nothing.
