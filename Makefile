@@ -174,7 +174,7 @@ clean-tile:
 # Sign-off of both levels and the project's own checks (outside CI; hours).
 # Run as `make -k signoff`, so that one failing check does not stop the rest.
 
-.PHONY: release release-tile signoff signoff-tile signoff-top checks flat-timing view-vs-flat view-vs-flat-case slvt-share utilization \
+.PHONY: release release-tile signoff signoff-tile signoff-top checks flat-timing view-vs-flat view-vs-flat-case view-vs-flat-arc-case slvt-share utilization \
   scan-flush reset-x-netlist power-ratios
 signoff: signoff-tile signoff-top checks handoff
 
@@ -248,6 +248,20 @@ view-vs-flat-case: $(ROUTED) tile-views
 	if [[ $$status -ne 1 ]] || ! grep -qE '^setup worst optimism \+[0-9.]+ ps at g_tile\[[0-9]+\]\.u_tile/in_data\[40\] ' \
 	    build/checks/view_vs_flat_case.log; then \
 	  echo "FAIL the view check did not catch the optimistic in_data[40] (exit $$status)"; exit 1; \
+	fi
+
+# And on a copy of the slow view that keeps only the latest clock-to-output
+# arc of each output, as a view with one table per arc would. It must end in
+# a miss (exit 1) on hold at an out_wsum pin.
+view-vs-flat-arc-case: $(ROUTED) tile-views
+	mkdir -p build/checks
+	tclsh tests/cases/latest_arc_only.tcl $(TOP)/tile/cpe_tile_slow.lib build/checks/cpe_tile_slow_latest_only.lib
+	status=0; TILE_VIEW=build/checks/cpe_tile_slow_latest_only.lib VIEW_REPORT_DIR=build/checks/view_vs_flat_arc \
+	  scripts/view_vs_flat.sh SS func > build/checks/view_vs_flat_arc_case.log || status=$$?; \
+	grep -E '^(setup|hold|PASS|FAIL)' build/checks/view_vs_flat_arc_case.log || true; \
+	if [[ $$status -ne 1 ]] || ! grep -qE '^hold worst optimism \+[0-9.]+ ps at g_tile\[[0-9]+\]\.u_tile/out_wsum\[[0-9]+\] ' \
+	    build/checks/view_vs_flat_arc_case.log; then \
+	  echo "FAIL the view check did not catch the latest-only clock-to-output at out_wsum (exit $$status)"; exit 1; \
 	fi
 
 slvt-share: $(TILE)/6_final.odb $(TOP)/6_final.odb

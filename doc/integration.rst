@@ -504,8 +504,23 @@ pin's and the input pin's transitions, timed with the block's 5% derates and
 a guard of 3 ps, and each output's clock-to-output as a table on the clock
 pin's transition and the load, with 1 ps more. The stock model takes ideal
 edges and no derates, and on the sixth pass that left the tile's inputs up
-to 42.1 ps optimistic against flat timing. The committed views are release
-1.0's (*Release 1.0*).
+to 42.1 ps optimistic against flat timing.
+
+Since the eighth pass (*Eighth pass: the tile's views against flat timing*)
+each clock-to-output arc of the tile's views is written twice: once with the
+latest path's tables (``when : "in_valid"``), once with the earliest path's,
+3 ps earlier still (``when : "!in_valid"``). Liberty has one table of each
+kind for an arc, and OpenSTA keeps a second arc between the same pins only
+where a condition tells them apart; with both standing, the timer takes the
+later for setup and the earlier for hold. The tile's clock-to-output does
+not depend on ``in_valid``: the condition only carries the two tables. A
+chip flow must not hold the tile's ``in_valid`` constant by case analysis,
+or one of the two arcs drops out. The tile's check tables are the larger of
+the functional and the shift mode's figures, and its ``scan_in`` setup
+figures also the larger of the timing with and without clock latency, since
+the top bounds its scan inputs in the functional mode without clock latency.
+The top's own views carry the two clock-to-output arcs the same way, on its
+``in_valid``.
 
 What is open
 ============

@@ -40,6 +40,9 @@ limit=${VIEW_TIMEOUT:-3600}
 threads=${VIEW_THREADS:-1}
 started=$SECONDS
 declare -A job status
+# The flat session waits for the register that the view's session takes
+# for the port budgets (scripts/top_reference.tcl), so a stale one goes.
+rm -f "$report_dir/view_${mode}_$corner.reference"
 for side in view flat; do
   rm -f "$report_dir/${side}_${mode}_$corner.tsv"
   VIEW_SIDE=$side VIEW_CORNER=$corner VIEW_MODE=$mode VIEW_TABLE=$report_dir/${side}_${mode}_$corner.tsv \
@@ -73,6 +76,20 @@ for side in view flat; do
     cannot_run "the $side session wrote no whole table ($table)"
   fi
 done
+
+# Both sessions must count the port budgets from the same register, or a
+# path from or to a top port compares two budgets and not the view
+for side in view flat; do
+  grep -E '^port budgets of ' "$report_dir/${side}_${mode}_$corner.log" | sed -E 's/^port budgets of (\S+) from (\S+).*/\1 \2/' \
+    | sort -u > "$report_dir/${side}_${mode}_$corner.budgets"
+done
+if [[ ! -s $report_dir/view_${mode}_$corner.budgets ]]; then
+  cannot_run "the view session names no reference register for the port budgets"
+elif ! cmp -s "$report_dir/view_${mode}_$corner.budgets" "$report_dir/flat_${mode}_$corner.budgets"; then
+  cannot_run "the sessions count the port budgets from different registers: $(tr '\n' ' ' < "$report_dir/view_${mode}_$corner.budgets")against $(tr '\n' ' ' < "$report_dir/flat_${mode}_$corner.budgets")"
+fi
+sed 's/^/port budgets of /; s/ / from /4' "$report_dir/view_${mode}_$corner.budgets" | tee -a "$log"
+grep -E '^port budgets of .* off the mean' "$report_dir/flat_${mode}_$corner.log" | sed 's/^/flat: /' | tee -a "$log"
 
 # Pin by pin comparison
 # Optimism is the view's slack less the flat slack. A pin timed flat but not

@@ -57,7 +57,50 @@ if {$side eq "view"} {
   read_parasitics $top_spef $tile_spef $tiles
   puts "juliet_cpe linked with [llength $tiles] copies of $tile_netlist, parasitics $top_spef and $tile_spef"
 }
-read_constraints $sdc
+# Port budgets from the reference that sign-off takes: the register nearest
+# the mean clock arrival over the top's own registers. The view's session
+# sees no others; the flat one reads a copy of the constraints in which
+# scripts/top_reference.tcl leaves the tiles' registers out of that mean.
+set reference_file [file rootname $table].reference
+if {$side eq "flat"} {
+  set ::top_reference_blocks [lmap tile $tiles {get_full_name $tile}]
+  set ::top_reference_file [file dirname $table]/view_[string range [file rootname [file tail $table]] 5 end].reference
+  set channel [open $sdc]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set copy {}
+  set hooked 0
+  foreach line $lines {
+    lappend copy $line
+    if {[regexp {^\s*source /opt/signoff/sdc.tcl\s*$} $line]} {
+      lappend copy "source scripts/top_reference.tcl"
+      incr hooked
+    }
+  }
+  if {$hooked != 1} {
+    fail "$sdc sources the sign-off helper $hooked times, once expected"
+  }
+  set sdc_copy [file rootname $table]_reference.sdc
+  set channel [open $sdc_copy w]
+  puts $channel [join $copy "\n"]
+  close $channel
+  read_constraints $sdc_copy
+} else {
+  read_constraints $sdc
+  set lines {}
+  foreach chosen [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $chosen ,] clock label
+    puts "port budgets of $clock from $label"
+    lappend lines [list $clock $label]
+  }
+  if {[llength $lines] == 0} {
+    fail "the constraints chose no register for the port budgets"
+  }
+  set channel [open $reference_file.[pid] w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  file rename -force $reference_file.[pid] $reference_file
+}
 free_clock_gates
 
 # Leaf pins behind a tile pin

@@ -1,12 +1,24 @@
 # cpe_tile views for the top: the Liberty of one corner, and in the slow
 # corner's session the abstract LEF. ABSTRACT_SOURCE names the tile database,
 # ABSTRACT_SPEF its parasitics, and CORNER is slow, fast or typ.
+#
+# With MODE=shift the session only measures the tables' figures under the
+# shift mode's constraints, into cpe_tile_CORNER_shift.dict, and the
+# functional session of the same corner, which writes the view, folds them
+# in: the scan paths' clock gates and muxes are timed differently in the two
+# modes, and the seventh pass's view, written from the functional mode
+# alone, read scan_in hold up to 9.4 ps and scan_out setup up to 13.0 ps
+# optimistic in shift at FF.
 
 # With several corners loaded, every view gets the slow clock-to-output,
 # which hides hold misses at the top, so each corner has a session of its own.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
 set process [dict get {slow SS fast FF typ TT} $corner]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "MODE $mode: func or shift"
+}
 set_thread_count 4
 
 # Clock gates as flat timing reads them (flow/common/timed_liberty.tcl)
@@ -25,10 +37,10 @@ read_db $::env(ABSTRACT_SOURCE)
 # (about 25 ps on ASAP7), which flatters hold at the top, so the drivers go.
 set views build/juliet_cpe/tile
 file mkdir $views
-set channel [open constraints/cpe_tile_func.sdc]
+set channel [open constraints/cpe_tile_$mode.sdc]
 set text [regsub -all {\\\n} [read $channel] " "]
 close $channel
-set sdc $views/cpe_tile_$corner.sdc
+set sdc $views/cpe_tile_$corner[expr {$mode eq "func" ? "" : "_$mode"}].sdc
 set channel [open $sdc w]
 foreach line [split $text "\n"] {
   if {![regexp {^\s*set_driving_cell\y} $line]} {
@@ -54,7 +66,6 @@ if {$::clock_tree_built} {
 
 # The source latency stays with the top's tree
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name cpe_tile_$corner -cell_name cpe_tile $views/cpe_tile_$corner.lib
 
 # Derated checks and clock-to-output on the pins' edge rates
 # (flow/common/view_tables.tcl)
@@ -64,7 +75,22 @@ set outputs [get_ports -quiet {out_wsum[*] scan_out[*]}]
 if {[llength $inputs] < 150 || [llength $outputs] < 18} {
   error "only [llength $inputs] inputs and [llength $outputs] outputs to time"
 }
-lassign [view_tables $views/cpe_tile_$corner.lib $text [list [list core_clk $inputs $outputs]]] tables load_tables
+set shift_figures $views/cpe_tile_${corner}_shift.dict
+if {$mode eq "shift"} {
+  view_measure_mode $shift_figures $text [list [list core_clk $inputs $outputs]]
+  exit 0
+}
+if {![file exists $shift_figures]} {
+  error "$shift_figures is missing: the shift mode's session of this corner runs first"
+}
+write_timing_model -library_name cpe_tile_$corner -cell_name cpe_tile $views/cpe_tile_$corner.lib
+
+# The latest and earliest clock-to-output arcs are told apart on in_valid,
+# which the top drives from its valid register in every mode. The top bounds
+# its scan inputs without clock latency in the functional mode, so the
+# tile's scan_in setup figures are also timed so.
+lassign [view_tables $views/cpe_tile_$corner.lib $text [list [list core_clk $inputs $outputs]] in_valid $shift_figures \
+  [get_ports {scan_in[*]}]] tables load_tables
 if {$tables < 4 * 150 || $load_tables < 4 * 18} {
   error "only $tables check tables and $load_tables output tables written"
 }

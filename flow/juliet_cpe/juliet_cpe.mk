@@ -22,20 +22,26 @@ tile-views: $(TILE_VIEWS)/cpe_tile.lef $(TILE_VIEWS)/cpe_tile_slow.lib $(TILE_VI
   $(TILE_VIEWS)/cpe_tile_typ.lib
 
 $(TILE_VIEWS)/views.stamp: $(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) constraints/cpe_tile_func.sdc \
-    flow/juliet_cpe/abstract.tcl flow/common/view_tables.tcl flow/common/timed_liberty.tcl FORCE
+    constraints/cpe_tile_shift.sdc flow/juliet_cpe/abstract.tcl flow/common/view_tables.tcl \
+    flow/common/timed_liberty.tcl FORCE
 	$(call hash-inputs,$(ABSTRACT_SOURCE))
 
-tile_view = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_SPEF=$(ABSTRACT_SPEF) CORNER=$(1) \
-  $(call run_top_openroad,flow/juliet_cpe/abstract.tcl,$(TILE_VIEWS)/logs/abstract_$(1).log)
+# tile_view CORNER MODE: the shift mode's session measures, the functional
+# one writes the view
+tile_view = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_SPEF=$(ABSTRACT_SPEF) CORNER=$(1) MODE=$(2) \
+  $(call run_top_openroad,flow/juliet_cpe/abstract.tcl,$(TILE_VIEWS)/logs/abstract_$(1)_$(2).log)
 
-$(TILE_VIEWS)/cpe_tile_slow.lib $(TILE_VIEWS)/cpe_tile.lef &: $(TILE_VIEWS)/views.stamp
-	$(call tile_view,slow)
+$(TILE_VIEWS)/cpe_tile_%_shift.dict: $(TILE_VIEWS)/views.stamp
+	$(call tile_view,$*,shift)
 
-$(TILE_VIEWS)/cpe_tile_fast.lib: $(TILE_VIEWS)/views.stamp
-	$(call tile_view,fast)
+$(TILE_VIEWS)/cpe_tile_slow.lib $(TILE_VIEWS)/cpe_tile.lef &: $(TILE_VIEWS)/views.stamp $(TILE_VIEWS)/cpe_tile_slow_shift.dict
+	$(call tile_view,slow,func)
 
-$(TILE_VIEWS)/cpe_tile_typ.lib: $(TILE_VIEWS)/views.stamp
-	$(call tile_view,typ)
+$(TILE_VIEWS)/cpe_tile_fast.lib: $(TILE_VIEWS)/views.stamp $(TILE_VIEWS)/cpe_tile_fast_shift.dict
+	$(call tile_view,fast,func)
+
+$(TILE_VIEWS)/cpe_tile_typ.lib: $(TILE_VIEWS)/views.stamp $(TILE_VIEWS)/cpe_tile_typ_shift.dict
+	$(call tile_view,typ,func)
 
 # Clock latency of the tile's port registers pin by pin (SS), which the top's
 # clock tree stage balances its crossing registers to. Made in sta from the

@@ -48,8 +48,10 @@ source flow/common/view_tables.tcl
 set core_ports [list [get_ports {core_rst_n in_valid in_data[*]}] [get_ports {out_valid out_data[*] out_phase[*]}]]
 set bus_ports [list [get_ports {fab_rst_n ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}] \
   [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]]
-lassign [view_tables $views/juliet_cpe_$corner.lib $text [list [list core_clk {*}$core_ports] [list fab_clk {*}$bus_ports]]] \
-  tables load_tables
+# The latest and earliest clock-to-output arcs are told apart on in_valid, an
+# input of the sample path that the chip's front end drives.
+lassign [view_tables $views/juliet_cpe_$corner.lib $text [list [list core_clk {*}$core_ports] [list fab_clk {*}$bus_ports]] \
+  in_valid] tables load_tables
 if {$tables < 4 * 100 || $load_tables < 4 * 100} {
   error "only $tables check tables and $load_tables output tables written"
 }
