@@ -525,11 +525,11 @@ The top's own views carry the two clock-to-output arcs the same way, on its
 What is open
 ============
 
-* A view's clock-to-output table is its latest path, which serves setup, so
-  hold checks on the tile's ``out_wsum`` read up to 16.3 ps optimistic
-  against flat timing at SS (11.3 ps at TT), where the paths through those
-  pins keep at least 90.5 ps of hold slack in flat timing at FF. The scan ports keep the model's own figures, since
-  the functional mode bounds them without clock latency.
+* The top's own views carry the earliest path's clock-to-output, but no
+  check compares them with flat timing pin by pin as
+  ``scripts/view_vs_flat.sh`` does for the tile, and their scan ports keep
+  the model's own figures, since the functional mode bounds them without
+  clock latency.
 * The tile's port registers spread 19.4 ps on the routed tile, against their
   budget of 10 ps; the crossing skew is met regardless.
 * The outline is 1.21 to 1, where the requirement asks for a near-square top.

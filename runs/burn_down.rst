@@ -64,11 +64,14 @@ the same figures in every row but DRC and antenna.
        does not carry, and an ideal input transition (inferred on a trial)
      - ``scripts/view_vs_flat.sh`` compares every pin; the top's global
        route repairs with a 20 ps margin meanwhile
-     - seventh pass: every functional input pessimistic at SS, TT and FF
-       (setup by 1.1 to 1.9 ps, hold by 2.8 to 3.5 ps); open: ``out_wsum``
-       hold up to 16.3 ps optimistic (the view's one clock-to-output table
-       is the latest path) and ``scan_in`` in func (bounded without clock
-       latency, which the view cannot carry)
+     - eighth pass: every pin of every tile copy pessimistic in all five
+       runs (func SS, TT, FF; shift SS, FF), worst setup -0.61 ps and hold
+       -0.94 ps; the latest and the earliest clock-to-output in two
+       conditioned arcs, the scan inputs' setup also without clock
+       latency, and the check's flat side counting the port budgets from
+       sign-off's register (*Eighth pass: the tile's views against flat
+       timing*). The seventh pass had left ``out_wsum`` hold 16.3 ps and
+       ``scan_in`` in func 180.9 ps optimistic
    * - Cells that drive nothing
      - 2,088 inverters (174 a tile)
      - Yosys kept a register wire behind each flop's QN

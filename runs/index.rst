@@ -351,3 +351,14 @@ and detailed routing.
      - 0 router markers at both levels
      - tile 4,889; top 5,092 (top cells)
      - *Release 1.0*
+   * - top-pass-8
+     - both
+     - 3bb3ed0
+     - release 1.0's build with the tile's views written again (earliest clock-to-output arcs, shift and latency-free scan figures), the top rebuilt from placement, hand-off views, sign-off runs of every check, own checks
+     - top +0.9 (extracted, after swaps); flat +2.3
+     - 0; flat 0
+     - +1.5 (FF); flat +1.5
+     - 0
+     - 0 router markers at both levels
+     - tile 4,889; top 5,092 (top cells)
+     - *Eighth pass: the tile's views against flat timing*

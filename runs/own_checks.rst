@@ -74,6 +74,25 @@ Checks on the netlists and databases, each run on a temporary bad copy:
        (view 599.33, flat 72.75)`` and ``FAIL view_vs_flat func SS``, exit 1,
        for the first; a ``FAIL`` line naming the cause (for example ``the
        flat session gave no result after 30 s``), exit 2, for the rest
+   * - ``scripts/view_vs_flat.sh`` (eighth pass)
+     - a copy of the slow view with only the latest clock-to-output arc of
+       each output (tests/cases/latest_arc_only.tcl, as ``make
+       view-vs-flat-arc-case`` runs it), on release 1.0's routed top; and
+       two first versions of the flat side's port budget reference
+       (``scripts/top_reference.tcl``): one that chose its own register,
+       one that matched tile instances by pattern
+     - ``hold worst optimism +16.65 ps at g_tile[5].u_tile/out_wsum[7]
+       (view 279.66, flat 263.01), 192 of 2028 pins over 0 ps`` and ``FAIL
+       view_vs_flat func SS``, exit 1; ``FAIL view_vs_flat func SS: the
+       flat session stopped with status 1`` after ``at_mean_arrival: 0
+       registers inside the blocks and 37971 outside; both must be found``,
+       exit 2. The first version chose
+       ``u_sample_path.g_stage[3].g_lane[2].lane_data[10]$_DFF_P_/CLK``
+       where the view's session chose
+       ``u_derotator.g_lane[0].g_pair[0].q_cos[12]$_DFF_P_/CLK``, but
+       stopped on fab_clk before the script compared the two: that
+       comparison (exit 2 on two different registers) has not been seen to
+       fail
    * - ``scripts/slvt_share.tcl``
      - a 20% limit, a loosened limit, a top database with one tile removed,
        a missing database

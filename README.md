@@ -12,19 +12,39 @@ and the ports and registers in [juliet-cpe interface](doc/interface.rst).
 
 ![Routed top level, release 1.0](runs/juliet_cpe_route_release_1_0.png)
 
-This is release 1.0, at commit 52f3687 ([Release 1.0](runs/release_1_0.rst)).
-Both levels were built by make in a fresh clone with an empty build folder
-from bbca5b2 (52f3687 adds only the hand-off views of that build, the
-pending list and the sign-off runs' recording), signed off, and run again
-with the release bars. Both levels end their sign-off runs SIGNOFF PASS, with and without the
-release bars (`signoff run --release`): release 1.0 is signed off.
-Flat timing of the routed netlists of both levels with every tile copy and
-its SPEF meets setup and hold in func and shift at SS, TT and FF, with a
-skew across the hierarchy of at most 68.4 ps and a crossing skew of at most
-38.7 ps. What stays open is listed under Status.
+The figures below are of the eighth pass ([Eighth pass: the tile's views
+against flat timing](runs/top_pass8.rst)), built from release 1.0's build at
+3bb3ed0 with the views written again: the tile's stages did not change, and
+the top, rebuilt from placement with the new views, came out byte for byte
+as release 1.0's (databases, netlist and DEF; the SPEF but for its date
+line). Both levels end their sign-off runs SIGNOFF PASS. Flat timing of the
+routed netlists of both levels with every tile copy and its SPEF meets setup
+and hold in func and shift at SS, TT and FF, with a skew across the
+hierarchy of at most 68.4 ps and a crossing skew of at most 38.7 ps, and the
+tile's Liberty views read pessimistic against flat timing on every pin of
+every copy in func at SS, TT and FF and in shift at SS and FF. Release 1.0,
+at commit 52f3687, was built from scratch and run with the release bars
+([Release 1.0](runs/release_1_0.rst)); the eighth pass was not run with the
+release bars. What stays open is listed under Status.
+
+## The eighth pass: the tile's views against flat timing
+
+* Each clock-to-output arc of the views is written twice, with the latest
+  path's tables and with the earliest path's, told apart by a condition on
+  `in_valid` so that the timer keeps both (the outputs do not depend on
+  it). With one table, the latest path, hold at the tile's `out_wsum` read
+  16.3 ps optimistic at SS.
+* The tile's scan inputs' setup figures are also timed without clock
+  latency, as the top's functional mode bounds them (180.9 ps optimistic
+  before), and each corner's shift-mode figures are folded in.
+* The view check's flat session counts the port budgets from the register
+  that sign-off takes, nearest the mean clock arrival of the top's own
+  registers. Flat, the tiles' registers had moved that reference 12.7 ps at
+  FF, which was the whole of the shift mode's `scan_in` hold and `scan_out`
+  setup misses that the seventh pass had put on the views.
 
 The seventh pass's route had left 3 router markers on M2; the top's route
-now runs up to 20 router passes and ends with none. A repair stage that
+now runs up to 20 router passes and ends with none (release 1.0). A repair stage that
 routed the two marked nets again with every other net held as special
 wiring was tried and taken out: the router does not check its new wires
 against special wiring for corner spacing, and the sign-off run found two
@@ -85,10 +105,12 @@ release signoff` then runs both levels again with the release bars
 
 ## Targets and results
 
-Figures come from release 1.0 at 52f3687, built in a fresh clone with an
-empty build folder ([Release 1.0](runs/release_1_0.rst)): both levels'
-sign-off runs and the project's own checks on the same routed netlists and
-SPEF. Rows that name an earlier run were not redone. All sign-off timing uses extracted
+Figures come from the eighth pass at 3bb3ed0 ([Eighth pass: the tile's
+views against flat timing](runs/top_pass8.rst)): both levels' sign-off runs
+and the project's own checks on the same routed netlists and SPEF, which are
+release 1.0's byte for byte ([Release 1.0](runs/release_1_0.rst), built in a
+fresh clone with an empty build folder). The release bars' counts are
+release 1.0's. Rows that name an earlier run were not redone. All sign-off timing uses extracted
 parasitics at SS, TT and FF with 5% derates.
 
 | Target | Specification | Measured | Run |
@@ -124,7 +146,7 @@ bad input ([Own checks seen to fail](runs/own_checks.rst)).
 | Script | Checks |
 |---|---|
 | `scripts/flat_timing.sh CORNER MODE` | setup and hold of the top linked with every tile copy and its SPEF (sta, one corner a session), skew over every register of both levels (100 ps), skew between each crossing's launch and capture registers (40 ps) |
-| `scripts/view_vs_flat.sh CORNER MODE` | worst setup and hold slack through every pin of every tile copy, with the tile's Liberty view of the corner and flat (sta, a session each); a miss wherever the view's slack is higher than flat |
+| `scripts/view_vs_flat.sh CORNER MODE` | worst setup and hold slack through every pin of every tile copy, with the tile's Liberty view of the corner and flat (sta, a session each), both sessions counting the port budgets from the register that the view's session (as sign-off) takes; a miss wherever the view's slack is higher than flat |
 | `scripts/slvt_share.tcl` | SLVT cells over all cells of the top and every tile copy (28%) |
 | `scripts/utilization.tcl` | cell area over core area of each level (report only) |
 | `scripts/scan_flush.sh` | a pattern through all 27 chains of the routed netlists, each chain's length, and every flop on a chain |
@@ -141,7 +163,7 @@ scan chains at both levels, both levels routed to GDS with a whole sign-off
 run each, the sign-off of both levels (release 1.0),
 flat timing across the hierarchy at every corner and mode, the crossing skew,
 the tile's input hold budget from flat timing, the views' derates and edge
-rates, the hand-off folder with its `[[rebuilt]]` entries, and the project's
+rates, the tile's views against flat timing on every pin (eighth pass), the hand-off folder with its `[[rebuilt]]` entries, and the project's
 own checks on the routed netlists. The RTL is frozen at commit 2deeff5; a
 later change to rtl/ needs a reason from a report, a review or a failing test.
 
@@ -152,19 +174,22 @@ machine ran out of memory). It reproduced the seventh pass's tile and a
 separate build's routed top byte for byte (SPEF but for its date line;
 [Release 1.0](runs/release_1_0.rst)).
 
-Open at release 1.0:
+Open at the eighth pass:
 
-- The top's outline (1.21 to 1), signoff/pending row `top_outline`.
-- The tile's views against flat timing (signoff/pending row `view_vs_flat`):
-  every functional input is pessimistic, but hold at `out_wsum` reads up to
-  16.3 ps optimistic (Liberty has one clock-to-output table, the latest
-  path) and the scan ports cannot be carried in func (bounded without clock
-  latency); in shift `scan_in` hold and `scan_out` setup read up to 9.4 and
-  13.0 ps optimistic (at FF). A probe shows that two conditioned arcs would
-  carry the earliest path for hold; not applied.
+- The top's outline (1.21 to 1), signoff/pending row `top_outline`, the
+  only row at either level.
 - The tile's port registers spread 19.4 ps routed, against the branch's
   10 ps budget (the crossing skew is met).
 - Three of the tile's mutants survive its bench (tb/README.rst).
+- The top's own views carry the earliest clock-to-output too, but no check
+  compares them with flat timing pin by pin, as `scripts/view_vs_flat.sh`
+  does for the tile's.
+- `scripts/flat_timing.sh` counts the port budgets from the register nearest
+  the mean over the registers of both levels, 12.7 ps later at FF than
+  sign-off's reference over the top's own registers; the view check now
+  takes sign-off's.
+- The comparison in `scripts/view_vs_flat.sh` that stops when its two
+  sessions name different reference registers has not been seen to fail.
 
 ## Layout of the repository
 
