@@ -103,7 +103,9 @@ First review
        (+2.3 ps), TT and FF, with no hold buffer behind a tile's functional
        input (*Seventh pass: honest views, the tile's hold budget from flat
        timing, crossing trims*); release 1.0, built again from scratch,
-       gives the same figures (*Release 1.0*). The sixth pass had missed by 31.9 ps
+       gives the same figures (*Release 1.0*), and so does the eighth pass,
+       whose top was rebuilt with the new tile views (*Eighth pass: the
+       tile's views against flat timing*). The sixth pass had missed by 31.9 ps
        through such a buffer, not on a gate enable
    * - R9
      - A re-enabled tile could win with a partial window, an exact N/2 jump
@@ -141,7 +143,8 @@ First review
        corner in func and shift (+1.5 ps at FF), after the finishing
        stage's crossing trims (*Seventh pass: honest views, the tile's hold
        budget from flat timing, crossing trims*), and release 1.0 the same
-       (*Release 1.0*). The port branch still
+       (*Release 1.0*), and the eighth pass the same again (*Eighth pass:
+       the tile's views against flat timing*). The port branch still
        spreads 19.4 ps routed against its budget of 10 ps. The sixth pass
        turned the array, gave the tiles' clock an H-tree and each tile's
        port registers a branch of their own, and read 42.1, 42.1 and
