@@ -117,3 +117,86 @@ views, all five runs pass, worst optimism in ps:
 
 ``-`` is a check that the top does not make (hold on the scan ports in
 func, which the top's constraints bound without a hold check).
+
+The top rebuilt with the new views
+----------------------------------
+
+The views are inputs of the top's stages from placement on (its floorplan
+reads the abstract LEF, which came out byte for byte the same). ``make
+build/juliet_cpe/6_final.gds`` from release 1.0's build, with the views of
+commit 3bb3ed0, ran placement, both clock tree stages, global and detailed
+route, the fixing, finishing and Vt swap stages again (17:42 to 18:46 UTC
+for route to GDS; a first route was killed by the kernel when five flat
+timing sessions of the view check ran beside it, 33 GB against the router's
+16 GB). Every database it wrote is release 1.0's byte for byte
+(``4_place.odb``, ``5_cts.odb``, ``6_route.odb``, ``6_fix.odb``,
+``6_final.odb``), and so are ``6_final.v`` and ``6_final.def``; the SPEF
+differs only in its date line and the GDS in its time stamps. The new
+arcs move no repair: the hold paths through ``out_wsum`` keep more than
+90 ps of slack, and the scan inputs' functional bound over 250 ps. The
+finishing stage's last lines::
+
+   After the swaps slow: setup WNS 0.9 TNS 0.0, hold WNS 13.0 TNS 0.0 ps
+   After the swaps fast: setup WNS 265.4 TNS 0.0, hold WNS 1.5 TNS 0.0 ps
+
+The layout is release 1.0's (runs/juliet_cpe_route_release_1_0.png). The
+view check's five runs on this build gave the table above again, figure
+for figure.
+
+Hand-off views and sign-off runs
+--------------------------------
+
+``make handoff-folder`` wrote the top's views with the same two arcs for
+each output (on the top's ``in_valid``) and the tile's new views into
+``handoff/``, committed in dabafbb. ``signoff run signoff/cpe_tile.toml
+--record -j 3`` (17:39 to 18:10)::
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 660 s
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS cpe_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+setup +10.9 ps at SS, hold +4.6 ps at FF, IR drop 0.188%.
+``signoff run signoff/juliet_cpe.toml --record -j 10`` (19:03 to 19:46)::
+
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  slack        30 of 30 items passed, 452 s
+   PASS  ir           2 of 2 items passed, 758 s
+   PASS  routing      6 of 6 items passed, 925 s
+   PASS  drc          3 of 3 items passed, 2612 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS juliet_cpe: 30 passed; not applicable: frozen, antenna, faults, record
+
+setup +0.9 ps at SS, hold +1.5 ps at FF, IR drop 1.97% (13.8 mV). Both
+runs recorded the same figures as release 1.0: runs/signoff.csv did not
+change. Neither level was run with the release bars in this pass.
+
+Own checks on this build
+------------------------
+
+``make checks``' parts on the same netlists and SPEF:
+``scripts/flat_timing.sh`` PASS in all six runs, setup +2.3, +186.9 and
++279.8 ps in func at SS, TT and FF (shift +593.8, +677.9, +726.9), hold
++13.0, +5.8 and +1.5 ps, skew 68.4, 54.5 and 51.5 ps, crossing skew 36.7,
+35.6 and 38.7 ps; ``scripts/view_vs_flat.sh`` PASS in all five (above);
+``scripts/slvt_share.tcl`` 14.2% (PASS); ``scripts/scan_flush.sh``
+``SCAN_FLUSH PASS`` on all 27 chains; ``scripts/reset_x_check.sh
+--netlist`` ``RESET_X PASS``; ``scripts/power_ratios.sh`` ``POWER_RATIOS
+PASS``, idle 7.5% and half load 55.7% of full load at TT (SS: 10.7% and
+56.8%), 1,725,744 of 1,725,744 cell pins annotated in each run. All figures
+equal release 1.0's, as the netlists do.
+
+Not run or not met
+------------------
+
+* Neither level was built from an empty build folder in this pass, and
+  neither was run with the release bars; release 1.0 was, on the same
+  databases.
+* The top's own views have no pin-by-pin comparison with flat timing.
+* ``scripts/flat_timing.sh`` still counts the port budgets from the mean
+  over both levels' registers (12.7 ps later at FF than sign-off's). Its
+  port paths pass with that reference; with sign-off's it was not run
+  (sign-off's own timing of the ports, with the views, passes).
+* The view check's stop on two different reference registers has not been
+  seen to fail.
+* The routed tile's port branch spreads 19.4 ps against its 10 ps budget.
