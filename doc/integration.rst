@@ -17,7 +17,11 @@ sign-off runs and the project's own checks on their routed netlists
 (*Release 1.0*), unless a table names another run. Where a table names the
 seventh pass, the release build gave the same figure: it differs from the
 seventh pass only in the top's route (up to 20 router passes). The hand-off
-views in ``handoff/`` come from the release build.
+views in ``handoff/`` come from the eighth pass's build at commit 3bb3ed0
+(*Eighth pass: the tile's views against flat timing*): the same databases,
+netlists and SPEF as release 1.0's, with the tile's and the top's Liberty
+views written again with the earliest clock-to-output arcs; both levels'
+sign-off runs pass on it with release 1.0's figures.
 
 Outline and placement
 =====================
