@@ -362,3 +362,14 @@ and detailed routing.
      - 0 router markers at both levels
      - tile 4,889; top 5,092 (top cells)
      - *Eighth pass: the tile's views against flat timing*
+   * - synth-modules-1
+     - both
+     - 6ae2fd8 (release 1.0's RTL)
+     - synthesis only, every module kept, and flat for comparison
+     -
+     -
+     -
+     -
+     -
+     - tile 4,561; top 2,943 (top cells), flat synthesis
+     - *Cells and flops by module at synthesis*
