@@ -47,6 +47,7 @@
   "bench": {
     "top": "juliet_cpe_tb",
     "files": [
+      "tb/juliet_cpe_gate_table.sv",
       "tb/juliet_cpe_tb.sv"
     ],
     "inc": [],

@@ -35,6 +35,7 @@
       "rtl/cpe_config.sv",
       "rtl/cpe_phase_readout.sv",
       "rtl/juliet_cpe.sv",
+      "tb/juliet_cpe_gate_table.sv",
       "tb/juliet_cpe_tb.sv"
     ],
     "inc": [],

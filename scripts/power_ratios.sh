@@ -48,7 +48,7 @@ if [ ! -f "$models" ] || [ scripts/cell_models.sh -nt "$models" ]; then
   scripts/cell_models.sh > /dev/null || fail "cell models, run scripts/cell_models.sh"
 fi
 
-bench=(tests/power/trace.vlt tb/juliet_cpe_tb.sv tests/power/juliet_cpe_power_tb.sv)
+bench=(tests/power/trace.vlt tb/juliet_cpe_gate_table.sv tb/juliet_cpe_tb.sv tests/power/juliet_cpe_power_tb.sv)
 inputs=("${bench[@]}" "$models" "$top_netlist" "$tile_netlist")
 if [ "$top_spef" != none ] || [ "$tile_spef" != none ]; then
   inputs+=("$top_spef" "$tile_spef")

@@ -3,9 +3,10 @@
 #
 # usage: scripts/scan_flush.sh [TILE_NETLIST [TOP_NETLIST]]
 #
-# The tile runs alone (2 chains), then the top with 12 copies of the tile (27
-# chains). Each chain's length is the delay at which its output repeats its
-# input in the simulation, inverted once for every flop.
+# The tile runs alone (2 chains), then the top with its N copies of the tile
+# (2 N + 3 chains, 27 for N = 12). Each level's chain count is the width of
+# scan_out in its netlist. Each chain's length is the delay at which its output
+# repeats its input in the simulation, inverted once for every flop.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -43,9 +44,28 @@ count_flops() {
     END { print flops + 0 }' "$1"
 }
 
+# Width of a module's scan_out port in a netlist
+count_chains() {
+  awk -v module="$2" '
+    $1 == "module" { inside = ($2 == module || $2 ~ "^" module "\\(") }
+    inside && $1 == "output" && $NF == "scan_out;" {
+      width = 1
+      if (split($2, range, /[\[\]:]/) == 4) width = range[2] - range[3] + 1
+    }
+    END { print width + 0 }' "$1"
+}
+
+tile_chains=$(count_chains "$tile_netlist" cpe_tile)
+top_chains=$(count_chains "$top_netlist" juliet_cpe)
+tiles=$(((top_chains - 3) / 2))
+[ "$tile_chains" -eq 2 ] || fail "cpe_tile has $tile_chains scan chains in $tile_netlist, not 2"
+[ "$tiles" -ge 1 ] && [ "$top_chains" -eq $((2 * tiles + 3)) ] \
+  || fail "juliet_cpe has $top_chains scan chains in $top_netlist, not 2 N + 3"
+echo "$tiles tiles, $top_chains chains in the top"
+
 # Build and run one bench
-# Verilator schedules the twelve tiles flat, so the top takes about 15 minutes
-# and 5 GB to build, and then shifts in under a second.
+# Verilator schedules the tiles flat, so the top takes about 15 minutes and
+# 5 GB to build with twelve, and then shifts in under a second.
 simulate() {
   local name=$1 cycles=$2
   shift 2
@@ -101,7 +121,7 @@ cycles=2600
 
 # Tile alone
 start=$SECONDS
-simulate tile "$cycles" -DSCAN_TILE "$bench" "$models" "$tile_netlist"
+simulate tile "$cycles" -DSCAN_TILE -GCHAINS="$tile_chains" "$bench" "$models" "$tile_netlist"
 tile_flops=$(count_flops "$tile_netlist" cpe_tile)
 tile_total=0
 for chain in 0 1; do
@@ -115,9 +135,9 @@ echo "cpe_tile: $((SECONDS - start)) s"
 
 # Top with the tiles
 start=$SECONDS
-simulate top "$cycles" "$bench" "$models" "$tile_netlist" "$top_netlist"
+simulate top "$cycles" -GCHAINS="$top_chains" "$bench" "$models" "$tile_netlist" "$top_netlist"
 top_flops=$(count_flops "$top_netlist" juliet_cpe)
-for tile in $(seq 0 11); do
+for tile in $(seq 0 $((tiles - 1))); do
   for chain in 0 1; do
     bit=$((2 * tile + chain))
     length=$(length_of top "$bit")
@@ -126,9 +146,9 @@ for tile in $(seq 0 11); do
   done
 done
 top_total=0
-for bit in 24 25 26; do
+for bit in $((2 * tiles)) $((2 * tiles + 1)) $((2 * tiles + 2)); do
   length=$(length_of top "$bit")
-  if [ "$bit" -eq 26 ]; then
+  if [ "$bit" -eq $((2 * tiles + 2)) ]; then
     check_chain "scan_out[$bit] fab_clk" "$length" "${top_fab_range[@]}"
   else
     check_chain "scan_out[$bit] core_clk" "$length" "${top_core_range[@]}"

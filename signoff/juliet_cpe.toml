@@ -116,7 +116,7 @@ reason = "the held phase is stable while the readout request or acknowledge is u
 # runs every test, tile_mask with fab_clk at another period and phase.
 [[extra_bench]]
 top = "juliet_cpe_gate_tb"
-files = ["tb/juliet_cpe_tb.sv", "tb/juliet_cpe_gate_tb.sv"]
+files = ["tb/juliet_cpe_gate_table.sv", "tb/juliet_cpe_tb.sv", "tb/juliet_cpe_gate_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=workload",

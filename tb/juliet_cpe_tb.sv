@@ -8,7 +8,7 @@
 package juliet_cpe_gate_pkg;
 
   localparam int MAX_TILES = 16;
-  localparam int STAGES = 20;
+  localparam int STAGES = juliet_cpe_gate_table::STAGES;
 
   bit    monitored = 1'b0;
   int    tile_count [0:MAX_TILES-1][0:STAGES] = '{default: '{default: 0}};
@@ -25,8 +25,8 @@ endpackage
 
 module juliet_cpe_tb;
 
-  localparam int N = 12;
-  localparam int SCAN_CHAINS = 2 * N + 3;
+  localparam int MIN_TILES = 12;
+  localparam int MAX_TILES = juliet_cpe_gate_pkg::MAX_TILES;
 
   localparam int MAX_EDGES = 8192;
   localparam int MAX_GROUPS = 4096;
@@ -37,13 +37,13 @@ module juliet_cpe_tb;
   localparam int MAX_CANDIDATES = 32;
   localparam int ERROR_PRINT_LIMIT = 12;
 
-  // Clock gates of a tile by stage, and the first edge checked. Stages 9 to 16 split the
-  // look-ahead line, the three earlier groups, the past part and out_wsum by the edge
-  // at which each loads.
-  localparam int STAGES = juliet_cpe_gate_pkg::STAGES;
-  localparam int TILE_GATES = 97;
+  // Clock gates of a tile by stage (juliet_cpe_gate_table.sv), and the first edge checked
+  localparam int STAGES = juliet_cpe_gate_table::STAGES;
+  localparam int FIRST_TILE_STAGE = juliet_cpe_gate_table::FIRST_TILE_STAGE;
+  localparam int TILE_GATES = juliet_cpe_gate_table::TILE_GATES;
+  localparam int TILE_STAGE_GATES [FIRST_TILE_STAGE:juliet_cpe_gate_table::LAST_TILE_STAGE] =
+    juliet_cpe_gate_table::TILE_STAGE_GATES;
   localparam int FIRST_GATE_EDGE = 4;
-  localparam int TILE_STAGE_GATES [3:16] = '{16, 8, 16, 32, 8, 4, 2, 2, 2, 1, 2, 2, 1, 1};
 
   // Programme operations
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -78,8 +78,6 @@ module juliet_cpe_tb;
   logic                   ahb_hreadyout;
   logic                   ahb_hresp;
   logic                   scan_en;
-  logic [SCAN_CHAINS-1:0] scan_in;
-  logic [SCAN_CHAINS-1:0] scan_out;
 
   juliet_cpe dut (
     .core_clk      (core_clk),
@@ -102,8 +100,8 @@ module juliet_cpe_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
+    .scan_in       ('0),
+    .scan_out      ()
   );
 
   // Vectors
@@ -125,6 +123,7 @@ module juliet_cpe_tb;
   int message_count;
   int check_from_edge;
   int first_input_edge;
+  int tiles;
 
   string test_name;
   string prefix;
@@ -276,8 +275,9 @@ module juliet_cpe_tb;
       $display("error: no vectors for test %s (%s.hdr)", test_name, prefix);
       stop_bench("BENCH FAIL");
     end
-    if (header_mem[1] != N) begin
-      $display("error: vectors were made for N = %0d tiles, the bench expects N = %0d", header_mem[1], N);
+    tiles = int'(header_mem[1]);
+    if (tiles < MIN_TILES || tiles > MAX_TILES) begin
+      $display("error: vectors were made for N = %0d tiles, the bench takes %0d to %0d", tiles, MIN_TILES, MAX_TILES);
       stop_bench("BENCH FAIL");
     end
     edge_count = header_mem[2];
@@ -307,9 +307,9 @@ module juliet_cpe_tb;
              edge_count, input_count, output_count, command_count);
 
     // Loop bounds as variables, so that the build does not unroll the checks of every edge
-    tiles_checked = N;
+    tiles_checked = tiles;
     stages_checked = STAGES;
-    last_tile_stage = 16;
+    last_tile_stage = juliet_cpe_gate_table::LAST_TILE_STAGE;
 
     // Last edge at or before each edge with core_rst_n low
     for (int e = 0; e < edge_count; e++) begin
@@ -628,7 +628,7 @@ module juliet_cpe_tb;
     for (int k = 0; k < tiles_checked; k++) begin
       int missing;
       missing = 0;
-      for (int n = 3; n <= last_tile_stage; n++) begin
+      for (int n = FIRST_TILE_STAGE; n <= last_tile_stage; n++) begin
         if (juliet_cpe_gate_pkg::tile_count[k][n] > TILE_STAGE_GATES[n]) begin
           report_error($sformatf("tile %0d has %0d clock gates in stage %0d, the specification %0d",
                                  k, juliet_cpe_gate_pkg::tile_count[k][n], n, TILE_STAGE_GATES[n]));
@@ -642,15 +642,15 @@ module juliet_cpe_tb;
       pooled += juliet_cpe_gate_pkg::pool_count[k];
     end
     $display("clock gates: %0d in the tiles (%0d known by tile alone) and %0d in the top checked at every edge, %0d configuration gates not",
-             N * TILE_GATES, pooled, top_gates, juliet_cpe_gate_pkg::unchecked);
+             tiles * TILE_GATES, pooled, top_gates, juliet_cpe_gate_pkg::unchecked);
   endtask
 
-  // Whether tile k's stages 3 to 16 pulsed as the valid pattern and the mask give, with
+  // Whether tile k's stages pulsed as the valid pattern and the mask give, with
   // boundary b's load at candidate option
   function automatic bit tile_gates_fit(int k, int e, int b, int option);
     int pool_expected;
     pool_expected = 0;
-    for (int n = 3; n <= last_tile_stage; n++) begin
+    for (int n = FIRST_TILE_STAGE; n <= last_tile_stage; n++) begin
       int c;
       bit expected;
       c = e - n + 1;
@@ -664,11 +664,11 @@ module juliet_cpe_tb;
   task automatic report_tile_gates(int k, int e);
     string pulsed;
     pulsed = "";
-    for (int n = 3; n <= last_tile_stage; n++) begin
+    for (int n = FIRST_TILE_STAGE; n <= last_tile_stage; n++) begin
       pulsed = {pulsed, $sformatf(" %0d", juliet_cpe_gate_pkg::tile_pulses[k][n])};
     end
-    report_error($sformatf("edge %0d: clock gates of tile %0d pulsed%s in stages 3 to 16 and %0d of its pool, which %s",
-                           e, k, pulsed, juliet_cpe_gate_pkg::pool_pulses[k],
+    report_error($sformatf("edge %0d: clock gates of tile %0d pulsed%s in stages %0d to %0d and %0d of its pool, which %s",
+                           e, k, pulsed, FIRST_TILE_STAGE, last_tile_stage, juliet_cpe_gate_pkg::pool_pulses[k],
                            "the valid pattern and the mask do not give"));
   endtask
 
@@ -691,12 +691,12 @@ module juliet_cpe_tb;
       for (int k = 0; k < tiles_checked; k++) begin
         int b;
         b = -1;
-        for (int d = (e < 19) ? 0 : e - 19; d <= e - 2; d++) begin
+        for (int d = (e < last_tile_stage + 3) ? 0 : e - last_tile_stage - 3; d <= e - 2; d++) begin
           if (boundary_at[d] >= 0 && boundary_old_mask(boundary_at[d])[k] != boundary_new_mask(boundary_at[d])[k]) begin
             b = boundary_at[d];
           end
         end
-        for (int n = 3; n <= last_tile_stage; n++) gated_edges += juliet_cpe_gate_pkg::tile_pulses[k][n];
+        for (int n = FIRST_TILE_STAGE; n <= last_tile_stage; n++) gated_edges += juliet_cpe_gate_pkg::tile_pulses[k][n];
         gated_edges += juliet_cpe_gate_pkg::pool_pulses[k];
         if (b < 0) begin
           if (!tile_gates_fit(k, e, -1, 0)) report_tile_gates(k, e);
@@ -730,7 +730,6 @@ module juliet_cpe_tb;
     in_valid = 1'b0;
     in_data = '0;
     scan_en = 1'b0;
-    scan_in = '0;
     input_index = 0;
     output_index = 0;
     alternative_index = 0;
@@ -813,7 +812,7 @@ module juliet_cpe_tb;
       end
       OP_READ_TILES: begin
         if (value !== expected) begin
-          report_error({$sformatf("the design's NUM_TILES does not match the vectors (N = %0d): ", N),
+          report_error({$sformatf("the design's NUM_TILES does not match the vectors (N = %0d): ", tiles),
                         $sformatf("read of 0x%03h returned %08h, expected %08h", address, value, expected)});
           stop_bench("BENCH FAIL (NUM_TILES mismatch, regenerate the vectors with gen_vectors.py --tiles)");
         end

@@ -4,8 +4,6 @@
 
 module juliet_cpe_reset_x_tb;
 
-  localparam int NUM_TILES = 12;
-  localparam int SCAN_CHAINS = 2 * NUM_TILES + 3;
   localparam int POWER_ON_FAB_CYCLES = 8;
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -28,7 +26,6 @@ module juliet_cpe_reset_x_tb;
   logic [31:0]            ahb_hrdata;
   logic                   ahb_hreadyout;
   logic                   ahb_hresp;
-  logic [SCAN_CHAINS-1:0] scan_out;
 
   juliet_cpe dut (
     .core_clk      (core_clk),
@@ -52,7 +49,7 @@ module juliet_cpe_reset_x_tb;
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
     .scan_in       ('0),
-    .scan_out      (scan_out)
+    .scan_out      ()
   );
 
   // Clocks

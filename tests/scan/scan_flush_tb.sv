@@ -2,13 +2,10 @@
 
 `timescale 1ns / 1ps
 
-module scan_flush_tb;
-
-`ifdef SCAN_TILE
-  localparam int CHAINS = 2;
-`else
-  localparam int CHAINS = 27;
-`endif
+// scripts/scan_flush.sh sets CHAINS to the width of the netlist's scan_out port.
+module scan_flush_tb #(
+  parameter int CHAINS = 2
+);
 
   // Shift rate, 100 MHz
   localparam real HALF_PERIOD_NS = 5.0;
