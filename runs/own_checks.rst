@@ -32,6 +32,20 @@ listed here. The bad inputs were temporary copies, not committed.
        ``iverilog``, and a broken netlist file
      - ``RESET_X FAIL`` with ``out_valid is x at core edge 4``, and exit 1
        for each
+   * - ``scripts/vectors_check.sh`` (``make vectors-check``)
+     - a copy of the vectors with one hex digit changed in line 101 of
+       ``extremes.out``; the same copy without ``bursts.seg`` and with a
+       spare ``spare.msg``; a copy of the repository whose generator seeds
+       ``half_load`` with 8 in place of 7; headers for 11 tiles, which the
+       generator can't make; headers for 11 and 12 tiles
+     - ``extremes.out: differs from the generator's`` with the line, then
+       also ``bursts.seg: generated, not in build/vc_bad`` and ``spare.msg:
+       in build/vc_bad, not generated`` (``VECTORS FAIL: 3 of 97 files``);
+       ``VECTORS FAIL: 4 of 96 files`` (the ``.ctl``, ``.hdr``, ``.in``
+       and ``.out`` of ``half_load``); the generator's ``IndexError`` and
+       ``VECTORS FAIL: the generator stopped``; ``VECTORS FAIL: the headers
+       in build/vc_bad2 give no single tile count (0000000b 0000000c)``;
+       exit 1 for each
 
 The testbench also catches 27 of the 30 mutants that ``signoff`` draws; the
 three it misses cannot change any output (*Testbench*, section Mutants).

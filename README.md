@@ -85,10 +85,12 @@ repair, and removed the cells that drive nothing
 
     .ci/run
 
-It runs `make ci`: the reference model's worked examples, the testbench with
-its coverage and mutants under `signoff`, a four-state reset simulation in
-Icarus, the tile through synthesis and global placement with its constraint,
-supply, floorplan and scan checks, and `signoff run --early` on both levels.
+It runs `make ci`: the reference model's worked examples, the vectors made
+again from the generator and the model and compared with the committed ones,
+the testbench with its coverage and mutants under `signoff`, a four-state
+reset simulation in Icarus, the tile through synthesis and global placement
+with its constraint, supply, floorplan and scan checks, and `signoff run
+--early` on both levels.
 It needs the machine's OpenROAD, ORFS (`$FLOW_HOME`), Yosys, Verilator, Icarus
 and the `signoff` command, which is the project's sign-off tool.
 
@@ -151,6 +153,7 @@ bad input ([Own checks seen to fail](runs/own_checks.rst)).
 | `scripts/utilization.tcl` | cell area over core area of each level (report only) |
 | `scripts/scan_flush.sh` | a pattern through all 27 chains of the routed netlists, each chain's length, and every flop on a chain |
 | `scripts/reset_x_check.sh [--netlist]` | four-state simulation in Icarus: no control output unknown after reset, on the RTL (in CI) or the routed netlists |
+| `scripts/vectors_check.sh` | every vector file in tests/cases made again by the generator and the model (in CI, `make vectors-check`), byte for byte, with no file missing on either side |
 | `scripts/power_ratios.sh` | standard-cell power at idle, half and full load from the testbench's runs `idle`, `half_load` and `workload` on the routed netlists and SPEF, at TT and SS: tables for the tile, the top and the whole block (internal, switching and leakage power, the clock network's share, the ungated port and return registers' share) in build/power/power_report.txt, with the share of cell pins annotated from each run (at least 95%); idle at most 15% and half load at most 60% of full load at TT |
 
 ## Status
