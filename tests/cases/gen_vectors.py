@@ -1003,7 +1003,9 @@ def run_both_resets(n):
     run.fab_reset(16)
     start = run.now()
     run.core_reset(30, valid=1, phase=theta(n, 12) + 0.4)
-    run.change(start, run.regs.config())
+    # The defaults load at the edge at which the core reset acts, two after its first
+    # low sample. The fabric reset is seen in the core by then.
+    run.change(start + 2, run.regs.config())
     run.idle(40)
     run.fab_idle(1)
     run.step("first access after reset, then every register")
