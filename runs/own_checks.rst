@@ -64,9 +64,12 @@ Checks on the netlists and databases, each run on a temporary bad copy:
      - ``CELLS FAIL: 16 errors`` and ``CELL_MODELS FAIL``, exit 1
    * - ``scripts/scan_flush.sh``
      - a tile netlist with one flop skipped in chain 1, and a top netlist
-       whose fab_clk chain starts from a constant
+       whose fab_clk chain starts from a constant; a copy of the hand-off
+       top netlist whose ``scan_out`` is 26 bits wide
      - ``cpe_tile chains 2906 of 2907 flops FAIL``, ``scan_out[26] fab_clk
-       length none FAIL`` and ``SCAN_FLUSH FAIL: 3 checks``, exit 1
+       length none FAIL`` and ``SCAN_FLUSH FAIL: 3 checks``, exit 1;
+       ``SCAN_FLUSH FAIL: juliet_cpe has 26 scan chains in
+       build/handoff12/juliet_cpe_bad.v, not 2 N + 3``, exit 1
    * - ``scripts/reset_x_check.sh --netlist``
      - a top netlist whose ``out_valid`` flop has its D pin open
      - ``out_valid is x at core edge 4`` and ``RESET_X FAIL: 493 errors``,
