@@ -32,6 +32,20 @@ listed here. The bad inputs were temporary copies, not committed.
        ``iverilog``, and a broken netlist file
      - ``RESET_X FAIL`` with ``out_valid is x at core edge 4``, and exit 1
        for each
+   * - ``scripts/vectors_check.sh`` (``make vectors-check``)
+     - a copy of the vectors with one hex digit changed in line 101 of
+       ``extremes.out``; the same copy without ``bursts.seg`` and with a
+       spare ``spare.msg``; a copy of the repository whose generator seeds
+       ``half_load`` with 8 in place of 7; headers for 11 tiles, which the
+       generator can't make; headers for 11 and 12 tiles
+     - ``extremes.out: differs from the generator's`` with the line, then
+       also ``bursts.seg: generated, not in build/vc_bad`` and ``spare.msg:
+       in build/vc_bad, not generated`` (``VECTORS FAIL: 3 of 97 files``);
+       ``VECTORS FAIL: 4 of 96 files`` (the ``.ctl``, ``.hdr``, ``.in``
+       and ``.out`` of ``half_load``); the generator's ``IndexError`` and
+       ``VECTORS FAIL: the generator stopped``; ``VECTORS FAIL: the headers
+       in build/vc_bad2 give no single tile count (0000000b 0000000c)``;
+       exit 1 for each
 
 The testbench also catches 27 of the 30 mutants that ``signoff`` draws; the
 three it misses cannot change any output (*Testbench*, section Mutants).
@@ -50,9 +64,12 @@ Checks on the netlists and databases, each run on a temporary bad copy:
      - ``CELLS FAIL: 16 errors`` and ``CELL_MODELS FAIL``, exit 1
    * - ``scripts/scan_flush.sh``
      - a tile netlist with one flop skipped in chain 1, and a top netlist
-       whose fab_clk chain starts from a constant
+       whose fab_clk chain starts from a constant; a copy of the hand-off
+       top netlist whose ``scan_out`` is 26 bits wide
      - ``cpe_tile chains 2906 of 2907 flops FAIL``, ``scan_out[26] fab_clk
-       length none FAIL`` and ``SCAN_FLUSH FAIL: 3 checks``, exit 1
+       length none FAIL`` and ``SCAN_FLUSH FAIL: 3 checks``, exit 1;
+       ``SCAN_FLUSH FAIL: juliet_cpe has 26 scan chains in
+       build/handoff12/juliet_cpe_bad.v, not 2 N + 3``, exit 1
    * - ``scripts/reset_x_check.sh --netlist``
      - a top netlist whose ``out_valid`` flop has its D pin open
      - ``out_valid is x at core edge 4`` and ``RESET_X FAIL: 493 errors``,
