@@ -759,7 +759,63 @@ def run_extremes(n):
         run.traffic(24, 0.0, kind=near_level_group)
         writes = []
     run.idle(LATENCY + 4)
+
+    level_pair_ties(run)
+    penalty_bit_ties(run)
     return run
+
+
+# Tile 1 at (0, -63) turns every pair a quarter turn, (I, Q) to (-Q, I), and the
+# other tiles at (63, 0) keep it. Components at +-7 are then exact inner levels in
+# every tile, so all tiles tie and tile 0 wins unless a score in tile 1 moves.
+QUARTER_TURN = (0, -63)
+
+
+def quarter_turn_writes(n, penalty):
+    writes = [(CTRL, (((1 << n) - 1) << 16) | 1, 2)]
+    writes += [(COEF + 4 * k, coef_word(*(QUARTER_TURN if k == 1 else (63, 0))), 2) for k in range(n)]
+    writes += [(PENALTY0, sum(value << (8 * b) for b, value in enumerate(penalty[:4])), 2),
+               (PENALTY1, penalty[4], 2)]
+    return writes
+
+
+def repeated_pairs(x_pair, y_pair):
+    data = model.pack_group([x_pair + y_pair] * 4)
+    return lambda rng: data
+
+
+def level_pair_ties(run):
+    n = run.n
+    run.step("quarter-turn ties: components on +-7, shell 1 favoured")
+    run.core_reset(2)
+    run.idle(LATENCY + 4)
+
+    # Shell 1 is 255 cheaper than shell 0, so a component on +-7 that took the outer
+    # pair would find its level 14 away cheaper than the one it sits on.
+    run.apply_idle(quarter_turn_writes(n, (255, 0, 0, 0, 0)), "tile 1 a quarter turn off, shell 1 favoured")
+
+    # Each input pair puts one component on +7 in tile 1 and on -7 in tile 0, or the reverse
+    for pair, text in [((7, -7), "Q on +7 in tile 1 only"), ((-7, -7), "I on +7 in tile 1 only"),
+                       ((-7, 7), "Q on -7 in tile 1 only"), ((7, 7), "I on -7 in tile 1 only")]:
+        run.at(run.now())
+        run.step(f"every symbol at {pair + pair}: {text}")
+        run.traffic(6, 0.0, kind=repeated_pairs(pair, pair))
+    run.idle(LATENCY + 4)
+
+
+def penalty_bit_ties(run):
+    n = run.n
+
+    # Tile 1 sees candidate j of every symbol where tile 0 sees another one. A penalty bit
+    # lost in candidate j lowers tile 1 alone, and one added to it raises tile 0 alone.
+    for shell_0, text in [(0xFF, "every bit set"), (0x00, "every bit clear")]:
+        run.apply_idle(quarter_turn_writes(n, (shell_0, 16, 32, 48, 64)), f"shell 0 penalty {shell_0}, {text}")
+        for j in range(16):
+            levels = [7 if (j >> b) & 1 else -7 for b in range(4)]
+            run.at(run.now())
+            run.step(f"candidate {j} in tile 1, shell 0 penalty {shell_0}")
+            run.traffic(6, 0.0, kind=repeated_pairs((levels[1], -levels[0]), (levels[3], -levels[2])))
+        run.idle(LATENCY + 4)
 
 
 def shifted_table(n, degrees):
