@@ -2,6 +2,7 @@
 """Stimulus and expected outputs for the juliet_cpe testbench runs."""
 
 import argparse
+import itertools
 import math
 import multiprocessing
 import os
@@ -803,18 +804,29 @@ def level_pair_ties(run):
     run.idle(LATENCY + 4)
 
 
+def candidate_point(j, shell):
+    """The grid point that is candidate j with shell outer levels, the outer components chosen by j."""
+    patterns = list(itertools.combinations(range(4), shell))
+    outer = patterns[j % len(patterns)]
+    return tuple((21 if b in outer else 7) * (1 if (j >> b) & 1 else -1) for b in range(4))
+
+
 def penalty_bit_ties(run):
     n = run.n
 
-    # Tile 1 sees candidate j of every symbol where tile 0 sees another one. A penalty bit
-    # lost in candidate j lowers tile 1 alone, and one added to it raises tile 0 alone.
-    for shell_0, text in [(0xFF, "every bit set"), (0x00, "every bit clear")]:
-        run.apply_idle(quarter_turn_writes(n, (shell_0, 16, 32, 48, 64)), f"shell 0 penalty {shell_0}, {text}")
-        for j in range(16):
-            levels = [7 if (j >> b) & 1 else -7 for b in range(4)]
-            run.at(run.now())
-            run.step(f"candidate {j} in tile 1, shell 0 penalty {shell_0}")
-            run.traffic(6, 0.0, kind=repeated_pairs((levels[1], -levels[0]), (levels[3], -levels[2])))
+    # Tile 1 sees candidate j in each shell where tile 0 sees another candidate in the same
+    # shell. Each penalty bit is set in one table and clear in the other, so a bit lost or
+    # added in one candidate's shell moves one tile alone. Neighbouring shells differ by less
+    # than 196, so the candidate on the point stays the minimum.
+    for penalty in [(0x5A, 0xA5, 0x69, 0x96, 0x3C), (0xA5, 0x5A, 0x96, 0x69, 0xC3)]:
+        text = " ".join(f"{value:02X}" for value in penalty)
+        run.apply_idle(quarter_turn_writes(n, penalty), f"penalties {text}")
+        run.at(run.now())
+        run.step(f"every candidate and shell in tile 1, penalties {text}")
+        for shell in range(5):
+            for j in range(16):
+                xi, xq, yi, yq = candidate_point(j, shell)
+                run.traffic(1, 0.0, kind=repeated_pairs((xq, -xi), (yq, -yi)))
         run.idle(LATENCY + 4)
 
 
