@@ -178,7 +178,7 @@ clean-tile:
 # Sign-off of both levels and the project's own checks (outside CI; hours).
 # Run as `make -k signoff`, so that one failing check does not stop the rest.
 
-.PHONY: release release-tile signoff signoff-tile signoff-top checks flat-timing view-vs-flat view-vs-flat-case view-vs-flat-arc-case slvt-share utilization \
+.PHONY: release release-tile signoff signoff-tile signoff-top checks flat-timing view-vs-flat view-vs-flat-case view-vs-flat-arc-case view-vs-flat-reference-case slvt-share utilization \
   scan-flush reset-x-netlist power-ratios
 signoff: signoff-tile signoff-top checks handoff
 
@@ -266,6 +266,18 @@ view-vs-flat-arc-case: $(ROUTED) tile-views
 	if [[ $$status -ne 1 ]] || ! grep -qE '^hold worst optimism \+[0-9.]+ ps at g_tile\[[0-9]+\]\.u_tile/out_wsum\[[0-9]+\] ' \
 	    build/checks/view_vs_flat_arc_case.log; then \
 	  echo "FAIL the view check did not catch the latest-only clock-to-output at out_wsum (exit $$status)"; exit 1; \
+	fi
+
+# And with the flat session pointed at another register of the top for the
+# core_clk budgets than the view's session takes (tests/cases/other_reference.txt,
+# a register of release 1.0's netlist). It must stop as unable to compare (exit 2).
+view-vs-flat-reference-case: $(ROUTED) tile-views
+	mkdir -p build/checks
+	status=0; VIEW_REFERENCE_FILE=tests/cases/other_reference.txt VIEW_REPORT_DIR=build/checks/view_vs_flat_reference \
+	  scripts/view_vs_flat.sh SS func > build/checks/view_vs_flat_reference_case.log || status=$$?; \
+	grep -E '^FAIL' build/checks/view_vs_flat_reference_case.log || true; \
+	if [[ $$status -ne 2 ]] || ! grep -q 'count the port budgets from different registers' build/checks/view_vs_flat_reference_case.log; then \
+	  echo "FAIL the view check did not stop on two reference registers (exit $$status)"; exit 1; \
 	fi
 
 slvt-share: $(TILE)/6_final.odb $(TOP)/6_final.odb

@@ -28,7 +28,21 @@ mkdir -p "$report_dir"
 log=$report_dir/flat_timing_${mode}_$corner.log
 limit=${FLAT_TIMEOUT:-3600}
 
-FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_NO_SPEF=$no_spef FLAT_REPORT_DIR=$report_dir \
+# The port budgets count from the register that sign-off takes, which a
+# session with the tile's Liberty view chooses first.
+reference=$report_dir/reference_${mode}_$corner
+reference_log=$report_dir/reference_${mode}_$corner.log
+rm -f "$reference"
+REFERENCE_CORNER=$corner REFERENCE_MODE=$mode REFERENCE_NO_SPEF=$no_spef REFERENCE_FILE=$reference \
+  timeout "$limit" sta -no_init -no_splash -threads 1 -exit scripts/reference_register.tcl > "$reference_log" 2>&1
+status=$?
+if [[ $status -ne 0 || ! -s $reference ]] || ! grep -q "^PASS reference_register $mode $corner" "$reference_log"; then
+  grep -E '^(FAIL|Error)' "$reference_log" | head -n 4 | tee "$log"
+  echo "FAIL flat_timing $mode $corner: no reference register from the view's session ($reference_log)" | tee -a "$log"
+  exit 1
+fi
+
+FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_NO_SPEF=$no_spef FLAT_REPORT_DIR=$report_dir FLAT_REFERENCE_FILE=$reference \
   timeout "$limit" sta -no_init -no_splash -threads "${FLAT_THREADS:-3}" -exit scripts/flat_timing.tcl 2>&1 | tee "$log"
 status=$?
 
@@ -46,4 +60,14 @@ if ! grep -q "^PASS flat_timing $mode $corner" "$log"; then
   echo "FAIL flat_timing $mode $corner: sta gave no verdict" | tee -a "$log"
   exit 1
 fi
+
+# The flat session must have counted every clock's budgets from the view
+# session's register.
+used=$(grep -E '^port budgets of \S+ from \S+ \(the view session' "$log" | awk '{print $4, $6}' | sort -u)
+chosen=$(tr -d '{}' < "$reference" | sort -u)
+if [[ -z $used || "$used" != "$chosen" ]]; then
+  echo "FAIL flat_timing $mode $corner: the budgets count from $(echo $used), not from the view session's $(echo $chosen)" | tee -a "$log"
+  exit 1
+fi
+echo "port budgets from the view session's register: $(echo $chosen)" | tee -a "$log"
 exit 0

@@ -42,12 +42,16 @@ set tile_spef [setting TILE_SPEF build/cpe_tile/6_final.spef]
 set sdc constraints/juliet_cpe_$mode.sdc
 set with_parasitics [expr {![setting FLAT_NO_SPEF 0]}]
 set report_dir [setting FLAT_REPORT_DIR build/flat_timing]
+set reference_file [setting FLAT_REFERENCE_FILE ""]
+if {$reference_file eq ""} {
+  fail "FLAT_REFERENCE_FILE is not set (scripts/flat_timing.sh writes it with scripts/reference_register.tcl)"
+}
 
 set min_slack [tightened FLAT_MIN_SLACK_PS 0 min]
 set skew_limit [tightened FLAT_SKEW_LIMIT_PS 100 max]
 set crossing_limit [tightened FLAT_CROSSING_SKEW_LIMIT_PS 40 max]
 
-set inputs [list $top_netlist $tile_netlist $sdc]
+set inputs [list $top_netlist $tile_netlist $sdc $reference_file]
 if {$with_parasitics} {
   lappend inputs $top_spef $tile_spef
 }
@@ -62,6 +66,7 @@ source scripts/timing_session.tcl
 read_corner_cells $corner
 set tiles [link_top $top_netlist $tile_netlist]
 set tile_count [llength $tiles]
+set tile_names [lmap tile $tiles {get_full_name $tile}]
 puts "juliet_cpe linked with $tile_count copies of cpe_tile ($label)"
 if {$with_parasitics} {
   read_parasitics $top_spef $tile_spef $tiles
@@ -69,7 +74,8 @@ if {$with_parasitics} {
 } else {
   puts "parasitics: none read (FLAT_NO_SPEF), so wires are ideal and the figures only try the script"
 }
-read_constraints $sdc
+# Port budgets from the register that sign-off takes (scripts/top_reference.tcl)
+read_constraints_with_reference $sdc $report_dir/juliet_cpe_${mode}_${corner}_reference.sdc $tile_names $reference_file
 
 # Registers by instance, and the tile copy or top each sits in
 set register_of {}

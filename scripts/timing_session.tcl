@@ -104,6 +104,52 @@ proc read_constraints {sdc} {
   set_propagated_clock [all_clocks]
 }
 
+# Port budgets count from the register that sign-off takes, nearest the mean
+# clock arrival over the top's own registers. A session with the tiles'
+# views sees no other registers and writes its choice to a file.
+proc write_reference {reference_file} {
+  set lines {}
+  foreach chosen [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $chosen ,] clock label
+    puts "port budgets of $clock from $label"
+    lappend lines [list $clock $label]
+  }
+  if {[llength $lines] == 0} {
+    fail "the constraints chose no register for the port budgets"
+  }
+  set channel [open $reference_file.[pid] w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  file rename -force $reference_file.[pid] $reference_file
+}
+
+# A flat session also sees the tiles' registers, so it reads a copy of the
+# constraints in which scripts/top_reference.tcl takes the register from
+# that file and leaves the blocks' registers out of the mean it prints.
+proc read_constraints_with_reference {sdc sdc_copy blocks reference_file} {
+  set ::top_reference_blocks $blocks
+  set ::top_reference_file $reference_file
+  set channel [open $sdc]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set copy {}
+  set hooked 0
+  foreach line $lines {
+    lappend copy $line
+    if {[regexp {^\s*source /opt/signoff/sdc.tcl\s*$} $line]} {
+      lappend copy "source scripts/top_reference.tcl"
+      incr hooked
+    }
+  }
+  if {$hooked != 1} {
+    fail "$sdc sources the sign-off helper $hooked times, once expected"
+  }
+  set channel [open $sdc_copy w]
+  puts $channel [join $copy "\n"]
+  close $channel
+  read_constraints $sdc_copy
+}
+
 # With scan_en held at 1, OpenSTA passes no rising edge through an ICG, and
 # every register behind a clock gate would go untimed in shift mode. The case
 # is moved from the port to the scan flops, so the gates' test pins stay free

@@ -63,43 +63,12 @@ if {$side eq "view"} {
 # scripts/top_reference.tcl leaves the tiles' registers out of that mean.
 set reference_file [file rootname $table].reference
 if {$side eq "flat"} {
-  set ::top_reference_blocks [lmap tile $tiles {get_full_name $tile}]
-  set ::top_reference_file [file dirname $table]/view_[string range [file rootname [file tail $table]] 5 end].reference
-  set channel [open $sdc]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set copy {}
-  set hooked 0
-  foreach line $lines {
-    lappend copy $line
-    if {[regexp {^\s*source /opt/signoff/sdc.tcl\s*$} $line]} {
-      lappend copy "source scripts/top_reference.tcl"
-      incr hooked
-    }
-  }
-  if {$hooked != 1} {
-    fail "$sdc sources the sign-off helper $hooked times, once expected"
-  }
-  set sdc_copy [file rootname $table]_reference.sdc
-  set channel [open $sdc_copy w]
-  puts $channel [join $copy "\n"]
-  close $channel
-  read_constraints $sdc_copy
+  set view_reference [file dirname $table]/view_[string range [file rootname [file tail $table]] 5 end].reference
+  read_constraints_with_reference $sdc [file rootname $table]_reference.sdc [lmap tile $tiles {get_full_name $tile}] \
+    [setting VIEW_REFERENCE_FILE $view_reference]
 } else {
   read_constraints $sdc
-  set lines {}
-  foreach chosen [lsort [array names ::clock_arrival::chosen]] {
-    lassign [split $chosen ,] clock label
-    puts "port budgets of $clock from $label"
-    lappend lines [list $clock $label]
-  }
-  if {[llength $lines] == 0} {
-    fail "the constraints chose no register for the port budgets"
-  }
-  set channel [open $reference_file.[pid] w]
-  puts $channel [join $lines "\n"]
-  close $channel
-  file rename -force $reference_file.[pid] $reference_file
+  write_reference $reference_file
 }
 free_clock_gates
 
