@@ -109,14 +109,23 @@ check_total() {
   fi
 }
 
-# Expected ranges
-# The flow splits the tile's flops and the top's core_clk flops into two
-# halves, and the plan caps a chain at 2,000 flops. The ranges allow 10%
-# either way of the lengths at the first scan insertion (tile 1,453, top
-# core_clk 1,543, top fab_clk 481).
-tile_range=(1300 1600)
-top_core_range=(1400 1700)
-top_fab_range=(430 530)
+# Expected lengths
+# A chain holds at most 2,000 flops. SCAN_CHAIN_LIMIT can only lower that, to
+# see the check fail. The flow splits the tile's flops and the top's core_clk
+# flops into two halves, so the two chains of each differ by at most one flop.
+limit=${SCAN_CHAIN_LIMIT:-2000}
+[ "$limit" -le 2000 ] || fail "SCAN_CHAIN_LIMIT $limit is above the 2,000 flops of a chain"
+chain_range=(1 "$limit")
+
+check_halves() {
+  local label=$1 first=$2 second=$3
+  if [ $((first - second)) -le 1 ] && [ $((second - first)) -le 1 ]; then
+    printf '%-28s %5d and %d flops  PASS\n' "$label" "$first" "$second"
+  else
+    printf '%-28s %5d and %d flops  FAIL (differ by more than one)\n' "$label" "$first" "$second"
+    failures=$((failures + 1))
+  fi
+}
 cycles=2600
 
 # Tile alone
@@ -126,10 +135,11 @@ tile_flops=$(count_flops "$tile_netlist" cpe_tile)
 tile_total=0
 for chain in 0 1; do
   length=$(length_of tile "$chain")
-  check_chain "cpe_tile chain $chain" "$length" "${tile_range[@]}"
+  check_chain "cpe_tile chain $chain" "$length" "${chain_range[@]}"
   tile_total=$((tile_total + ${length:-0}))
   tile_length[chain]=${length:-0}
 done
+check_halves "cpe_tile halves" "${tile_length[0]}" "${tile_length[1]}"
 check_total "cpe_tile chains" "$tile_total" "$tile_flops"
 echo "cpe_tile: $((SECONDS - start)) s"
 
@@ -146,15 +156,18 @@ for tile in $(seq 0 $((tiles - 1))); do
   done
 done
 top_total=0
+core_length=()
 for bit in $((2 * tiles)) $((2 * tiles + 1)) $((2 * tiles + 2)); do
   length=$(length_of top "$bit")
   if [ "$bit" -eq $((2 * tiles + 2)) ]; then
-    check_chain "scan_out[$bit] fab_clk" "$length" "${top_fab_range[@]}"
+    check_chain "scan_out[$bit] fab_clk" "$length" "${chain_range[@]}"
   else
-    check_chain "scan_out[$bit] core_clk" "$length" "${top_core_range[@]}"
+    check_chain "scan_out[$bit] core_clk" "$length" "${chain_range[@]}"
+    core_length+=("${length:-0}")
   fi
   top_total=$((top_total + ${length:-0}))
 done
+check_halves "juliet_cpe core_clk halves" "${core_length[0]}" "${core_length[1]}"
 check_total "juliet_cpe own chains" "$top_total" "$top_flops"
 echo "juliet_cpe: $((SECONDS - start)) s"
 
