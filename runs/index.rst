@@ -373,3 +373,25 @@ and detailed routing.
      -
      - tile 4,561; top 2,943 (top cells), flat synthesis
      - *Cells and flops by module at synthesis*
+   * - lane-draft-1
+     - cpe_tile
+     - cc92d8c with runs/lane_draft.patch
+     - synthesis only, every module kept, and flat
+     -
+     -
+     -
+     -
+     -
+     - 2,768 (flat synthesis)
+     - *Release 2.0 lane draft*
+   * - top-added-1
+     - juliet_cpe
+     - cc92d8c (release 1.0's netlists)
+     - census of the placement and final databases
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Release 1.0 top, cells after synthesis*
