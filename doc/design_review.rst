@@ -338,3 +338,116 @@ cases through them in the same way. R16 to R23 are the findings.
        shift period to settle. The integration notes state the rule.
      - none: the transition is not timed
      - open
+
+Review of the release 2.0 plan
+==============================
+
+*Release 2.0 plan* (16 tiles, the lane in shell form, a four-by-four array)
+was given, with the requirements, release 1.0's specification and the locked
+limits, to a reviewer who had no part in it. The reviewer recomputed the
+plan's figures and checked the shell form against the 16-candidate minimum
+over every four magnitudes from 0 to 64 under nine penalty tables and over 40
+million random cases, at the plan's widths, and found no difference. The
+faults found are T1 to T8, and the plan is fixed as the table says. Release
+2.0 is not built yet, so every check below is still to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 20 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - T1
+     - The equivalence check split into per-component proofs and per-shell
+       proofs with four penalties at 255 does not prove equivalence: nothing
+       shows that either lane's output has the form min over s of
+       (D_s(r) + P[s]). A lane whose shell 1 term adds 1 when P[2] and P[3]
+       are both even passes both proofs and gives 164 for 163 at
+       r = (21, 0, 0, 0) under the default table. The stand-in simulation
+       named eight tables where the plan lists five.
+     - serious
+     - Each lane is proved by SAT equal to a reference of that form built
+       from its own structure, and the two D vectors, which depend on the
+       rotated components alone, are compared by exhaustive simulation over
+       all 128^4 vectors, clipped at 255 above their lowest entry.
+     - the lane equivalence check of release 2.0, seen to fail on a lane
+       with one distance sum changed and on the u = m copy
+     - to run
+   * - T2
+     - The derates of the four-row tree's unshared clock paths (about 16 ps
+       at FF) were set against the skew budget's 10 ps. With them the
+       nearest crossing at FF, 97 um instead of 129 um, fails hold by about
+       23 ps on up to 1,200 port bits of rows 0 and 1.
+     - moderate
+     - The derates are counted in the hold arithmetic and the input budget,
+       not in the arrival spread. The top's hold repair covers those
+       crossings, and one hold buffer a port bit is counted in the top's
+       cell estimate (about 37,100 cells after the plan's three reductions).
+     - flat timing at FF, the top's cell census at global route
+     - to run
+   * - T3
+     - At the farthest tile (523.7 um) clock to output, wire and both
+       derates come to 419 ps of the top's 420 ps share of the tile's input
+       budget, which leaves nothing for the detour, and the 75.60 um
+       fallback tile needs 425 ps.
+     - moderate
+     - The top gets 450 ps of the tile's input budget (470 ps for
+       ``in_valid``). The tile's side has no logic and keeps more than 350
+       ps of slack.
+     - the tile's and the top's sign-off runs, flat timing at SS
+     - to run
+   * - T4
+     - With the first VDD bump column 9 um from the west edge the last lies
+       at 309 um, and cells near the east edge are 36 um from a VDD column
+       against release 1.0's 25 um, so scaling the drop by current per bump
+       does not hold.
+     - moderate
+     - The first VDD column moves to 11 um (7 VDD and 7 VSS columns, at most
+       34.6 and 36 um from a cell). The power grid stage runs a static IR
+       analysis on the first floorplan and widens the straps if the drop
+       reads above 2.0%.
+     - the power grid stage, the top's sign-off run
+     - to run
+   * - T5
+     - With the first estimate (2,801 um2) the tile's die, 73.46 um, was
+       taken as 73.44 um, rounded down against the specification's rule,
+       and its core came out wider than high.
+     - moderate
+     - The estimate is now the committed draft's (2,768.0 um2), which gives
+       73.06 um rounded up to 73.44 um with a core of 71.28 x 70.47 um. The
+       outline follows the synthesized area, and above 2,947 um2 the tile
+       takes 75.60 um, for which the plan gives the die and the distances.
+     - the tile's floorplan check in CI
+     - to run
+   * - T6
+     - Seven buffers and 400 um of wire at the plan's own rates give about
+       385 ps at the tiles' clock pins, not 350 ps, and about 545 ps at the
+       port registers.
+     - minor
+     - Figures corrected.
+     - the first clock tree's insertion report
+     - to run
+   * - T7
+     - The band was divided over the die's width, where the specification
+       divides over the array's: 3,100 / 0.22 / 326.16 = 43.2 um, not
+       41.04 um.
+     - minor
+     - The band is 43.20 um, the die 345.60 x 375.84 um (aspect 1.088,
+       129,890 um2), and the distances follow.
+     - the top's floorplan check
+     - to run
+   * - T8
+     - Slips: the tile's margin under 26,000, the scorer total (lane 0 maps
+       to 5,255 cells), the tile's IR drop by the plan's own rule (0.148%,
+       not 0.12%), and a gate table given for stages 3 to 16 where the
+       specification's tile ends at 14.
+     - minor
+     - Corrected. The return distance (408.9 um, 36.34 um by the reviewer's
+       reading of the pin order) keeps the plan's longer figure, 410.0 um
+       with the new band.
+     - none needed
+     - fixed in the plan
