@@ -395,3 +395,14 @@ and detailed routing.
      -
      -
      - *Release 1.0 top, cells after synthesis*
+   * - flat-reference-1
+     - both, flat
+     - e358013 on release 1.0's netlists
+     - flat timing, six corners and modes
+     - +2.3 (SS func)
+     - 0
+     - +1.5 (FF)
+     -
+     -
+     -
+     - *Flat timing from sign-off's reference register*

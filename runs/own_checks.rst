@@ -108,8 +108,36 @@ Checks on the netlists and databases, each run on a temporary bad copy:
        where the view's session chose
        ``u_derotator.g_lane[0].g_pair[0].q_cos[12]$_DFF_P_/CLK``, but
        stopped on fab_clk before the script compared the two: that
-       comparison (exit 2 on two different registers) has not been seen to
-       fail
+       comparison (exit 2 on two different registers) was seen to fail
+       later (next row)
+   * - ``scripts/view_vs_flat.sh`` (different references)
+     - the flat session pointed at another register of the top for the
+       core_clk budgets (tests/cases/other_reference.txt, as ``make
+       view-vs-flat-reference-case`` runs it), on release 1.0's routed top
+     - ``FAIL view_vs_flat func SS: the sessions count the port budgets from
+       different registers: core_clk
+       u_derotator.g_lane[0].g_pair[0].q_cos[12]$_DFF_P_/CLK ... against
+       core_clk u_derotator.g_lane[0].g_pair[0].q_cos[11]$_DFF_P_/CLK ...``,
+       exit 2
+   * - ``scripts/flat_timing.sh`` (reference register)
+     - TT with no typical view of the tile, so that the view's session
+       cannot choose the register
+     - ``FAIL reference_register: build/juliet_cpe/tile/cpe_tile_typ.lib is
+       missing or empty`` and ``FAIL flat_timing func TT: no reference
+       register from the view's session``, exit 1
+   * - ``scripts/scan_flush.sh`` (chain limit and halves)
+     - the hand-off netlists with the chain limit lowered to 1,500 flops
+       (``SCAN_CHAIN_LIMIT=1500``); a copy of the hand-off tile netlist in
+       which one flop of chain 0 is passed by (its follower's SI taken from
+       its own SI)
+     - ``scan_out[24] core_clk length 1543 FAIL (expected 1 to 1500)``, the
+       same for bit 25, and ``SCAN_FLUSH FAIL: 2 checks``, exit 1;
+       ``cpe_tile halves 1452 and 1454 flops FAIL (differ by more than
+       one)`` and ``cpe_tile chains 2906 of 2907 flops FAIL``
+   * - ``scripts/added_cells.sh``
+     - a database that does not exist
+     - ``ADDED_CELLS FAIL: build/juliet_cpe/missing.odb is missing or
+       empty``, exit 1
    * - ``scripts/slvt_share.tcl``
      - a 20% limit, a loosened limit, a top database with one tile removed,
        a missing database

@@ -12,20 +12,37 @@ and the ports and registers in [juliet-cpe interface](doc/interface.rst).
 
 ![Routed top level, release 1.0](runs/juliet_cpe_route_release_1_0.png)
 
+The signed-off design is release 1.0, at commit 52f3687: both levels end
+their sign-off runs SIGNOFF PASS, and it was built from scratch and run with
+the release bars ([Release 1.0](runs/release_1_0.rst)). To rebuild it, clone
+the repository, check out 52f3687, make `build/` an empty folder and run
+`make -k signoff` (several hours); `make -k -j3 release signoff` adds the
+runs with the release bars. Later commits up to this one change no RTL, no
+constraint and no stage of the flow that release 1.0's databases come from:
+the eighth pass (3bb3ed0) wrote the tile's views again, and a build of
+cc92d8c in a fresh clone gave the hand-off netlists byte for byte.
+
+Release 2.0 is planned ([Release 2.0 plan](doc/release_2_plan.rst)): the
+16 test phases of the requirements in a near-square four-by-four array, with
+a lane that computes the same symbol metric from about two fifths of the
+cells. Its plan has been reviewed ([juliet-cpe design
+review](doc/design_review.rst), T1 to T8), and the testbench, the model and
+the vector generator that it will be checked with serve any tile count from
+12 to 16 without an edit. Nothing of release 2.0 is built yet.
+
 The figures below are of the eighth pass ([Eighth pass: the tile's views
 against flat timing](runs/top_pass8.rst)), built from release 1.0's build at
 3bb3ed0 with the views written again: the tile's stages did not change, and
 the top, rebuilt from placement with the new views, came out byte for byte
 as release 1.0's (databases, netlist and DEF; the SPEF but for its date
-line). Both levels end their sign-off runs SIGNOFF PASS. Flat timing of the
-routed netlists of both levels with every tile copy and its SPEF meets setup
-and hold in func and shift at SS, TT and FF, with a skew across the
-hierarchy of at most 68.4 ps and a crossing skew of at most 38.7 ps, and the
-tile's Liberty views read pessimistic against flat timing on every pin of
-every copy in func at SS, TT and FF and in shift at SS and FF. Release 1.0,
-at commit 52f3687, was built from scratch and run with the release bars
-([Release 1.0](runs/release_1_0.rst)); the eighth pass was not run with the
-release bars. What stays open is listed under Status.
+line). Flat timing of the routed netlists of both levels with every tile
+copy and its SPEF meets setup and hold in func and shift at SS, TT and FF,
+with a skew across the hierarchy of at most 68.4 ps and a crossing skew of
+at most 38.7 ps, and the tile's Liberty views read pessimistic against flat
+timing on every pin of every copy in func at SS, TT and FF and in shift at SS
+and FF. Flat timing's figures were made again at e358013 with the port
+budgets counted from sign-off's reference register. What stays open is
+listed under Status.
 
 ## The eighth pass: the tile's views against flat timing
 
@@ -117,7 +134,7 @@ parasitics at SS, TT and FF with 5% derates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps) at SS | flat: setup +2.3 ps at SS, +186.9 ps at TT, +279.8 ps at FF; hold +13.0, +5.8 and +1.5 ps; tile: setup +10.9 ps at SS, hold +4.6 ps at FF; top with the tiles' views: setup +0.9 ps at SS, hold +1.5 ps at FF | `scripts/flat_timing.sh`, tile and top sign-off runs |
+| Core clock | 1.125 GHz (888.9 ps) at SS | flat: setup +2.3 ps at SS, +186.9 ps at TT, +266.5 ps at FF; hold +13.0, +5.8 and +1.5 ps (port budgets from sign-off's reference register, e358013); tile: setup +10.9 ps at SS, hold +4.6 ps at FF; top with the tiles' views: setup +0.9 ps at SS, hold +1.5 ps at FF | `scripts/flat_timing.sh`, tile and top sign-off runs |
 | Fabric clock | 500 MHz (2.0 ns) | met in the top's sign-off run at every corner; flat fab_clk skew 5.2 ps at SS | top sign-off run, `scripts/flat_timing.sh` |
 | Scan shift | 100 MHz, hold met | flat: hold +13.0, +5.8 and +1.5 ps at SS, TT and FF, setup +593.8 ps at SS; the tile's finishing stage +15.4 ps at SS and +4.6 ps at FF | `scripts/flat_timing.sh`, tile finishing stage |
 | Throughput | 4 symbols per cycle | 4.0 | bench `+test=workload` |
@@ -132,7 +149,7 @@ parasitics at SS, TT and FF with 5% derates.
 | Static IR drop | 3% (top 2.25%, tile 0.75%) | tile 0.188% (1.31 mV); top 1.97% (13.8 mV) | tile and top sign-off runs |
 | Skew | 100 ps across the hierarchy, 40 ps at crossings | 68.4, 54.5 and 51.5 ps over all 37,971 core_clk registers of both levels at SS, TT and FF; crossings 36.7, 35.6 and 38.7 ps (the sixth pass: 42.1, 42.1 and 41.8 ps) | `scripts/flat_timing.sh` |
 | Power at idle and half load | at most 15% and 60% of full load | idle 7.5%, half load 55.7% of 291.2 mW at full load (TT), on the routed netlists and SPEF of both levels with every cell pin annotated (SS: 10.7% and 56.8% of 243.4 mW) | `scripts/power_ratios.sh` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the bench alone 27 and 19, the rest by the gate bench) | `make bench` |
+| Mutants | 26 of 30, 14 of 20 in control | top: 29 of 30, 20 of 20 (the bench alone 27 and 19, the rest by the gate bench); tile's own draw: 30 of 30, 20 of 20 | `make bench`, `signoff run signoff/cpe_tile.toml --only lock,design,bench,mutants` |
 | Coverage | 90% of lines and branches | 100% of 391 lines and 112 branches | `make bench` |
 | Control outputs after reset | never unknown (four-state simulation) | known after power-on and a 1-cycle core reset (492 core and 218 fabric edges, 331 output groups), on the RTL and on the routed netlists of both levels | `make reset-x`, `scripts/reset_x_check.sh --netlist` |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks; 29 with the release bars), setup +10.9 ps at SS, hold +4.6 ps at FF; top: SIGNOFF PASS (30 checks; 31 with the release bars), 0 router markers, DRC clean on 294 sampled windows; both recorded in runs/signoff.csv | tile and top sign-off runs, with and without `--release` |
@@ -147,11 +164,12 @@ bad input ([Own checks seen to fail](runs/own_checks.rst)).
 
 | Script | Checks |
 |---|---|
-| `scripts/flat_timing.sh CORNER MODE` | setup and hold of the top linked with every tile copy and its SPEF (sta, one corner a session), skew over every register of both levels (100 ps), skew between each crossing's launch and capture registers (40 ps) |
+| `scripts/flat_timing.sh CORNER MODE` | setup and hold of the top linked with every tile copy and its SPEF (sta, one corner a session), with the port budgets counted from the register that a session with the tile's views (as sign-off) takes, skew over every register of both levels (100 ps), skew between each crossing's launch and capture registers (40 ps) |
 | `scripts/view_vs_flat.sh CORNER MODE` | worst setup and hold slack through every pin of every tile copy, with the tile's Liberty view of the corner and flat (sta, a session each), both sessions counting the port budgets from the register that the view's session (as sign-off) takes; a miss wherever the view's slack is higher than flat |
 | `scripts/slvt_share.tcl` | SLVT cells over all cells of the top and every tile copy (28%) |
+| `scripts/added_cells.sh BASE LATER` | the top's cells added after synthesis, by the tile pins, ports or band they serve (report only) |
 | `scripts/utilization.tcl` | cell area over core area of each level (report only) |
-| `scripts/scan_flush.sh` | a pattern through all 27 chains of the routed netlists, each chain's length, and every flop on a chain |
+| `scripts/scan_flush.sh` | a pattern through all 2N + 3 chains of the routed netlists (27 for 12 tiles), each chain at most 2,000 flops, the two halves of each level within one flop, and every flop on a chain |
 | `scripts/reset_x_check.sh [--netlist]` | four-state simulation in Icarus: no control output unknown after reset, on the RTL (in CI) or the routed netlists |
 | `scripts/vectors_check.sh` | every vector file in tests/cases made again by the generator and the model (in CI, `make vectors-check`), byte for byte, with no file missing on either side |
 | `scripts/power_ratios.sh` | standard-cell power at idle, half and full load from the testbench's runs `idle`, `half_load` and `workload` on the routed netlists and SPEF, at TT and SS: tables for the tile, the top and the whole block (internal, switching and leakage power, the clock network's share, the ungated port and return registers' share) in build/power/power_report.txt, with the share of cell pins annotated from each run (at least 95%); idle at most 15% and half load at most 60% of full load at TT |
@@ -177,22 +195,25 @@ machine ran out of memory). It reproduced the seventh pass's tile and a
 separate build's routed top byte for byte (SPEF but for its date line;
 [Release 1.0](runs/release_1_0.rst)).
 
-Open at the eighth pass:
+Closed since the eighth pass: flat timing counts the port budgets from
+sign-off's reference register (at FF the worst setup, on a port path, moves
+from +279.8 to +266.5 ps; every other figure is unchanged), the view check's
+stop on two different reference registers was seen to fail, and the tile's
+bench catches all three of its former mutant survivors.
+
+Open:
 
 - The top's outline (1.21 to 1), signoff/pending row `top_outline`, the
-  only row at either level.
+  only row at either level. Release 2.0's plan brings it to 1.088 with 16
+  tiles.
 - The tile's port registers spread 19.4 ps routed, against the branch's
-  10 ps budget (the crossing skew is met).
-- Three of the tile's mutants survive its bench (tb/README.rst).
+  10 ps budget (the crossing skew is met). Release 2.0's plan closes it.
 - The top's own views carry the earliest clock-to-output too, but no check
   compares them with flat timing pin by pin, as `scripts/view_vs_flat.sh`
   does for the tile's.
-- `scripts/flat_timing.sh` counts the port budgets from the register nearest
-  the mean over the registers of both levels, 12.7 ps later at FF than
-  sign-off's reference over the top's own registers; the view check now
-  takes sign-off's.
-- The comparison in `scripts/view_vs_flat.sh` that stops when its two
-  sessions name different reference registers has not been seen to fail.
+- Release 2.0's lane equivalence was tried on a draft and not decided
+  ([Release 2.0 lane draft](runs/lane_draft.rst)); the plan gives the
+  two-step check that replaces it.
 
 ## Layout of the repository
 
