@@ -152,12 +152,13 @@ early-top: $(TOP_SYNTH)/1_2_yosys.v
 model-check:
 	python3 model/juliet_cpe_model.py --selftest
 
-# The coverage and mutant checks also run the gate bench, signoff/juliet_cpe.toml's extra bench
+# The coverage and mutant checks also run the gate bench, signoff/juliet_cpe.toml's extra bench.
+# The tile's own mutants are drawn in cpe_tile where it stands in the top's bench.
 BENCH_JOBS ?= 4
 
 bench: model-check
 	signoff run signoff/juliet_cpe.toml -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench_juliet_cpe
-	signoff run signoff/cpe_tile.toml -j $(BENCH_JOBS) --only lock,design,bench --out build/signoff/bench_cpe_tile
+	signoff run signoff/cpe_tile.toml -j $(BENCH_JOBS) --only lock,design,bench,mutants --out build/signoff/bench_cpe_tile
 
 # Four-state simulation: no control output unknown after reset
 reset-x:

@@ -104,7 +104,8 @@ repair, and removed the cells that drive nothing
 
 It runs `make ci`: the reference model's worked examples, the vectors made
 again from the generator and the model and compared with the committed ones,
-the testbench with its coverage and mutants under `signoff`, a four-state
+the testbench with its coverage and mutants under `signoff` (the top's draw and
+the tile's own), a four-state
 reset simulation in Icarus, the tile through synthesis and global placement
 with its constraint, supply, floorplan and scan checks, and `signoff run
 --early` on both levels.
