@@ -22,7 +22,13 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
-# Square outline at 58% starting utilization, as of RTL freeze
+# Square outline at 58% starting utilization: 73.44 um in release 2.0, or
+# 75.60 um if the cells with scan exceed the plan's 2,947 um2
 [[goal]]
 figure = "die_area_um2"
-max = 8800
+max = 5720
+
+[[goal]]
+figure = "die_aspect"
+value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
+max = 1.001

@@ -58,8 +58,15 @@ min = 4.0
 figure = "bench_max_latency_cycles"
 max = 21
 
-# Outline at RTL freeze: tiles at 58% starting utilization, channels within
-# 12 um and the band of top logic, as the floorplan derives them
+# Outline of release 2.0: sixteen tiles of 73.44 um (75.60 um if the tile's
+# cells with scan exceed the plan's 2,947 um2), channels within 12 um, the band
+# and the west strip, as the plan derives them
 [[goal]]
 figure = "die_area_um2"
-max = 146000
+max = 136500
+
+# Near-square: the longer side at most 10% longer than the shorter
+[[goal]]
+figure = "die_aspect"
+value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
+max = 1.10
