@@ -3,8 +3,7 @@
   "files": [
     "rtl/cpe_clock_gate.sv",
     "rtl/cpe_rotator.sv",
-    "rtl/cpe_scorer.sv",
-    "rtl/cpe_min16.sv",
+    "rtl/cpe_metric.sv",
     "rtl/cpe_window.sv",
     "rtl/cpe_tile.sv"
   ],

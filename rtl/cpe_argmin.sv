@@ -5,7 +5,7 @@
 // four tiles and stage 17 the best group, keeping the lower index on ties.
 
 module cpe_argmin #(
-  parameter int NUM_TILES = 12
+  parameter int NUM_TILES = 16
 ) (
   input  logic                       core_clk,
   input  logic                       core_reset_n,

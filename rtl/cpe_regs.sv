@@ -7,7 +7,7 @@
 module cpe_regs
   import cpe_config_pkg::*;
 #(
-  parameter int NUM_TILES = 12
+  parameter int NUM_TILES = 16
 ) (
   input  logic                                fab_clk,
   input  logic                                fab_rst_n,

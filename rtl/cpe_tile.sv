@@ -1,7 +1,7 @@
 // Test-phase tile: scores every group of four symbols at one carrier phase and
 // returns the window sum of each valid group twelve cycles after its port register.
-// Each symbol lane rotates its two pairs, scores the 16 nearest grid points and
-// keeps the lowest score, and the window adds the lane metrics of nearby groups.
+// Each symbol lane rotates its two pairs and finds the lowest score of the 16 nearest
+// grid points in shell form, and the window adds the lane metrics of nearby groups.
 // Datapath stages load only for valid groups of an enabled tile, through clock gates
 // driven from a reset valid pipeline that runs on the free clock.
 
@@ -47,18 +47,15 @@ module cpe_tile (
     (* keep *) logic        enable_recent;
     (* keep *) logic        product_valid;
     (* keep *) logic        rotated_valid;
-    (* keep *) logic        rotated_valid_copy;
-    (* keep *) logic        pair_valid;
-    (* keep *) logic        pair_valid_copy;
-    (* keep *) logic        score_valid;
-    (* keep *) logic        partial_valid;
+    (* keep *) logic        magnitude_valid;
+    (* keep *) logic        shell_valid;
+    (* keep *) logic        lowest_valid;
     logic [2:0]             enable_history;
     logic                   accepted;
     logic [1:0]             gated_product_i_clk;
     logic [1:0]             gated_product_q_clk;
     logic [1:0]             gated_sum_clk;
     logic [3:0][7:0]        rotated;
-    logic [15:0][13:0]      score;
 
     // Port registers (the top times cfg_cos and cfg_sin for the products, cfg_penalty for the scores)
     always_ff @(posedge core_clk) begin
@@ -83,16 +80,14 @@ module cpe_tile (
     always_ff @(posedge core_clk) begin
       product_valid <= reset_n_port & accepted;
       rotated_valid <= reset_n_port & product_valid;
-      rotated_valid_copy <= reset_n_port & product_valid;
-      pair_valid <= reset_n_port & rotated_valid;
-      pair_valid_copy <= reset_n_port & rotated_valid;
-      score_valid <= reset_n_port & pair_valid;
-      partial_valid <= reset_n_port & score_valid;
+      magnitude_valid <= reset_n_port & rotated_valid;
+      shell_valid <= reset_n_port & magnitude_valid;
+      lowest_valid <= reset_n_port & shell_valid;
     end
 
     if (lane == 0) begin : g_window_valid
       always_ff @(posedge core_clk) begin
-        metric_valid <= reset_n_port & partial_valid;
+        metric_valid <= reset_n_port & lowest_valid;
       end
     end
 
@@ -131,23 +126,16 @@ module cpe_tile (
       );
     end
 
-    cpe_scorer u_scorer (
-      .clk          (core_clk),
-      .test_enable  (scan_en),
-      .pair_enable  ({rotated_valid_copy, rotated_valid}),
-      .score_enable ({pair_valid_copy, pair_valid}),
-      .rotated      (rotated),
-      .penalty      (penalty_port),
-      .score        (score)
-    );
-
-    cpe_min16 u_min16 (
-      .clk            (core_clk),
-      .test_enable    (scan_en),
-      .partial_enable (score_valid),
-      .final_enable   (partial_valid),
-      .score          (score),
-      .metric         (metric[lane])
+    cpe_metric u_metric (
+      .clk              (core_clk),
+      .test_enable      (scan_en),
+      .magnitude_enable (rotated_valid),
+      .shell_enable     (magnitude_valid),
+      .lowest_enable    (shell_valid),
+      .metric_enable    (lowest_valid),
+      .rotated          (rotated),
+      .penalty          (penalty_port),
+      .metric           (metric[lane])
     );
   end
 

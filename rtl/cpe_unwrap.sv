@@ -7,7 +7,7 @@
 module cpe_unwrap
   import cpe_config_pkg::*;
 #(
-  parameter int NUM_TILES = 12
+  parameter int NUM_TILES = 16
 ) (
   input  logic                                core_clk,
   input  logic                                core_reset_n,

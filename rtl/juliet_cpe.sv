@@ -8,7 +8,7 @@ module juliet_cpe
   import cpe_config_pkg::*;
 #(
   // Test-phase tiles, 12 to 16
-  parameter int NUM_TILES = 12,
+  parameter int NUM_TILES = 16,
   localparam int SCAN_CHAINS = 2 * NUM_TILES + 3
 ) (
   input  logic                   core_clk,

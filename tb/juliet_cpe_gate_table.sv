@@ -13,8 +13,8 @@ package juliet_cpe_gate_table;
 
   // Gates of one tile, in all and by stage. Stages 9 to 16 split the look-ahead line,
   // the three earlier groups, the past part and out_wsum by the edge at which each loads.
-  localparam int TILE_GATES = 97;
-  localparam int TILE_STAGE_GATES [FIRST_TILE_STAGE:LAST_TILE_STAGE] = '{16, 8, 16, 32, 8, 4, 2, 2, 2, 1, 2, 2, 1, 1};
+  localparam int TILE_GATES = 69;
+  localparam int TILE_STAGE_GATES [FIRST_TILE_STAGE:LAST_TILE_STAGE] = '{16, 8, 12, 12, 4, 4, 2, 2, 2, 1, 2, 2, 1, 1};
 
   function automatic int find(string text, string key);
     for (int i = 0; i + key.len() <= text.len(); i++) begin
@@ -56,10 +56,10 @@ package juliet_cpe_gate_table;
       tile = index_after(path, "g_tile[");
       if (has(path, "u_product_i_gate") || has(path, "u_product_q_gate")) stage = 3;
       else if (has(path, "u_sum_gate")) stage = 4;
-      else if (has(path, "u_pair_gate")) stage = 5;
-      else if (has(path, "u_score_gate")) stage = 6;
-      else if (has(path, "u_partial_gate")) stage = 7;
-      else if (has(path, "u_min16.u_final_gate")) stage = 8;
+      else if (has(path, "u_magnitude_gate")) stage = 5;
+      else if (has(path, "u_shell_gate")) stage = 6;
+      else if (has(path, "u_lowest_gate")) stage = 7;
+      else if (has(path, "u_metric_gate")) stage = 8;
       else if (has(path, "u_window.g_ahead[")) stage = 13 - index_after(path, "g_ahead[");
       else if (has(path, "u_window.u_past_gate")) stage = 13;
       else if (has(path, "u_window.u_window_gate")) stage = 14;

@@ -94,9 +94,9 @@ if {[lsort $signal_ports] ne [lsort $pins]} {
   error "pin order does not list the tile's ports exactly"
 }
 
-# Pins sit on M5 tracks (0.012 + k * 0.048 um), spread evenly and centred.
+# Pins sit on M5 tracks (0.012 + k * 0.048 um), eight tracks apart and centred.
 set track 0.048
-set pitch [expr {$track * floor(0.8 * $die_side / [llength $pins] / $track)}]
+set pitch [expr {8 * $track}]
 set first_x [expr {0.012 + $track * round(($die_side - $pitch * ([llength $pins] - 1)) / 2 / $track)}]
 set index 0
 foreach pin $pins {
