@@ -23,31 +23,32 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Distribution from the top's input registers. Their clock-to-output is about
-# 71 ps at SS and the buffered M6/M7 run of up to 519 um to the farthest tile
-# takes up to 290 ps there, with about 50 ps of derate and routing detour on
-# top, so the top keeps 420 ps and the tile the rest of the cycle: the tile's
-# side is a pin-to-register path with no logic. The hold budget of 60 ps is
-# taken from flat timing of the routed sixth pass at FF, where the earliest
+# 70 ps at SS, the buffered M6/M7 run of up to 524 um to the farthest tile
+# takes up to 293 ps there, and the derates of the data path and of the clock
+# paths that the two sides do not share add about 56 ps, so the top keeps 450
+# ps and the tile the rest of the cycle, 31 ps of it for the route's detour.
+# The tile's side is a pin-to-register path with no logic. The hold budget of
+# 60 ps is taken from flat timing of release 1.0 at FF, where the earliest
 # distributed bit reached a tile 66.1 ps after that tile's mean clock arrival
 # (in_data 98.9 ps). With 30 ps, the tile put a hold buffer behind every
 # in_data pin, and one of them held the worst flat setup path.
 set distributed [get_ports {core_rst_n in_data[*] cfg_cos[*] cfg_sin[*] cfg_penalty[*] cfg_enable}]
-set_input_delay {*}$outside -max 420 $distributed
+set_input_delay {*}$outside -max 450 $distributed
 set_input_delay {*}$outside -min 60 $distributed
 
 # in_valid leaves the top's valid register in the band, which also loads the
 # band's own valid pipeline, so it is given 20 ps more on the same wire.
-set_input_delay {*}$outside -max 440 [get_ports in_valid]
+set_input_delay {*}$outside -max 470 [get_ports in_valid]
 set_input_delay {*}$outside -min 60 [get_ports in_valid]
 
-# Return of the window sums over up to 387 um (about 210 ps at SS, with
+# Return of the window sums over up to 410 um (about 220 ps at SS, with
 # derate and detour up to 300 ps) into the top's return register, whose setup
 # is about 30 ps.
 set_output_delay {*}$outside -max 330 [get_ports {out_wsum[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {out_wsum[*]}]
 
 # scan ports, timed with the functional budgets since capture runs at speed
-set_input_delay {*}$outside -max 420 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 450 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 30 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 330 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

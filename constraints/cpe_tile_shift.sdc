@@ -32,7 +32,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # functional ports keep their functional budgets
 set distributed [get_ports {core_rst_n in_valid in_data[*] cfg_cos[*] cfg_sin[*] cfg_penalty[*] cfg_enable}]
-set_input_delay {*}$outside -max 440 $distributed
+set_input_delay {*}$outside -max 470 $distributed
 set_input_delay {*}$outside -min 60 $distributed
 set_output_delay {*}$outside -max 330 [get_ports {out_wsum[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {out_wsum[*]}]

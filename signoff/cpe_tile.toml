@@ -24,17 +24,17 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains by l
 [[timing.port]]
 name = ["in_data*", "cfg_*", "core_rst_n"]
 modes = ["func"]
-input_ns = [0.06, 0.42]
+input_ns = [0.06, 0.45]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.03, 0.42]
+input_ns = [0.03, 0.45]
 
 [[timing.port]]
 name = ["in_valid"]
 modes = ["func"]
-input_ns = [0.06, 0.44]
+input_ns = [0.06, 0.47]
 
 [[timing.port]]
 name = ["out_wsum*", "scan_out*"]
@@ -44,7 +44,7 @@ output_ns = [0.0, 0.33]
 [[timing.port]]
 name = ["in_*", "cfg_*", "core_rst_n"]
 modes = ["shift"]
-input_ns = [0.06, 0.44]
+input_ns = [0.06, 0.47]
 
 [[timing.port]]
 name = ["scan_in*"]
