@@ -168,6 +168,22 @@ reset-x:
 vectors-check:
 	scripts/vectors_check.sh
 
+# Release 2.0's lane against release 1.0's, outside CI: each lane against its
+# own shell form by SAT, then both lanes' D vectors over every rotated input
+.PHONY: lane-equivalence lane-equivalence-cases
+LANE_THREADS ?= 4
+
+lane-equivalence:
+	status=0; \
+	scripts/lane_proof.sh release_1_0 || status=1; \
+	scripts/lane_proof.sh release_2_0 || status=1; \
+	LANE_THREADS=$(LANE_THREADS) scripts/lane_vectors.sh || status=1; \
+	exit $$status
+
+# Each step on a lane broken in one line must fail where expected
+lane-equivalence-cases:
+	LANE_THREADS=$(LANE_THREADS) scripts/lane_equivalence_cases.sh
+
 # Everything that CI runs, as the README gives it
 ci: bench reset-x vectors-check dead-cells-case ci-tile early-tile early-top
 	@echo "ci: all checks passed"
