@@ -406,3 +406,14 @@ and detailed routing.
      -
      -
      - *Flat timing from sign-off's reference register*
+   * - lane-equivalence-1
+     - cpe_tile, one lane
+     - d4b0922 (release 2.0's lane of 1bb5e34, release 1.0's of 52f3687)
+     - lane equivalence, SAT and 128^4 vectors
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Lane equivalence of release 2.0*
