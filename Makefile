@@ -118,7 +118,7 @@ $(TILE)/4_place.odb: $(TILE)/place.stamp
 
 # CI holds the placed tile to its constraints, its supplies and the floorplan
 # and scan targets. Each check fails the target on a bad input.
-ci-tile: $(TILE)/4_place.odb
+ci-tile: $(TILE)/4_place.odb $(TOP_SYNTH)/1_2_yosys.v
 	for mode in func shift; do \
 	  CHECK_ODB=$(TILE)/4_place.odb CHECK_SDC=constraints/cpe_tile_$$mode.sdc \
 	    $(call run_openroad,flow/common/check_design.tcl,$(TILE)/logs/ci_$$mode.log); \
@@ -216,7 +216,7 @@ release: release-tile signoff-top
 
 ROUTED := $(TILE)/6_final.v $(TILE)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.spef
 
-checks: flat-timing view-vs-flat slvt-share utilization scan-flush reset-x-netlist power-ratios
+checks: flat-timing view-vs-flat slvt-share utilization scan-flush reset-x-netlist power-ratios port-branch
 
 # Flat timing on the top's global route (netlist and estimated parasitics)
 # with the routed tile, whose views the top was built with, to judge a pass
@@ -229,7 +229,7 @@ flat-estimate: $(TILE)/6_final.v $(TILE)/6_final.spef $(TOP)/6_1_grt.odb
 	  scripts/flat_timing.sh SS func > /dev/null || true
 	grep -E '^(ok|FAIL|FIGURE)' build/flat_estimate/flat_timing_func_SS.log
 
-flat-timing: $(ROUTED)
+flat-timing: $(ROUTED) tile-views
 	status=0; for mode in func shift; do for corner in SS TT FF; do \
 	  scripts/flat_timing.sh $$corner $$mode > /dev/null || status=1; \
 	  tail -n 12 build/flat_timing/flat_timing_$${mode}_$$corner.log | grep -E '^(ok|FAIL|PASS)'; \
@@ -280,6 +280,13 @@ view-vs-flat-reference-case: $(ROUTED) tile-views
 	if [[ $$status -ne 2 ]] || ! grep -q 'count the port budgets from different registers' build/checks/view_vs_flat_reference_case.log; then \
 	  echo "FAIL the view check did not stop on two reference registers (exit $$status)"; exit 1; \
 	fi
+
+# The tile's port branch on the finished tile, extracted at SS: at most 10 ps
+.PHONY: port-branch
+port-branch: $(TILE)/6_final.odb
+	mkdir -p build/checks
+	$(call run_openroad,flow/cpe_tile/port_branch_check.tcl,build/checks/port_branch.log)
+	grep -E '^(PASS|FAIL)' build/checks/port_branch.log
 
 slvt-share: $(TILE)/6_final.odb $(TOP)/6_final.odb
 	mkdir -p build/signoff

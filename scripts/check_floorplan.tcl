@@ -29,12 +29,27 @@ foreach inst [$scan_block getInsts] {
 set utilization [expr {100.0 * $logic_area / $core_area}]
 check {abs($utilization - 58.0) <= 2.0} [format "utilization at the floorplan %.1f%% (58 +- 2)" $utilization]
 
+# Outline by the rule of the specification: the smallest side on the 2.16 um
+# grid that holds a core of the logic with scan at 58% and 1.08 um of rows'
+# margin each way, which gives 73.44 um up to 2,947 um2 and 75.60 um above.
+set logic_with_scan 0.0
+foreach inst [$scan_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && ![string match TAPCELL* [$master getName]] && ![string match TIE* [$master getName]]} {
+    set logic_with_scan [expr {$logic_with_scan + [$master getWidth] * [$master getHeight] * $to_microns ** 2}]
+  }
+}
+set expected_side [expr {2.16 * ceil((sqrt($logic_with_scan / 0.58) + 2.16) / 2.16 - 1e-9)}]
+
 # Placed tile
 read_db $tile/4_place.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 check {[$die dx] == [$die dy]} [format "square die %.3f x %.3f um" [expr {[$die dx] * $to_microns}] [expr {[$die dy] * $to_microns}]]
 check {[$die dx] % 2160 == 0} "die side on the 2.16 um grid that a mirrored copy keeps"
+check {abs([$die dx] * $to_microns - $expected_side) < 0.001 && $expected_side <= 75.60} \
+  [format "die side %.2f um, by the rule %.2f um for %.1f um2 of logic with scan (at most 75.60)" \
+    [expr {[$die dx] * $to_microns}] $expected_side $logic_with_scan]
 
 # Signal pins on the south edge only
 set off_south {}
@@ -51,6 +66,39 @@ foreach bterm [$block getBTerms] {
   }
 }
 check {$signal_pins > 0 && [llength $off_south] == 0} "all $signal_pins signal pins on the south edge [lrange $off_south 0 4]"
+
+# Pins eight M5 tracks apart and centred on the edge
+set pin_xs {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set pin_xs [lsort -integer $pin_xs]
+set uneven 0
+foreach left [lrange $pin_xs 0 end-1] right [lrange $pin_xs 1 end] {
+  if {$right - $left != 384} {
+    incr uneven
+  }
+}
+set west_gap [expr {([lindex $pin_xs 0] - [$die xMin]) * $to_microns}]
+set east_gap [expr {([$die xMax] - [lindex $pin_xs end]) * $to_microns}]
+check {$uneven == 0 && abs($west_gap - $east_gap) <= 0.048} \
+  [format "pins 0.384 um apart (%d gaps not), %.3f um from the west corner and %.3f um from the east" $uneven $west_gap $east_gap]
+
+# in_valid's registers by the pin edge, with the other port registers
+set far_valid {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\\?\[\d\\?\]\.valid_port} [$inst getName]]} {
+    set y [expr {[[$inst getBBox] yMin] * $to_microns}]
+    if {$y > 4.32} {
+      lappend far_valid [format "%s at %.2f um" [$inst getName] $y]
+    }
+    incr valid_registers
+  }
+}
+check {[info exists valid_registers] && $valid_registers == 4 && [llength $far_valid] == 0} \
+  "in_valid's four registers within 4.32 um of the pin edge $far_valid"
 
 # Routing layers M1 to M5: the flow's setting, the pins and the grid
 set tech [[ord::get_db] getTech]
@@ -191,6 +239,23 @@ foreach index {0 1} {
   incr chained $length
 }
 check {$chained == $flops} "chains hold $chained of $flops flops"
+
+# The top's scan ports: two chains a tile and three of its own
+set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/juliet_cpe/orfs/results/asap7/juliet_cpe/base/1_2_yosys.v"}]
+set top_chains -1
+set top_tiles -1
+if {[file readable $top_netlist]} {
+  set channel [open $top_netlist]
+  set text [read $channel]
+  close $channel
+  regexp {input\s+\[(\d+):0\]\s*scan_in\s*;} $text -> msb
+  if {[info exists msb]} {
+    set top_chains [expr {$msb + 1}]
+  }
+  set top_tiles [regexp -all {\ncpe_tile\s|\n\s+cpe_tile\s} $text]
+}
+check {$top_tiles == 16 && $top_chains == 2 * $top_tiles + 3} \
+  "top netlist $top_netlist: $top_tiles tiles and $top_chains scan chains (35 for 16 tiles)"
 
 if {[llength $failures]} {
   puts "FAIL [llength $failures] floorplan or scan targets missed"

@@ -17,7 +17,7 @@ $(TILE)/5_cts.odb: $(TILE)/cts.stamp
 	$(call run_openroad,flow/cpe_tile/cts.tcl,$(TILE)/logs/5_cts.log)
 
 $(TILE)/grt.stamp: $(TILE)/5_cts.odb constraints/cpe_tile_func.sdc flow/cpe_tile/grt.tcl \
-    flow/common/corners.tcl $(STAGE_COMMON) FORCE
+    flow/cpe_tile/port_branch.tcl flow/common/corners.tcl $(STAGE_COMMON) FORCE
 	$(hash-inputs)
 
 $(TILE)/6_1_grt.odb: $(TILE)/grt.stamp
@@ -29,7 +29,8 @@ $(TILE)/route.stamp: $(TILE)/6_1_grt.odb flow/cpe_tile/route.tcl $(STAGE_COMMON)
 $(TILE)/6_route.odb: $(TILE)/route.stamp
 	$(call run_openroad,flow/cpe_tile/route.tcl,$(TILE)/logs/6_route.log)
 
-$(TILE)/eco.stamp: $(TILE)/6_route.odb constraints/cpe_tile_shift.sdc flow/cpe_tile/eco.tcl \
+$(TILE)/eco.stamp: $(TILE)/6_route.odb constraints/cpe_tile_shift.sdc constraints/cpe_tile_func.sdc \
+    flow/cpe_tile/eco.tcl flow/cpe_tile/port_branch.tcl \
     flow/cpe_tile/eco_check.tcl flow/common/timed_liberty.tcl flow/common/extraction.tcl $(STAGE_COMMON) FORCE
 	$(hash-inputs)
 

@@ -13,6 +13,22 @@ set_global_routing_layer_adjustment M2-M5 0.25
 remove_buffers
 global_placement -timing_driven -density 0.66
 
+# in_valid's four registers join the other port registers by the pin edge,
+# rather than under their lanes, so that the port branch of the clock tree
+# stays short. Their fan-out runs into the lanes on data wires.
+set valid_box [[lindex [[$block findBTerm in_valid] getBPins] 0] getBBox]
+set valid_x [expr {([$valid_box xMin] + [$valid_box xMax]) / 2}]
+set valid_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\\?\[(\d)\\?\]\.valid_port} [$inst getName] -> lane]} {
+    $inst setLocation [expr {$valid_x + ($lane - 2) * [ord::microns_to_dbu 1.08]}] [ord::microns_to_dbu 2.16]
+    lappend valid_registers [$inst getName]
+  }
+}
+if {[llength $valid_registers] != 4} {
+  error "found [llength $valid_registers] in_valid registers, expected 4"
+}
+
 # Scan chains by location
 # Each chain takes half of the flops, split at the median x. It climbs the
 # outer half of its side in a serpentine of 5.4 um bands and comes back down

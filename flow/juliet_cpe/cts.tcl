@@ -52,12 +52,13 @@ foreach inst [$block getInsts] {
 }
 
 # H-tree to the tiles' clock pins
-# Every buffer is a BUFx12 in LVT. Positions come from the pins: the trunk
-# rises on the die's center line, the split node sits half way between the
-# two pin channels, each channel's node at the middle of the pins' x, a
-# quarter node at the middle of each pair of columns, a column node under
-# each column's pins and a leaf beside each pin. From the split node to every
-# pin the tree is the same, so it needs no delay chains.
+# Every buffer is a BUFx12 in LVT. Positions come from the pins: the run
+# from the clock pin goes east along C12 to the split node, where C12 crosses
+# the channel between columns 1 and 2, each pin channel's node sits at the
+# middle of the pins' x, a quarter node at the middle of each pair of
+# columns, a column node under each column's pins and a leaf beside each pin.
+# From the split node to every pin the tree is the same, so it needs no delay
+# chains.
 proc add_clock_buffer {block name master input output x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
@@ -92,9 +93,16 @@ if {[dict size $channels] != 2} {
   error "the tiles' clock pins face [dict size $channels] channels, expected 2"
 }
 set channel_ys [lsort -integer [dict keys $channels]]
-set die [$block getDieArea]
-set trunk_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set split_y [expr {round([mean $channel_ys])}]
+set column_edges {}
+foreach tile $tiles {
+  dict set column_edges [[$tile getBBox] xMin] [[$tile getBBox] xMax]
+}
+set column_starts [lsort -integer [dict keys $column_edges]]
+if {[llength $column_starts] != 4} {
+  error "the tiles stand in [llength $column_starts] columns, expected 4"
+}
+set trunk_x [expr {([dict get $column_edges [lindex $column_starts 1]] + [lindex $column_starts 2]) / 2}]
 set pin_xs [lsort -integer -unique [lmap entry [concat {*}[dict values $channels]] {lindex $entry 1}]]
 if {[llength $pin_xs] != 4} {
   error "the tiles' clock pins lie in [llength $pin_xs] columns, expected 4"
@@ -102,14 +110,15 @@ if {[llength $pin_xs] != 4} {
 set node_x [expr {round([mean $pin_xs])}]
 set quarter_xs [list [expr {round([mean [lrange $pin_xs 0 1]])}] [expr {round([mean [lrange $pin_xs 2 3]])}]]
 
-# Root beside the core_clk pin, a run along the band and the trunk
+# Root beside the core_clk pin and one repeater on the run along C12
 set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set root_x [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu 2.0]}]
-set root_y [$clock_box yMin]
-set net [tree_buffer $block clock_root $core_net $root_x $root_y]
-set net [tree_buffer $block clock_run $net [expr {($root_x + $trunk_x) / 2}] $root_y]
-set net [tree_buffer $block clock_trunk_base $net $trunk_x $root_y]
-set net [tree_buffer $block clock_trunk $net $trunk_x [expr {($root_y + $split_y) / 2}]]
+set root_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+if {abs($root_y - $split_y) > [ord::microns_to_dbu 1.0]} {
+  error "the core_clk pin is not level with the split node in C12"
+}
+set net [tree_buffer $block clock_root $core_net $root_x $split_y]
+set net [tree_buffer $block clock_run $net [expr {($root_x + $trunk_x) / 2}] $split_y]
 set split_net [tree_buffer $block clock_split $net $trunk_x $split_y]
 
 # Channels, quarters, columns and leaves
@@ -144,7 +153,7 @@ odb::dbNet_destroy $tile_net
 
 # Band feed
 # The band's root hangs from C01's node through a buffer beside it, so that
-# the root, the run, the trunk, the split node and the channel node are
+# the root, the run, the split node and the channel node are
 # shared by the band and every tile.
 set band_feed [tree_buffer $block clock_band_feed [dict get $channel_nets 0] $trunk_x [lindex $channel_ys 0]]
 [$band_root findITerm A] disconnect

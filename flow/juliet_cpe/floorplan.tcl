@@ -62,19 +62,22 @@ if {max($channel_x, $channel_y) > [ord::microns_to_dbu 12.0]} {
 set array_width [expr {($columns - 1) * $pitch_x + $tile_width}]
 set array_height [expr {($rows - 1) * $pitch_y + $tile_height}]
 
-# West, east and north of the array, 6.48 um keeps the tiles off the die's
-# edge and lets the west pins reach the band. No tile has its pins on the
-# north edge (see the orientations below), so the north margin is the same.
+# East and north of the array, 6.48 um keeps the tiles off the die's edge.
+# No tile has its pins on the north edge (see the orientations below), so
+# the north margin is the same. The west strip of 12.96 um holds the
+# register block, the fabric clock's logic and the core clock's root.
 set side [expr {3 * $grid}]
 set north $side
+set west [expr {6 * $grid}]
 
 # Band height
-# The band takes the top's cells, every flop counted as its scan twin, at 22%
-# over the array's width, because it is the most congested part of the top.
-# At 35% (21.6 um) repair filled the band's middle to 66%, and the first
-# detailed route pass left 11,918 markers, two thirds of them on M2. The
-# north margin's spare channel pays for the step from 25% to 22%.
+# The band takes the top's cells but the register block's, every flop
+# counted as its scan twin, at 22% over the array's width, because it is the
+# most congested part of the top. At 35% (21.6 um) repair filled the band's
+# middle to 66%, and the first detailed route pass left 11,918 markers, two
+# thirds of them on M2.
 set cell_area 0.0
+set strip_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -83,7 +86,12 @@ foreach inst [$block getInsts] {
   if {[regsub {^DFFHQN(x\d)_} [$master getName] {SDFH\1_} scan_name]} {
     set master [$db findMaster $scan_name]
   }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[regexp {^\\?u_regs\.} [$inst getName]]} {
+    set strip_area [expr {$strip_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
 set band_utilization 0.22
 set band_needed [expr {$cell_area / $band_utilization / [microns $array_width]}]
@@ -91,7 +99,7 @@ set band [expr {max(1, round($band_needed / [microns $grid])) * $grid}]
 
 # Die and core
 # The core keeps 1.08 um to every die edge, clear of the pins.
-set die_width [expr {2 * $side + $array_width}]
+set die_width [expr {$west + $array_width + $side}]
 set die_height [expr {$band + $array_height + $north}]
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 [microns $die_width] [microns $die_height]] \
@@ -111,21 +119,22 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 set summary [list \
-  [format "die %.3f x %.3f um, band %.3f um, side margins %.3f um, north %.3f um" \
-    [microns $die_width] [microns $die_height] [microns $band] [microns $side] [microns $north]] \
+  [format "die %.3f x %.3f um (aspect %.3f), band %.3f um, west strip %.3f um, east and north %.3f um" \
+    [microns $die_width] [microns $die_height] [expr {double(max($die_width, $die_height)) / min($die_width, $die_height)}] \
+    [microns $band] [microns $west] [microns $side]] \
   [format "tile %.3f x %.3f um, channels %.3f um between columns and %.3f um between rows" \
     [microns $tile_width] [microns $tile_height] [microns $channel_x] [microns $channel_y]] \
-  [format "top cells %.1f um2 with scan flops, %.1f%% of the band under the array" \
-    $cell_area [expr {100.0 * $cell_area / ([microns $array_width] * [microns $band])}]]]
+  [format "band cells %.1f um2 with scan flops, %.1f%% of the band under the array; register block %.1f um2" \
+    $cell_area [expr {100.0 * $cell_area / ([microns $array_width] * [microns $band])}] $strip_area]]
 foreach tile $tiles position [lrange $positions 0 [expr {$tile_count - 1}]] {
   lassign $tile index inst
   lassign $position row column
-  set x [expr {$side + $column * $pitch_x}]
+  set x [expr {$west + $column * $pitch_x}]
   set y [expr {$band + $row * $pitch_y}]
 
-  # Row 0 is mirrored so that its pins face row 1's across C01. Row 2 keeps
-  # its pins on its south edge, facing C12, so no pins face the die's edge.
-  set orientation [expr {$row == 0 ? "MX" : "R0"}]
+  # Rows 0 and 2 are mirrored, so that their pins face rows 1 and 3 across
+  # C01 and C23. C12 has no pins, and no pins face the die's edge.
+  set orientation [expr {$row % 2 == 0 ? "MX" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] \
     -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
@@ -145,7 +154,29 @@ set report [open build/juliet_cpe/reports/2_floorplan.txt w]
 puts $report [join $summary "\n"]
 close $report
 
+# The core clock enters on the west edge at the middle of C12, between rows
+# 1 and 2, from where its run east to the split node passes no pins.
+set clock_pin_y [expr {$band + 2 * $pitch_y - $channel_y / 2}]
 source flow/juliet_cpe/pins.tcl
+
+# West strip
+# The register block is kept to the strip by an inclusive region, so that the
+# clock tree's root buffers may still sit there.
+set strip [odb::dbRegion_create $block west_strip]
+$strip setRegionType INCLUSIVE
+odb::dbBox_create $strip $margin $margin [expr {$west - $halo}] [expr {$die_height - $margin}]
+set strip_group [odb::dbGroup_create $strip west_strip]
+set strip_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^\\?u_regs\.} [$inst getName]]} {
+    $strip_group addInst $inst
+    incr strip_cells
+  }
+}
+puts "west strip: $strip_cells cells of the register block"
+if {$strip_cells < 1000} {
+  error "only $strip_cells cells of the register block found for the west strip"
+}
 
 # Rows around the tiles, taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -13,13 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump field
 # Each rail has a 16 um bump every 50 um both ways, VSS offset by 25 um in x
-# and y, with a VDD bump on the die's centre.
+# and y. The first VDD bump sits 11 um from the west edge and 9 um from the
+# south edge, which gives VDD 7 columns by 8 rows and VSS 7 by 7 with every
+# pad inside the die.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set bump_pitch 50.0
 set bump_size 16.0
-set center_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
-set center_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+set first_vdd_x [expr {[ord::dbu_to_microns [$die xMin]] + 11.0}]
+set first_vdd_y [expr {[ord::dbu_to_microns [$die yMin]] + 9.0}]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 
@@ -43,13 +45,13 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 # M8 alternates every 5 um, so every bump row lies on a strap of its own rail
 set m8_width 1.6
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {5.0 - $m8_width}] -pitch 10.0 \
-  -offset [bump_offset $center_y $core_y 10.0]
+  -offset [bump_offset $first_vdd_y $core_y 10.0]
 
 # Three M9 straps of each rail under every bump column, 5 um apart
 set m9_width 1.6
 foreach shift {-5.0 0.0 5.0} {
   add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
-    -pitch $bump_pitch -offset [bump_offset [expr {$center_x + $shift}] $core_x $bump_pitch]
+    -pitch $bump_pitch -offset [bump_offset [expr {$first_vdd_x + $shift}] $core_x $bump_pitch]
 }
 
 # Vias
@@ -97,8 +99,8 @@ foreach net_name {VDD VSS} shift {0.0 25.0} {
   $bterm setSigType [$net getSigType]
   set bumps 0
   set points {}
-  set first_x [expr {$center_x + $shift - $bump_pitch * floor(($center_x + $shift - $half) / $bump_pitch)}]
-  set first_y [expr {$center_y + $shift - $bump_pitch * floor(($center_y + $shift - $half) / $bump_pitch)}]
+  set first_x [expr {$first_vdd_x + $shift}]
+  set first_y [expr {$first_vdd_y + $shift}]
   for {set x $first_x} {$x + $half <= $die_right} {set x [expr {$x + $bump_pitch}]} {
     for {set y $first_y} {$y + $half <= $die_top} {set y [expr {$y + $bump_pitch}]} {
       incr bumps

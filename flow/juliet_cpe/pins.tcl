@@ -63,18 +63,20 @@ set quarter [expr {([$die xMax] - [$die xMin]) / 4}]
 place_south $in_names [expr {[$die xMin] + $quarter}] $south_pitch
 place_south $out_names [expr {[$die xMin] + 3 * $quarter}] $south_pitch
 
-# Clocks, resets, AHB and the top's own scan ports along the band
+# Resets, the fabric clock, AHB and the top's own scan ports along the band.
+# The core clock's pin is placed by floorplan.tcl's clock_pin_y.
 set chains [llength [bus scan_in]]
 set top_scan {}
 foreach bit [bit_range scan_in [expr {2 * $tile_count}] [expr {$chains - 1}]] \
         out [bit_range scan_out [expr {2 * $tile_count}] [expr {$chains - 1}]] {
   lappend top_scan $bit $out
 }
-set west_names [concat core_clk core_rst_n fab_clk fab_rst_n \
+set west_names [concat core_rst_n fab_clk fab_rst_n \
   ahb_hsel [bus ahb_htrans] ahb_hwrite [bus ahb_hsize] ahb_hready [bus ahb_haddr] [bus ahb_hwdata] \
   [bus ahb_hrdata] ahb_hreadyout ahb_hresp scan_en $top_scan]
 set west_pitch [expr {3 * $track_y}]
 place_west $west_names [expr {[$core yMin] + [ord::microns_to_dbu 1.0]}] $west_pitch
+place_west core_clk $clock_pin_y $west_pitch
 
 # Each tile's scan ports enter level with the channel that its pins face.
 # The channel height comes from floorplan.tcl, which sources this file.
