@@ -161,7 +161,8 @@ source flow/juliet_cpe/pins.tcl
 
 # West strip
 # The register block is kept to the strip by an inclusive region, so that the
-# clock tree's root buffers may still sit there.
+# clock tree's root buffers may still sit there. Only the cells that keep the
+# block's name (its registers) join the region, and its logic follows them.
 set strip [odb::dbRegion_create $block west_strip]
 $strip setRegionType INCLUSIVE
 odb::dbBox_create $strip $margin $margin [expr {$west - $halo}] [expr {$die_height - $margin}]
@@ -174,7 +175,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "west strip: $strip_cells cells of the register block"
-if {$strip_cells < 1000} {
+if {$strip_cells < 400} {
   error "only $strip_cells cells of the register block found for the west strip"
 }
 
