@@ -159,26 +159,6 @@ close $report
 set clock_pin_y [expr {$band + 2 * $pitch_y - $channel_y / 2}]
 source flow/juliet_cpe/pins.tcl
 
-# West strip
-# The register block is kept to the strip by an inclusive region, so that the
-# clock tree's root buffers may still sit there. Only the cells that keep the
-# block's name (its registers) join the region, and its logic follows them.
-set strip [odb::dbRegion_create $block west_strip]
-$strip setRegionType INCLUSIVE
-odb::dbBox_create $strip $margin $margin [expr {$west - $halo}] [expr {$die_height - $margin}]
-set strip_group [odb::dbGroup_create $strip west_strip]
-set strip_cells 0
-foreach inst [$block getInsts] {
-  if {[regexp {^\\?u_regs\.} [$inst getName]]} {
-    $strip_group addInst $inst
-    incr strip_cells
-  }
-}
-puts "west strip: $strip_cells cells of the register block"
-if {$strip_cells < 400} {
-  error "only $strip_cells cells of the register block found for the west strip"
-}
-
 # Rows around the tiles, taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x [microns $halo] -halo_width_y [microns $halo]

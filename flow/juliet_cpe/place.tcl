@@ -20,15 +20,18 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 # Global placement
-# A blockage over the whole array keeps the top's logic in the band. It is
-# lifted once the cells are legal, so that the repeaters, the clock tree and
-# the hold buffers of the crossings can use the channels.
+# A blockage over the whole array, from the west strip to the east edge,
+# keeps the top's logic in the band and the strip. It is lifted once the
+# cells are legal, so that the repeaters, the clock tree and the hold buffers
+# of the crossings can use the channels.
 set core [$block getCoreArea]
 set band_top [$core yMax]
+set strip_x [$core xMax]
 foreach blockage [$block getBlockages] {
   set band_top [expr {min($band_top, [[$blockage getBBox] yMin])}]
+  set strip_x [expr {min($strip_x, [[$blockage getBBox] xMin])}]
 }
-set array [odb::dbBlockage_create $block [$core xMin] $band_top [$core xMax] [$core yMax]]
+set array [odb::dbBlockage_create $block $strip_x $band_top [$core xMax] [$core yMax]]
 
 remove_buffers
 set tie_masters {}
@@ -48,9 +51,9 @@ dict for {master pin} $tie_masters {
 }
 
 # Band guides
-# Zones along the band put the logic in the order of the data flow: the
-# register block and the fabric side of the crossings at the west end beside
-# the AHB pins, the argmin and unwrap at the middle where the window sums come
+# Zones put the logic in the order of the data flow: the register block and
+# the fabric side of the crossings at the foot of the west strip beside the
+# AHB pins, the argmin and unwrap at the middle where the window sums come
 # down, and the derotator with the output registers under the out_* pins.
 # Fences (dbRegion) stop the placer here with GPL-0304, because each region
 # counts the whole array as its own fixed area. Instead, each group's
@@ -106,8 +109,9 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 set band_rows [expr {($band_top - [$core yMin]) / $row_height}]
 
-# Name, registers, x of the centre (or west for the register block) and rows
-# from the band's top. The argmin keeps the lower third of the band free for
+# Name, registers, x of the centre (or the strip for the register block)
+# and rows from the band's top (the strip's zone is as tall as its area
+# needs, from the core's foot). The argmin keeps the lower third of the band free for
 # the delay line to pass under it.
 set guides [list \
   derotator [get_cells {u_derotator.* out_phase* out_valid*}] \
@@ -115,7 +119,7 @@ set guides [list \
   argmin [get_cells {u_argmin.* u_unwrap.* quadrant*}] \
     [expr {[$die xMin] + $die_width / 2}] [expr {2 * $band_rows / 3}] \
   registers [concat [get_cells u_regs.*] [all_registers -clock fab_clk]] \
-    west $band_rows]
+    strip 0]
 
 global_placement -skip_nesterov_place
 
@@ -136,17 +140,23 @@ foreach {name cells center rows} $guides {
     dict set claimed $inst 1
   }
 
-  set height [expr {$rows * $row_height}]
-  set width [expr {[cell_area $members] / $guide_utilization / $height}]
-  set width [expr {(int($width) / $site_width + 1) * $site_width}]
-  if {$center eq "west"} {
+  if {$center eq "strip"} {
     set x_min [$core xMin]
+    set width [expr {(($strip_x - $x_min) / $site_width) * $site_width}]
+    set rows [expr {int(ceil([cell_area $members] / $guide_utilization / $width / $row_height))}]
+    set height [expr {$rows * $row_height}]
+    set y_min [$core yMin]
+    set y_top [expr {$y_min + $height}]
   } else {
+    set height [expr {$rows * $row_height}]
+    set width [expr {[cell_area $members] / $guide_utilization / $height}]
+    set width [expr {(int($width) / $site_width + 1) * $site_width}]
     set x_min [expr {[$core xMin] + (($center - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
     set x_min [expr {min($x_min, [$core xMax] - $width)}]
+    set y_min [expr {$band_top - $height}]
+    set y_top $band_top
   }
   set x_max [expr {$x_min + $width}]
-  set y_min [expr {$band_top - $height}]
   foreach {other box} $zones {
     lassign $box other_x_min other_y_min other_x_max
     if {$x_min < $other_x_max && $x_max > $other_x_min && $y_min < $band_top} {
@@ -157,7 +167,7 @@ foreach {name cells center rows} $guides {
   puts [format "zone %-9s %5d cells (%4d registers), %7.1f um2 in (%.2f, %.2f) to (%.2f, %.2f)" \
     $name [llength $members] [llength $seeds] [expr {[cell_area $members] / 1e6}] \
     [ord::dbu_to_microns $x_min] [ord::dbu_to_microns $y_min] \
-    [ord::dbu_to_microns $x_max] [ord::dbu_to_microns $band_top]]
+    [ord::dbu_to_microns $x_max] [ord::dbu_to_microns $y_top]]
 
   # Registers on an even grid over the zone, in their first x order
   set count [llength $seeds]
@@ -191,15 +201,17 @@ dict for {name seeds} $held {
 
 # The placer's overflow leaves a few cells that pull hard towards the tiles
 # above the band, some on a tile, beyond the legalizer's reach. They go
-# straight down into the band's top row before legalization.
+# straight down into the band's top row before legalization, but for those
+# in the west strip.
 set moved 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
     continue
   }
   set height [[$inst getMaster] getHeight]
+  set width [[$inst getMaster] getWidth]
   lassign [$inst getLocation] x y
-  if {$y + $height > $band_top} {
+  if {$y + $height > $band_top && $x + $width > $strip_x} {
     $inst setLocation $x [expr {$band_top - $height}]
     incr moved
   }
