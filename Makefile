@@ -119,6 +119,7 @@ $(TILE)/4_place.odb: $(TILE)/place.stamp
 # CI holds the placed tile to its constraints, its supplies and the floorplan
 # and scan targets. Each check fails the target on a bad input.
 ci-tile: $(TILE)/4_place.odb $(TOP_SYNTH)/1_2_yosys.v
+	mkdir -p build/checks
 	for mode in func shift; do \
 	  CHECK_ODB=$(TILE)/4_place.odb CHECK_SDC=constraints/cpe_tile_$$mode.sdc \
 	    $(call run_openroad,flow/common/check_design.tcl,$(TILE)/logs/ci_$$mode.log); \
@@ -126,7 +127,14 @@ ci-tile: $(TILE)/4_place.odb $(TOP_SYNTH)/1_2_yosys.v
 	done
 	$(call run_openroad,scripts/check_floorplan.tcl,$(TILE)/logs/ci_floorplan.log)
 	grep -E '^(ok|FAIL|PASS)' $(TILE)/logs/ci_floorplan.log
-	@echo "ci-tile: placed tile passes its checks"
+	$(OPENROAD) tests/cases/release_1_0_outline.tcl > build/checks/release_1_0_outline.log 2>&1
+	if TILE_DIR=build/checks/release_1_0_outline $(OPENROAD) scripts/check_floorplan.tcl \
+	    > build/checks/release_1_0_outline_check.log 2>&1; then \
+	  echo "FAIL the floorplan check passed release 1.0's outline"; exit 1; \
+	fi
+	grep -q '^FAIL die side 92.88 um, by the rule' build/checks/release_1_0_outline_check.log \
+	  || { tail -20 build/checks/release_1_0_outline_check.log; echo "FAIL the floorplan check did not fail on the outline"; exit 1; }
+	@echo "ci-tile: placed tile passes its checks, and the check fails on release 1.0's outline"
 
 # The dead-cell check of every stage must fail on a netlist with one
 # inverter that drives nothing, and name that inverter alone.

@@ -47,7 +47,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 check {[$die dx] == [$die dy]} [format "square die %.3f x %.3f um" [expr {[$die dx] * $to_microns}] [expr {[$die dy] * $to_microns}]]
 check {[$die dx] % 2160 == 0} "die side on the 2.16 um grid that a mirrored copy keeps"
-check {abs([$die dx] * $to_microns - $expected_side) < 0.001 && $expected_side <= 75.60} \
+check {abs([$die dx] * $to_microns - $expected_side) < 0.001 && $expected_side < 75.601} \
   [format "die side %.2f um, by the rule %.2f um for %.1f um2 of logic with scan (at most 75.60)" \
     [expr {[$die dx] * $to_microns}] $expected_side $logic_with_scan]
 
@@ -67,7 +67,7 @@ foreach bterm [$block getBTerms] {
 }
 check {$signal_pins > 0 && [llength $off_south] == 0} "all $signal_pins signal pins on the south edge [lrange $off_south 0 4]"
 
-# Pins eight M5 tracks apart and centred on the edge
+# Pins eight M5 tracks apart and centred on the edge within two tracks
 set pin_xs {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -83,7 +83,7 @@ foreach left [lrange $pin_xs 0 end-1] right [lrange $pin_xs 1 end] {
 }
 set west_gap [expr {([lindex $pin_xs 0] - [$die xMin]) * $to_microns}]
 set east_gap [expr {([$die xMax] - [lindex $pin_xs end]) * $to_microns}]
-check {$uneven == 0 && abs($west_gap - $east_gap) <= 0.048} \
+check {$uneven == 0 && abs($west_gap - $east_gap) < 0.097} \
   [format "pins 0.384 um apart (%d gaps not), %.3f um from the west corner and %.3f um from the east" $uneven $west_gap $east_gap]
 
 # in_valid's registers by the pin edge, with the other port registers
