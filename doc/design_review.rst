@@ -348,8 +348,9 @@ limits, to a reviewer who had no part in it. The reviewer recomputed the
 plan's figures and checked the shell form against the 16-candidate minimum
 over every four magnitudes from 0 to 64 under nine penalty tables and over 40
 million random cases, at the plan's widths, and found no difference. The
-faults found are T1 to T8, and the plan is fixed as the table says. Release
-2.0 is not built yet, so every check below is still to run.
+faults found are T1 to T8, and the plan is fixed as the table says. T9 was
+found later and is fixed the same way. Release 2.0's RTL is built but its
+layout is not, so every check below is still to run.
 
 .. list-table::
    :header-rows: 1
@@ -451,3 +452,16 @@ faults found are T1 to T8, and the plan is fixed as the table says. Release
        with the new band.
      - none needed
      - fixed in the plan
+   * - T9
+     - The plan took the top's 38,000 cells as a bound on the routed top and
+       stopped a pass whose global route held more than 37,500. Sign-off's
+       ``size`` check holds only the synthesized netlist, buffers and ties
+       aside, to 1.5 times the planned cells (57,000 for the top, 78,000 for
+       the tile), and no limit bounds the routed count.
+     - moderate
+     - The stop is dropped. The input registers' own clock branch and the
+       delay line's leaf order stay, judged by the hold buffers they save
+       and by hold slack at FF. The 100 um cut on M6 and M7 goes in only
+       where extraction shows a 100 um run within 20 ps of its estimate.
+     - the first pass's cell census at placement and global route
+     - to run

@@ -14,7 +14,7 @@ latency of 20 cycles.
 
 This plan is folded into *juliet-cpe specification* as release 2.0 is built.
 Its design review is in *juliet-cpe design review*, section Review of
-the release 2.0 plan (T1 to T8), and the plan below is as fixed there. The testbench, the
+the release 2.0 plan (T1 to T9), and the plan below is as fixed there. The testbench, the
 reference model and the vector generator do not change for release 2.0. They
 take the tile count from the vectors, and the whole bench passes on release
 1.0's RTL set to 16 tiles (*Testbench*, section Sixteen tiles).
@@ -631,9 +631,14 @@ well inside 15% and 60%.
 Top cell count
 ==============
 
-The top's limit is 38,000 cells, twice the specification's estimate of
-19,000. Release 1.0's top synthesizes at 22,913 cells with 12 tiles (22,840 in
-the first synthesis's record) and routes at 34,554. We counted the cells that
+The top's limits give it a planned size of 38,000 cells, twice the
+specification's estimate of 19,000, and the tile 52,000. Sign-off's ``size`` check holds the
+synthesized netlist, buffers and ties aside, to 1.5 times the planned cells,
+which is 57,000 for the top and 78,000 for the tile. No limit bounds the
+routed count. Release 2.0's top is estimated at about 24,300 cells at
+synthesis and its tile at about 21,900, well inside both. Release 1.0's top
+synthesizes at 22,913 cells with 12 tiles (22,840 in the first synthesis's
+record) and routes at 34,554. We counted the cells that
 the flow added on the release 1.0 build, by what each serves (run record
 *Release 1.0 top, cells after synthesis*, ``scripts/added_cells.sh``):
 
@@ -681,34 +686,39 @@ Of the hold buffers, 640 are on the input port registers and 700 on the delay
 line, neither of which grows with N, and the rest grow with the band's
 registers. The crossings to rows 0 and 1 add up to 1,200 hold buffers (see
 `Distribution and return`_). The top then comes to 24,300 + 15,170 + 1,200 -
-1,480, about 39,200 cells, over its limit.
+1,480, about 39,200 cells routed.
 
-Three changes bring it down, each with its own check at placement or global
-route:
+Three changes take out cells that the timing does not need. No limit asks
+for them, so each is judged on what it does to the timing:
 
 * The input port registers take 640 hold buffers, because their gates' clock
   arrives later than the mean that the ``in_*`` budgets count from. Their
   gates get a branch of their own, balanced to the band's mean as the tile's
-  port branch is. Target: 500 fewer.
+  port branch is. It is judged by the hold buffers that it saves on those
+  registers (target 500 fewer) and by their hold slack at FF.
 * The delay line is a shift with no logic between stages, so skew between two
   neighbouring stages' gated clocks becomes a hold repair (700 buffers). The
   band's tree is built with each stage's gates on leaves ordered along the
-  line. Target: 400 fewer.
+  line. It is judged by the hold buffers saved on the line (target 400
+  fewer) and by the line's hold slack at FF.
 * Release 1.0 cuts every long net into runs of 70 um after placement,
   because extraction put the coupling of a long straight wire at its far end
   and doubled the delay of 160 um runs against the global route's estimate.
   That cut added 3,310 of the 9,590 repeaters (the placement database holds
   the rest). On the nets that global route puts on M6 and M7, whose tracks
-  are wider, release 2.0 cuts at 100 um, once a 100 um run on those layers is
-  shown to stay within 20 ps of its estimate after extraction. Scaled to 16
-  tiles, target: 1,200 fewer.
+  are wider, release 2.0 cuts at 100 um, but only where extraction shows a
+  100 um run on those layers within 20 ps of its estimate. Elsewhere the cut
+  stays at 70 um. Scaled to 16 tiles, target: 1,200 fewer.
 
-That gives about 37,100 cells, 2.4% under the limit, which is too little to
-leave to chance. ``scripts/added_cells.sh`` runs on the placement and
-global-route databases of each pass, and a pass whose global route holds more
-than 37,500 cells is not routed. If the three changes fall short at the first global
-route, the pass stops there, and the census shows which group to take up
-next.
+With all three the top comes to about 37,100 cells routed, and the block to
+about 390,700 (see `Cell count`_). Without them the block would hold about
+392,800 cells, still 9.7% under 435,000. ``scripts/added_cells.sh`` runs on the
+placement and global-route databases of each pass, and its census shows
+what each change saved and which group to take up next. A pass is routed
+whatever its count. An earlier version of this plan stopped a pass whose
+global route held more than 37,500 cells, reading the 38,000 as a bound on
+the routed top, which it is not (*juliet-cpe design review*, section Review
+of the release 2.0 plan, T9).
 
 How the new lane is proved equal
 ================================
@@ -773,11 +783,11 @@ What release 2.0 implements
   sign-off configuration and constraints.
 * The floorplan, clock, power grid and pin scripts for the outline above, the
   west strip, the port branch's balance and ECO, the input registers' clock
-  branch, the delay line's leaf order, the 100 um cut on M6 and M7, and the
-  new bump grid.
+  branch, the delay line's leaf order, the 100 um cut on M6 and M7 where
+  extraction allows it, and the new bump grid.
 * The lane equivalence check, and the cell census at placement and global
   route.
-* The specification, the interface's examples for 12 tiles, and the README.
+* The specification, the interface's examples for 16 tiles, and the README.
 
 Locked for release 2.0: ``tb/juliet_cpe_tb.sv``, ``tb/juliet_cpe_gate_tb.sv``,
 ``model/juliet_cpe_model.py`` and ``tests/cases/gen_vectors.py``, with the
