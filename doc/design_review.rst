@@ -419,7 +419,7 @@ layout is not, so every check below is still to run.
        and its core came out wider than high.
      - moderate
      - The estimate is now the committed draft's (2,768.0 um2), which gives
-       73.06 um rounded up to 73.44 um with a core of 71.28 x 70.47 um. The
+       73.06 um rounded up to 73.44 um with a core of 71.28 x 70.52 um. The
        outline follows the synthesized area, and above 2,947 um2 the tile
        takes 75.60 um, for which the plan gives the die and the distances.
      - the tile's floorplan check in CI

@@ -331,9 +331,9 @@ outline follows from the draft's cell area, as in the specification:
    70.90 + 2 x 1.08          =  73.06 um,  taken as 34 x 2.16 = 73.44 um
    core height 71.28 um, core width 5,026.2 / 71.28 = 70.51 um
 
-The core is 71.28 um high and 70.47 um wide (1,305 sites), which leaves 1.48
-um to the die's west and east edges, more than the 1.08 um to the south and
-north. The outline follows the synthesized area, so a
+The core is 71.28 um high and 70.52 um wide (1,306 sites, the nearest whole
+number, as the floorplan rounds it), which leaves 1.46 um to the die's west
+and east edges, more than the 1.08 um to the south and north. The outline follows the synthesized area, so a
 tile whose cells with scan exceed 2,947 um2 (1.1% above the draft) takes 35 x
 2.16 = 75.60 um. The array then grows by 8.64 um each way, to a die of 354.24
 x 384.48 um (aspect 1.085, 136,200 um2), the farthest distribution grows to
@@ -405,11 +405,11 @@ Distribution and return
 
 The input registers sit at (86.40, 21.60 um), by the ``in_*`` pins half way up
 the band. The farthest port pin is the east end of tile 15's pins, in row 3
-of the east column, at (335.81, 295.92 um).
+of the east column, at (335.82, 295.92 um).
 
 ::
 
-   east   335.81 - 86.40   =  249.4 um
+   east   335.82 - 86.40   =  249.4 um
    north  295.92 - 21.60   =  274.3 um
    total                      523.7 um
 
@@ -491,10 +491,10 @@ quarter node to a column node      42.1        quarter node
 column node to a leaf and its pin  about 6     column node, leaf
 ================================== =========== ==========
 
-The tiles' clock pins keep their place in the pin order, 29.43 um from the
-tile's west corner, so they face C01 and C23 at x = 42.39, 126.63, 210.87 and
-295.11 um. A channel's node sits at their midpoint (168.75 um) and the
-quarter nodes at 84.51 and 252.99 um. Each column node drives one leaf for the
+The tiles' clock pins keep their place in the pin order, 29.44 um from the
+tile's west corner, so they face C01 and C23 at x = 42.40, 126.64, 210.88 and
+295.12 um. A channel's node sits at their midpoint (168.76 um) and the
+quarter nodes at 84.52 and 253.00 um. Each column node drives one leaf for the
 row below its channel and one for the row above, so all 16 pins hang on
 leaves of their own and see the same tree. The band's tree hangs from a feed
 buffer beside C01's node, as in release 1.0, through a run of about 97 um
