@@ -12,16 +12,20 @@ at 1.125 GHz in ASAP7 and must close at SS, 0.63 V, 100 C.
 The design has two levels. The test-phase tile ``cpe_tile`` is hardened once
 and placed N times. The top ``juliet_cpe`` holds the sample path, the phase
 decision, the derotator and the registers. There are no macros. N is the
-parameter ``NUM_TILES``, which can be 12 to 16 and is 12 in this design (see
+parameter ``NUM_TILES``, which can be 12 to 16 and is 16 in this design (see
 `Tile count`_). The rules below hold for any N in that range. Throughput is one
 group every cycle whatever N is, and the latency is fixed at 20 cycles.
 
 The ports, the register map and the cycle-exact behavior of resets and
 transfers are specified in *juliet-cpe interface*.
 
-The RTL is frozen at commit 2deeff5, the RTL that the first full pass of both
-levels was built from. A later change to rtl/ needs a reason from a report, a
-review or a failing test, named in its commit.
+This is release 2.0, whose RTL is that of commit 1bb5e34. It computes each
+lane's metric in shell form and has 16 tiles in a four-by-four array.
+Release 1.0, with 12 tiles, was built from the RTL of commit 2deeff5 and
+signed off at commit 52f3687. Release 2.0's layout is being built, so its cell
+counts and floorplan are planned, from *Release 2.0 plan* and the lane draft
+that it was estimated from. A later change to rtl/ needs a reason from a
+report, a review or a failing test, named in its commit.
 
 .. list-table::
    :header-rows: 1
@@ -30,22 +34,19 @@ review or a failing test, named in its commit.
    * - Unit
      - Level
      - Function
-     - Cells (synthesis)
+     - Cells (synthesis, planned)
    * - cpe_tile
      - tile
-     - port registers, rotation, scoring, minimum and window for one test phase
-     - 35,899 each
+     - port registers, rotation, symbol metric and window for one test phase
+     - about 21,900 each
    * - rotator
      - tile
      - four products and two rounded sums per (I, Q) pair
      -
-   * - candidate scorer
+   * - metric unit
      - tile
-     - level pairs, squared distances, 16 scores with shell penalties
-     -
-   * - min16
-     - tile
-     - lowest of 16 scores
+     - inner squares, sorted outer magnitudes, shell terms and their lowest,
+       giving the lowest of the 16 scores
      -
    * - window
      - tile
@@ -80,7 +81,7 @@ review or a failing test, named in its commit.
    * - top total
      - top
      -
-     - 22,840
+     - about 24,300
 
 Data
 ====
@@ -249,15 +250,9 @@ score is the sum of the four squared distances plus the penalty of its shell,
 an unsigned 8-bit value. The largest score is 4 x 57^2 + 255 = 13,251, so 14
 bits hold it exactly.
 
-The tile builds the scores in two stages. Stage 5 holds eight pair sums of
-squared distances, one for each combination of an XI level with an XQ level
-and of a YI level with a YQ level, each with its count of outer levels. Stage 6
-adds one X pair sum, one Y pair sum and the penalty of the candidate's shell
-into each of the 16 scores.
-
 The symbol metric is the lowest of the 16 scores. Only the value travels on.
 Ties among candidates would go to the lower index, but because no index is
-kept the rule has no visible effect, and min16 contains no index logic.
+kept the rule has no visible effect.
 
 The default penalties are listed below. ``cfg_penalty[8s +: 8]`` carries the
 penalty of shell s.
@@ -267,6 +262,46 @@ Shell    0   1   2   3   4
 ======= === === === === ===
 Penalty  0  16  32  48  64
 ======= === === === === ===
+
+Shell form
+----------
+
+The tile never forms the 16 scores. It finds their lowest from each
+component's magnitude m = \|r\|, 0 to 64. The nearer inner level is +7 or -7
+on the side of r, at the squared distance I = (m - 7)^2. When m > 7 the
+component's pair also holds an outer level, and taking it adds (m - 21)^2 -
+(m - 7)^2 = 392 - 28 m and one to the shell. When m <= 7 both levels are
+inner, and the farther never gives a lower score. The best candidate of shell
+s therefore takes the outer level of the s components of largest m above 7.
+We set u = m when m > 7 and u = 0 otherwise, sort the four u from the largest
+down, and let U_s be the sum of the s largest (U_0 = 0). Then
+
+::
+
+   metric = (I_0 + I_1 + I_2 + I_3) + min over s = 0..4 of ( P[s] + 392 s - 28 U_s )
+
+where P[s] is the penalty of shell s. This equals the lowest of the 16 scores
+for every input and every penalty table. The argument, with cases worked both
+ways, is in *Release 2.0 plan*, section The lane in shell form (Why it equals
+the 16-candidate minimum). The zero for m <= 7 is what makes it hold. A shell
+that needs more components above 7 than there are still gets a term, and
+with u = 0 for each missing component that term is at least 137 above the
+term of a shell that exists, so it never gives the minimum. With u = m it
+could. For r = (7, 0, 0, 0) and the penalties 255, 0, 0, 0, 0 the metric is
+402 (shell 0, 147 + 255), and u = m would give 343.
+
+The widths are exact. m takes 7 bits and I 12. The sum of the four I is at
+most 12,996 (14 bits), U_s at most 256 (9 bits), and a term lies between
+-5,600 and 1,823, 14 bits in two's complement. The metric equals a
+candidate's score, so it lies in [0, 13,251], and the last addition is taken
+modulo 2^14. Nothing saturates.
+
+The metric unit (``cpe_metric``) takes four stages. Stage 5 forms the
+magnitudes, the inner squares and the u, and sorts the u with five
+compare-exchanges of 7 bits beside the squares. Stage 6 adds the four squares
+and forms the five terms from the prefix sums of the sorted u and the
+penalties. Stage 7 takes the lowest term, and stage 8 adds the sum of the
+squares. The unit keeps no candidate index.
 
 Window
 ======
@@ -335,7 +370,9 @@ Argmin
 ------
 
 Among the eligible tiles the top picks the lowest W(t), with ties going to the
-lower index. It passes on the winner k and a flag that some tile was eligible.
+lower index. It takes the lowest of each four tiles and then of the groups of
+four, all four groups full with 16 tiles. It passes on the winner k and a flag
+that some tile was eligible.
 
 A decision group is a valid group whose configuration has the estimator
 enabled and that has at least one eligible tile. Only decision groups change
@@ -346,7 +383,7 @@ Quadrant unwrap
 ---------------
 
 The unwrap keeps a phase index p from 0 to 4N-1, counted in steps of 90/N
-degrees (0 to 47 in steps of 7.5 degrees for 12 tiles), and a flag
+degrees (0 to 63 in steps of 5.625 degrees for 16 tiles), and a flag
 ``tie_held``. A core reset sets p = 0 and ``tie_held`` = 1.
 For a decision group with winner k we let d = (k - p mod N) mod N, the number
 of steps forward from the tile of p to tile k. The new state is then:
@@ -383,10 +420,11 @@ A non-decision group changes neither p nor ``tie_held``, so decision groups
 count as consecutive across idle cycles and across groups in which the
 estimator was disabled or every tile masked.
 
-The index is quadrant x N + tile, so with 12 tiles p = 47 is quadrant 3 and
-tile 11. Only for N = 16 is it the bit field {quadrant, tile}. ``out_phase``
-carries the p after the group's own decision, which is the p used to derotate
-that group.
+The index is quadrant x N + tile. With 16 tiles it is the bit field
+{quadrant, tile}, so p mod 16 and p div 16 are its low four and high two bits,
+p = 63 is quadrant 3 and tile 15, and a tie is a jump of exactly 8 steps. For
+other N it is not a bit field. ``out_phase`` carries the p after the group's
+own decision, which is the p used to derotate that group.
 
 Derotation
 ==========
@@ -456,16 +494,15 @@ A group sampled at core edge c is in stage n after edge c + n - 1.
      - tile
      - stage valid and mask history
    * - 5
-     - level choice and squared distances, held as eight pair sums with their
-       shell counts
+     - inner squares and sorted outer magnitudes of each symbol
      - tile
      - stage valid and mask history
    * - 6
-     - sixteen candidate scores for each symbol
+     - sum of the inner squares and the five shell terms
      - tile
      - stage valid and mask history
    * - 7, 8
-     - minimum of each four scores, then of all 16
+     - lowest shell term, then the symbol metric
      - tile
      - stage valid and mask history
    * - 9
@@ -507,14 +544,16 @@ A group whose ``in_valid`` is sampled high at edge c leaves with
 ``out_phase``. The requirement allows 21 cycles. At full load the block
 delivers 4 symbols per cycle. ``out_data`` and ``out_phase`` hold their last
 values while ``out_valid`` is low. Every stage must close at SS, and SLVT cells
-may make up at most 28% of the cells. The first synthesis maps 27.4% of the
-tile's cells and 23.4% of the top's to SLVT.
+may make up at most 28% of the cells. Release 1.0's first synthesis mapped
+27.4% of the tile's cells and 23.4% of the top's to SLVT, and the lane draft
+maps 19.6% of its tile's (run record *Release 2.0 lane draft*).
 
 Each symbol lane of the tile has its own copy of the ``cfg_*`` port registers
 and of the valid chain that enables its gates, so each ``cfg_*`` input and
 ``in_valid`` drives four port flops. The copies keep the fan-out of each
 register to one lane, and synthesis is told to keep them apart. The table gives
-the flops and clock gates of one tile by stage, from the first synthesis.
+the flops and clock gates of one tile by stage, as the lane draft synthesizes
+them (*Release 2.0 plan*, section Lane pipeline and clock gates).
 
 .. list-table::
    :header-rows: 1
@@ -538,17 +577,18 @@ the flops and clock gates of one tile by stage, from the first synthesis.
      - 128
      - 8
    * - 5
-     - pair sums and shell counts
-     - 480
-     - 16
+     - inner squares (12 bits) and sorted u (7 bits), four of each a lane
+     - 304
+     - 12
    * - 6
-     - candidate scores, 14 bits each
-     - 896
-     - 32
+     - sum of the inner squares (14 bits), shell 0's term (8 bits) and the
+       terms of shells 1 to 4 (14 bits)
+     - 312
+     - 12
    * - 7
-     - minimum of each four scores
-     - 224
-     - 8
+     - lowest term and sum of the inner squares, 14 bits each
+     - 112
+     - 4
    * - 8
      - symbol metrics
      - 56
@@ -567,15 +607,17 @@ the flops and clock gates of one tile by stage, from the first synthesis.
      - 1
    * - all
      - valid chains and mask history (not gated)
-     - 60
+     - 44
      - 0
    * - total
      -
-     - 2,907
-     - 97
+     - 2,019
+     - 69
 
-Stage 5 holds 480 flops where the RTL has 512, because synthesis merges low
-bits that several pair sums share.
+A lane's metric unit holds 196 flops under 8 gates: ICGx4, ICGx4 and ICGx5 in
+stage 5, ICGx4, ICGx5 and ICGx5 in stage 6, ICGx5 in stage 7 and ICGx3 in
+stage 8. Release 1.0's lane held 414 flops under 15 gates in the same stages,
+and its tile 2,907 flops under 97 gates.
 
 The sample delay line in the top is 17 stages of 96 bits after the input
 register, exactly as deep as the decision path, so that a sample meets its
@@ -608,7 +650,7 @@ of edges after L.
      - tile port registers
      - 0
    * - penalty table (``cfg_penalty``)
-     - tile score stage
+     - tile's shell-term stage
      - 3
    * - mask of the group's own cycle
      - argmin
@@ -741,10 +783,14 @@ ungated port and return registers, the valid pipeline and leakage. With valid
 low the gated logic is quiet and the power is x. At half load the gated part
 runs half the time, so the power is about x + (1 - x) / 2 = 0.5 + x / 2. The
 idle target thus binds first and leaves about 15% of full load for what never
-stops, and any x within it gives at most 57.5% at half load. Our estimate of x
-is 6 to 10%. The ungated port and return registers are 4,044 of the 38,452
-flops (12 tiles of 2,907 and the top's 3,568) and toggle only their clock pins
-when idle, because the data they sample holds.
+stops, and any x within it gives at most 57.5% at half load. Release 1.0
+measured 7.5% idle and 55.7% at half load (*juliet-cpe integration notes*,
+section Power). For release 2.0 the plan estimates about 9.8% and 55%
+(*Release 2.0 plan*, section Power), since the tile's gated logic shrinks
+while its ungated part stays. With 16 tiles the ungated port and return
+registers are 5,392 of about 36,200 flops (16 tiles of 2,019 and the top's
+about 3,890) and toggle only their clock pins when idle, because the data they
+sample holds.
 
 Both ratios are judged at TT (0.7 V, 25 C), the corner at which the sign-off
 run reports the workload's power, so that every power figure handed off comes
@@ -776,36 +822,45 @@ a top pin, so none passes between trees.
    * - 2k, 2k+1
      - the two chains of tile k
      - core_clk
-     - 1,453 and 1,454 (2,907 in a tile)
+     - 1,009 and 1,010 (2,019 in a tile)
    * - 2N, 2N+1
      - the top's core chains, west and east halves
      - core_clk
-     - 1,543 and 1,544
+     - about 1,650 each
    * - 2N+2
      - the top's fabric chain
      - fab_clk
-     - 481
+     - about 590
 
-With 12 tiles the block has 27 chains, and the top's are bits 24 to 26. The
-lengths are those that the flow stitched for 12 tiles. The top's core chains
-are the longest and leave a margin of about 23% under the 2,000 limit.
+With 16 tiles the block has 35 chains. The tiles' chains are bits 0 to 31,
+the top's core chains bits 32 and 33, and its fabric chain bit 34. The lengths
+are planned from the lane draft's flops and the top's estimate (*Release 2.0
+plan*, section Scan), and the flow stitches the chains by length. The top's
+core chains are the longest and leave about 17% under the 2,000 limit.
+Release 1.0's flow stitched 1,453 and 1,454 flops a tile, 1,543 and 1,544 in
+the top's core chains and 481 in its fabric chain.
 
 Floorplan
 =========
+
+Release 2.0's layout is being built, so the outline below is planned. It
+follows *Release 2.0 plan*, section Floorplan, and the figures will be read
+off the first floorplan.
 
 Tile
 ----
 
 The tile is square at 58% starting utilization and routes on M1 to M5, with
 every signal pin on its south edge. Its outline is set from the synthesized
-cell area, 4,489.9 um2. The flow swaps each of the 2,907 flops (all DFFHQNx1,
-1.08 x 0.27 um) for its SDFHx1 scan twin (1.35 x 0.27 um), which adds 0.0729
-um2 a flop.
+cell area. The flow swaps each flop (all DFFHQNx1, 1.08 x 0.27 um) for its
+SDFHx1 scan twin (1.35 x 0.27 um), which adds 0.0729 um2 a flop. The lane
+draft synthesizes at 2,768.0 um2 with 2,019 flops (run record *Release 2.0
+lane draft*).
 
 ::
 
-   4,489.9 + 2,907 x 0.0729  =  4,701.8 um2  of cells with scan
-   4,701.8 / 0.58            =  8,106.6 um2  of core, 90.04 um square
+   2,768.0 + 2,019 x 0.0729  =  2,915.2 um2  of cells with scan
+   2,915.2 / 0.58            =  5,026.2 um2  of core, 70.90 um square
 
 The die adds 1.08 um of rows to the south and north of the core and is rounded
 up to a multiple of 2.16 um, which holds whole pairs of rows and whole M3 to M5
@@ -814,160 +869,194 @@ grid. The core keeps the full height and is narrowed from the sides to 58%.
 
 ::
 
-   die          90.04 + 2 x 1.08  =  92.20 um,  taken as 43 x 2.16 = 92.88 um
-   core height  92.88 - 2 x 1.08  =  90.72 um
-   core width   8,106.6 / 90.72   =  89.37 um  (whole 0.054 um sites)
+   die          70.90 + 2 x 1.08  =  73.06 um,  taken as 34 x 2.16 = 73.44 um
+   core height  73.44 - 2 x 1.08  =  71.28 um
+   core width   5,026.2 / 71.28   =  70.51 um,  taken as 1,306 sites = 70.52 um
 
-The plan's estimate of 26,000 cells gave a tile of 71.28 um, and the tile grew
-with its cell count (see `Tile count`_).
+The outline follows the area of the RTL as synthesized, so a tile whose cells
+with scan exceed 2,947 um2 (1.1% above the draft) takes 35 x 2.16 = 75.60 um,
+and the array grows by 8.64 um each way. Release 1.0's tile, 4,489.9 um2 and
+2,907 flops, was 92.88 um.
 
 The 175 signal pins sit on M5 tracks along the south edge, eight tracks (0.384
-um) apart and centered, from 13.07 to 79.88 um. From west to east they carry
-lanes 0 and 1 of the samples, the coefficients, the valid, mask bit, reset and
-scan ports with the clock near the middle, the window sum, the penalties, and
-lanes 2 and 3 of the samples. Each lane's logic then sits above its own pins.
+um) apart and centered, from 3.32 to 70.14 um, which leaves 3.3 um to each
+corner. If they do not fit beside the rows' end caps, the pitch goes to seven
+tracks. From west to east they carry lanes 0 and 1 of the samples, the
+coefficients, the valid, mask bit, reset and scan ports with the clock near
+the middle, the window sum, the penalties, and lanes 2 and 3 of the samples.
+Each lane's logic then sits above its own pins.
 
 The tile's clock tree has a branch of its own for the port registers behind
 every input and the ``out_wsum`` registers, 333 registers in all. They lie
-along the pin edge and in two groups about 30 and 60 um in. The branch is a
-binary tree that halves its registers at the median of the longer side until a
-leaf drives at most 20, with each buffer at the centroid of the registers below
-it. The ``out_wsum`` registers' clock gate clocks nothing else and hangs in the
-tree where its registers come nearest the leaves. Each leaf's drive is then
-chosen so that its registers' mean comes nearest the gate's, and a chain of
-delay buffers from a root beside the clock pin brings the branch's mean to
-within 20 ps early or 14 ps late of the mean over the tile's other registers,
-which the port budgets count from. The clock tree stage stops if the branch
-ends outside that or spreads more than 10 ps at SS. The rest of the tree keeps
-the stock builder's balance. The tile's Liberty views take each pin's
-insertion delay from this branch, and the top balances its crossing registers
-against it. Before the branch, those registers hung on the stock tree and
-spread 35 ps (186.3 to 221.3 ps at SS), most of the 40 ps that a crossing may
-have.
+along the pin edge and in two groups about 24 and 48 um in. ``in_valid``'s
+four registers, one for each lane, sit by the pin edge with the others, and
+their fan-out runs into the lanes on data wires. The branch is a binary tree
+that halves its registers at the median of the longer side until a leaf drives
+at most 20, with each buffer at the centroid of the registers below it. The
+``out_wsum`` registers' clock gate clocks nothing else and hangs in the tree
+where its registers come nearest the leaves. Each leaf's drive is then chosen
+so that its registers' mean comes nearest the gate's, and a chain of delay
+buffers from a root beside the clock pin brings the branch's mean to within
+20 ps early or 14 ps late of the mean over the tile's other registers, which
+the port budgets count from. The clock tree stage stops if the branch ends
+outside that or spreads more than 10 ps at SS. The rest of the tree keeps the
+stock builder's balance.
+
+The branch is balanced again after global route on the route's parasitics,
+by the drive and Vt of its leaves only, and once more on the routed tile's
+extracted parasitics at SS, by Vt only, so that no cell moves. There it must
+spread no more than 10 ps. Release 1.0 balanced it on the placement estimate
+alone, and it spread 19.4 ps on the routed tile. The tile's Liberty views
+take each pin's insertion delay from this branch, and the top balances its
+crossing registers against it.
 
 Array and band
 --------------
 
-The top places the N tiles as an array of four columns, three rows for 12
-tiles, above a band along the south edge that holds the top's logic. Channels
-between tiles are plain and 10.8 um wide, the largest multiple of 2.16 um
-within the 12 um that the requirement allows, so that every tile sits on the
-same grid. They carry repeaters, the clock distribution, hold buffers and pin
-access. The array of 12 tiles is
+The top places the N tiles as an array of four columns, four rows for 16
+tiles, above a band along the south edge that holds the top's logic.
+Channels between tiles are plain and 10.8 um wide, the largest multiple of
+2.16 um within the 12 um that the requirement allows, so that every tile sits
+on the same grid. They carry repeaters, the clock distribution, hold buffers
+and pin access. The array of 16 tiles is
 
 ::
 
-   width   4 x 92.88 + 3 x 10.8  =  403.92 um
-   height  3 x 92.88 + 2 x 10.8  =  300.24 um
+   width   4 x 73.44 + 3 x 10.8  =  326.16 um
+   height  4 x 73.44 + 3 x 10.8  =  326.16 um
 
-Every tile's pins face a channel between rows, never the die's edge. Row 0 is
-mirrored (MX), so its pins face north, and rows 1 and 2 keep their pins on
-their south edges. Rows 0 and 1 then face each other across the lower channel
-(C01), and row 2 faces the upper channel (C12), whose south side has no pins.
-The sample bus and the coefficients rise from the band over the array on M6
-and M7 and drop into the two channels. Each row fills from the die's center
+Every tile's pins face a channel between rows, never the die's edge. Rows 0
+and 2 are mirrored (MX), so their pins face north, and rows 1 and 3 keep
+their pins on their south edges. Rows 0 and 1 then face each other across
+C01, and rows 2 and 3 across C23. The channel C12 between rows 1 and 2 has
+no pins and carries the core clock's run (see `Clock distribution`_). The
+sample bus and the coefficients rise from the band over the array on M6 and
+M7 and drop into the two pin channels. Each row fills from the array's center
 line outwards. In row r, tiles 4r and 4r + 1 take the two inner columns, and
 tiles 4r + 2 and 4r + 3 the west and east columns.
 
-An earlier floorplan mirrored rows 0 and 2, as the plan does for four rows.
-With three rows that turned row 2's pins to the die's north edge, about 82 um
-farther from the band than C12, and cost a whole channel along that edge. The
-longest distribution and the longest return both ran to that row, and so did
-the worst flat setup path and the worst crossing pair of the fifth pass.
-
-The band holds the top's 22,840 cells, which take 3,195.0 um2 with every flop
-counted as its scan twin. It carries the 96-bit delay line east along its
+The band holds the top's logic but the register block. With 16 tiles the top
+is estimated at 24,300 cells and 3,120 um2 at synthesis, and about 3,890 flops
+made scan bring it to 3,400 um2 (*Release 2.0 plan*, section Floorplan). The
+register block, the fabric clock's logic and the core clock's root sit in a
+strip of 12.96 um along the west edge, beside the AHB pins, which takes the
+register block's 1,959 cells and its coefficient words (about 300 um2 with
+scan) out of the band. The band carries the 96-bit delay line east along its
 length, the sample and configuration buses and their strong drivers where they
-rise from it, and the 192 window-sum bits that return to its middle. We plan
-it at 22% utilization. That takes the 4.32 um that the north edge gives back
-when it no longer needs a channel, so the outline stays as it was.
+rise from it, and the 256 window-sum bits that return to its middle. We plan
+it at 22% utilization over the array's width, because release 1.0's first
+band, planned at 35% (21.6 um), was filled to 66% in its middle by repeaters
+and hold buffers, and the first pass of the top's detailed route left 11,918
+markers there, most of them on M2.
 
 ::
 
-   3,195.0 / 0.22 / 403.92  =  35.95 um,  taken as 17 x 2.16 = 36.72 um
+   (3,400 - 300) / 0.22 / 326.16  =  43.2 um,  taken as 20 x 2.16 = 43.20 um
 
-and the band is at 21.5%. A first band planned at 35% (21.6 um) was filled to
-66% in its middle by the repeaters and hold buffers, and the first pass of the
-top's detailed route left 11,918 markers there, most of them on M2. A margin
-of 6.48 um (3 x 2.16) on the west, east and north sides keeps the tiles off
-the die edge and gives the west-edge pins room to reach the band. The core
-keeps 1.08 um to every die edge. The die is then
+A margin of 6.48 um (3 x 2.16) on the east and north sides keeps the tiles
+off the die edge, and the core keeps 1.08 um to every die edge. The die is
+then
 
 ::
 
-   width   6.48 + 403.92 + 6.48   =  416.88 um
-   height  36.72 + 300.24 + 6.48  =  343.44 um
+   width   12.96 + 326.16 + 6.48   =  345.60 um
+   height  43.20 + 326.16 + 6.48   =  375.84 um
+   aspect  375.84 / 345.60         =  1.088
+   area                               129,890 um2
 
-================ ============ ================ ===============
-Row              Orientation  Tile y (um)      Pins at y (um)
-================ ============ ================ ===============
-0 (tiles 0-3)    MX           36.72 to 129.60  129.60, in C01
-1 (tiles 4-7)    R0           140.40 to 233.28 140.40, in C01
-2 (tiles 8-11)   R0           244.08 to 336.96 244.08, in C12
-================ ============ ================ ===============
+We call the top near-square when its longer side is at most 10% longer than
+its shorter, which the outline meets at 1.088. Without the west strip the band
+would have to hold the register block, and at the same height the aspect
+would be 375.84 / 339.12 = 1.108. Release 1.0's die, with 12 tiles in three
+rows, was 416.88 x 343.44 um (1.21).
 
-C01 runs from 129.60 to 140.40 um and C12 from 233.28 to 244.08 um. The
-columns start at 6.48, 110.16, 213.84 and 317.52 um.
+================ ============ ================= ===================
+Row              Orientation  Tile y (um)       Pins at y (um)
+================ ============ ================= ===================
+0 (tiles 0-3)    MX           43.20 to 116.64   116.64, in C01
+1 (tiles 4-7)    R0           127.44 to 200.88  127.44, in C01
+2 (tiles 8-11)   MX           211.68 to 285.12  285.12, in C23
+3 (tiles 12-15)  R0           295.92 to 369.36  295.92, in C23
+================ ============ ================= ===================
 
-In the band, data flows west to east. The register block and the fabric clock
-sit at the west end next to the AHB pins. The ``in_*`` pins are centered on the
-west half of the south edge, a quarter of the die's width from its west
-edge, and the input registers sit by them. The delay line runs east along the
-band, the argmin sits at the middle, and the derotator and output registers sit
-under the ``out_*`` pins, which are centered on the east half. The equalizer
-sits below the west half of the block and the demapper below the east half.
+C01 runs from 116.64 to 127.44 um, C12 from 200.88 to 211.68 um and C23 from
+285.12 to 295.92 um. The columns start at 12.96, 97.20, 181.44 and 265.68 um.
+
+In the band, data flows west to east. The ``in_*`` pins are centered on the
+west half of the south edge, a quarter of the die's width from its west edge
+(86.40 um), and the input registers sit by them. The delay line runs east
+along the band, the argmin sits at the middle, and the derotator and output
+registers sit under the ``out_*`` pins, which are centered three quarters of
+the width from the west edge (259.20 um). The equalizer sits below the west
+half of the block and the demapper below the east half.
 
 Distribution and return
 -----------------------
 
 The distribution stage is the longest wire in the design, with a fan-out of N
 tiles. We take its length as the Manhattan distance from the input registers,
-at the center of the ``in_*`` pins and half way up the band (104.22, 18.36 um),
-to the far end of the port pins of the farthest tile. That is tile 11, in the
-east column of row 2, whose pins face C12 at 244.08 um and end at 397.40 um.
+at the center of the ``in_*`` pins and half way up the band (86.40, 21.60
+um), to the far end of the port pins of the farthest tile. That is tile 15,
+in the east column of row 3, whose pins face C23 at 295.92 um and end at
+335.82 um.
 
 ::
 
-   east   397.40 - 104.22  =  293.2 um
-   north  244.08 -  18.36  =  225.7 um
-   total                      519   um
+   east   335.82 - 86.40   =  249.4 um
+   north  295.92 - 21.60   =  274.3 um
+   total                      523.7 um
 
-The floorplan with row 2 facing north gave 604 um here. Buffered on M6 and M7
-with strong buffers in the channels, 519 um takes about 235 to 290 ps at SS,
-scaled from the plan's 250 to 310 ps for 557 um. With about 70 ps of
-clock-to-output at the input register that is 305 to 360 ps. The 5% derates
-on the clock and data paths that the two sides don't share, and the detour of
-the route, add about 50 ps, so the tile's input budget leaves the top 420 ps
-(440 ps for ``in_valid``, whose register also loads the band's own valid
-pipeline). The tile's side of the crossing is a pin-to-register path with no
-logic, which keeps most of the remaining 469 ps as slack.
+Buffered on M6 and M7 with strong buffers in the channels, this takes about
+236 to 293 ps at SS, scaled from release 1.0's 519 um. The top's share of the
+tile's input budget must also cover the 5% derates on the clock paths that
+the two sides don't share (see `Clock distribution`_) and on the data path:
+
+::
+
+   clock to output at the input register        70 ps
+   wire, upper estimate                         293 ps
+   5% derate on the unshared clock paths        38 ps
+   5% derate on the data path (363 ps)          18 ps
+   total before the detour                      419 ps
+
+The tile's input budget therefore leaves the top 450 ps (470 ps for
+``in_valid``, whose register also loads the band's own valid pipeline), which
+keeps 31 ps for the route's detour. The tile's side of the crossing is a
+pin-to-register path with no logic, which keeps more than 350 ps of slack
+after the remaining 439 ps less setup and uncertainty.
 
 The window sums return from each tile to the argmin at the middle of the band
-(208.44, 18.36 um). We take the longest return as the Manhattan distance from
-the farthest ``out_wsum`` pin to that point. It belongs to tile 10, in the west
-column of row 2, whose ``out_wsum`` pins lie between 46.81 and 52.57 um.
-
-::
-
-   west   208.44 -  46.81  =  161.6 um
-   north  244.08 -  18.36  =  225.7 um
-   total                      387   um
-
-It takes about 210 ps at SS, scaled from the plan's 230 ps for 420 um (473 um
-before). With the return register's setup of about 30 ps, the derates and the
-detour, up to 300 ps, the tile's output budget leaves the top 330 ps.
+(172.80, 21.60 um). The longest return runs from the ``out_wsum`` pins of a
+corner tile of row 3, about 404 um by the pin order, and we plan it at 410
+um, about 220 ps at SS. With the return register's setup of about 30 ps, the
+derates and the detour this stays within the 330 ps that the tile's output
+budget leaves the top.
 
 Clock skew
 ----------
 
 The requirement allows 100 ps of skew across the hierarchy, because the sample
 and window-sum buses cross every tile boundary. The crossings to the nearest
-tile row are short, though, about 70 ps at FF. With the hold uncertainty and
-about 20 ps of hold time at the port register, 100 ps of skew would fail hold
-by about 58 ps on some 1,200 port bits. We therefore hold the skew between the
-top's crossing registers and the tiles' port registers to 40 ps. The shortest
-crossing then keeps 30 ps after the skew. The tile's inputs count on 60 ps,
-though, which flat timing of the routed sixth pass gave at FF: the earliest
+tile row are short, though. Row 0's pins face C01 94 um above the band's
+middle, and the shortest distribution runs about 97 um, about 61 ps at FF.
+Spending 100 ps of skew there would fail hold on some 1,200 port bits, so we
+hold the skew between the top's crossing registers and the tiles' port
+registers to 40 ps. With the derates on the clock paths that the two sides
+don't share, about 16 ps at FF, the shortest crossing still falls short:
+
+::
+
+   shortest crossing at FF                       61 ps
+   crossing skew                                -40 ps
+   hold uncertainty                              -8 ps
+   hold time at the port register               -20 ps
+   derates on the unshared clock paths          -16 ps
+   left                                         -23 ps
+
+The top's hold repair therefore adds delay on the crossings to rows 0 and 1,
+and the top's cell estimate counts one hold buffer on each of their port
+bits, up to 1,200. The tile's inputs count on 60 ps of hold outside, which
+flat timing of release 1.0's routed sixth pass gave at FF: the earliest
 distributed bit reached its tile 66.1 ps after that tile's mean clock arrival
 (``cfg_penalty``), and ``in_data`` 98.9 ps after it. With 30 ps the tile put a
 hold buffer behind each of its 96 ``in_data`` pins, on the distribution's
@@ -981,54 +1070,60 @@ at SS with 5% derates, as flat timing reads it.
 ============================================= ==========
 Part                                          Budget
 ============================================= ==========
-tiles' clock pins, across the twelve          5 ps
+tiles' clock pins, across the 16              5 ps
 tile's port and window-sum registers          10 ps
 top's crossing registers, within their window 15 ps
-derates on the paths that the two don't share 10 ps
+spread that the derates add                   10 ps
 ============================================= ==========
+
+The last share is 5% of the difference between the two sides' unshared
+delays. The derates themselves act in every setup and hold check of a
+crossing, and are counted in the tile's input budget and in the hold
+arithmetic above.
 
 Clock distribution
 ------------------
 
-The tiles' clock pins sit on the tile's pin edge, 39.18 um from its west
-corner, so they face C01 and C12 at x = 45.66, 149.34, 253.02 and 356.70 um.
-The top's clock to them is an H-tree that we place ourselves, so that every
-pin sees the same buffers and the same lengths of wire and the tree needs no
-delay chains. A root buffer beside the ``core_clk`` pin drives a run east
-along the band to the die's center line, and the trunk rises from there up the
-channel between columns 1 and 2 to a split node in that channel, half way
-between C01 and C12 (186.84 um). The split node drives a branch to each pin
-channel. Along each channel a node at x = 201.18 um, the midpoint of the pins,
-feeds two quarter nodes at 97.50 and 304.86 um, and these feed a column node
-under each column's pins. In C01 a column node drives one leaf buffer for the
-row 0 pin and one for the row 1 pin, and in C12 one for the row 2 pin, so every
-pin hangs on a leaf of its own. Every buffer is a BUFx12 in LVT, as in the
-tiles' own trees, and the wires run on M6 and M7.
+The ``core_clk`` pin sits on the west edge at the center line of C12 (y =
+206.28 um). A root buffer in the west strip beside it drives a run east along
+C12, which has no pins, to the split node where C12 crosses the channel
+between columns 1 and 2 (176.04, 206.28 um). From the split node the clock to
+the tiles is an H-tree that we place ourselves, one for each pin channel, so
+that every pin sees the same buffers and the same lengths of wire and the
+tree needs no delay chains.
 
-================================ ========== ============
-Segment                          Wire (um)  Repeaters
-================================ ========== ============
-root to the band's center        about 200  1
-band's center to the split node  about 170  1
-split node to a channel's node   59         none
-channel's node to a quarter node 103.7      none
-quarter node to a column node    51.8       none
-column node to a leaf and its pin about 6   none
-================================ ========== ============
+The tiles' clock pins sit on the tile's pin edge, 29.44 um from its west
+corner, so they face C01 and C23 at x = 42.40, 126.64, 210.88 and 295.12 um.
+The split node drives a node in each pin channel at the midpoint of the pins
+(168.76 um). Each channel's node feeds two quarter nodes at 84.52 and 253.00
+um, and these feed a column node under each column's pins. A column node
+drives one leaf buffer for the row below its channel and one for the row
+above, so every pin hangs on a leaf of its own. Every buffer is a BUFx12 in
+LVT, as in the tiles' own trees, and the wires run on M6 and M7.
 
-From the split node to each of the twelve pins the tree is the same by
-construction, about 221 um of wire and four buffers. The band's own tree, for
-every core_clk register and clock gate of the top, hangs from a root buffer
-above the middle of the band, under the channel between columns 1 and 2,
-where the stock tree builder grows the band's tree. A feed buffer beside C01's
-node drives a run down that channel to the band's root. The root, the run
-along the band, the trunk, the split node and C01's node are thus shared by
-every crossing, and reconvergence pessimism removal gives their derates back.
-What the two sides don't share is the branch from C01's node to a tile's pin
+==================================== ========== ====================
+Segment                              Wire (um)  Driven by
+==================================== ========== ====================
+pin to the split node, along C12     176        root, one repeater
+split node to C01's or C23's node    91.5       split node
+channel's node to a quarter node     84.2       channel's node
+quarter node to a column node        42.1       quarter node
+column node to a leaf and its pin    about 6    column node, leaf
+==================================== ========== ====================
+
+The band's own tree, for every core_clk register and clock gate of the top,
+hangs from a root buffer above the middle of the band, under the channel
+between columns 1 and 2, where the stock tree builder grows the band's tree.
+A feed buffer beside C01's node drives a run of about 97 um down that channel
+to the band's root. The root, the run along C12 and the split node are thus
+shared by every crossing, and C01's node by the crossings to rows 0 and 1,
+and reconvergence pessimism removal gives their derates back. What the two
+sides don't share is the branch from the last shared node to a tile's pin
 plus the tile's port branch, against the run down to the band and the band's
 tree. These are of a like kind, LVT buffers and mostly wire, so they scale
-alike from SS to FF. A first version fed the band from the split node, which
-left the branch from the split node to C01's node unshared as well.
+alike from SS to FF. By the plan's estimate their derates take about 31 ps
+from a crossing's setup slack for rows 0 and 1 and 38 ps for rows 2 and 3 at
+SS, and about half at FF (*Release 2.0 plan*, section Clock).
 
 The band and the tiles are balanced at one point. Delay buffers go between the
 feed and the band's root when the band is early, or after both channel nodes,
@@ -1041,8 +1136,8 @@ it talks to, and the clock nets are held against repair.
 ====================================== ================== ===============
 Branch                                 Insertion at SS    Skew budget
 ====================================== ================== ===============
-root to C01's node (shared)            see the records    none
-C01's node to a tile's clock pin       see the records    5 ps
+root to the split node (shared)        see the records    none
+split node to a tile's clock pin       see the records    5 ps
 tile's port branch                     see `Tile`_        10 ps
 C01's node to the band's registers     matched to above   15 ps
 ====================================== ================== ===============
@@ -1076,16 +1171,21 @@ The chip feeds the block from its bump field. Each rail has a bump every 50 um
 in both directions, and the two rails are offset from each other by 25 um. Each
 bump is a 16 um pad on the M9 straps, so the M9 straps alternate between the
 rails at a pitch of 25 um and every bump column lands on a strap of its own
-rail. A VDD bump sits on the die's center, so over the die of 416.88 x 343.44
-um VDD gets nine bump columns by seven rows (63 bumps) and VSS eight by six
-(48). No cell is more than 25 um across from a VDD bump column, or about 33 um
-from a VSS one.
+rail. The first VDD bump sits 11 um from the die's west edge and 9 um from its
+south edge, so over the die of 345.60 x 375.84 um VDD gets seven bump columns
+by eight rows (56 bumps) and VSS seven by seven (49), each pad inside the die.
+No cell is more than 34.6 um across from a VDD bump column, or 36 um from a
+VSS one. A VDD bump on the die's center, as in release 1.0, would give VDD only
+seven by seven.
 
 The static IR-drop limit of 3% per rail is split between the levels, because
 their drops add. The top takes 2.25% and the tile 0.75%. The top carries the
 whole block's current from the bumps through M9 down to M6 and M7 and the
-tiles' M5 pins, while the tile only spreads its own current over 93 um on M5
-and the followpin rails, so the top gets the larger share.
+tiles' M5 pins, while the tile only spreads its own current over 73 um on M5
+and the followpin rails, so the top gets the larger share. The east and west
+edges lie farther from a bump column than in release 1.0, so the power grid
+stage runs a static IR analysis on the first floorplan, and the straps are
+widened if the top's drop reads above 2.0%.
 
 Rows stop 1.08 um from each tile, and the core grid keeps 0.81 um from it, a
 quarter row less. The M5 straps of a channel therefore cross the rail that
@@ -1097,26 +1197,50 @@ Tile count
 ==========
 
 ``NUM_TILES`` is the sizing parameter, allowed from 12 to 16. It is chosen to
-bring the placed total nearest 435,000 cells, which the plan's estimate of 16 x
-26,000 + 19,000 met with 16 tiles. The first synthesis gave 35,899 cells for
-the tile, 38% above the estimate and mostly in the candidate scores, and 34,941
-after placement. The top's own logic is 22,840 cells at synthesis with 12
-tiles.
+bring the placed total nearest 435,000 cells, which the requirements' estimate
+of 16 x 26,000 + 19,000 met with 16 tiles.
 
-::
+Release 1.0 built 12 tiles. Its tile synthesized at 35,899 cells, 38% above
+the estimate and mostly in the candidate scores, and placed at 34,941, so 12
+tiles came to 442,132 cells (+1.6%) and 13 to about 477,400 (+9.8%) (run
+record *First synthesis and the tile count*).
 
-   12 tiles   12 x 34,941 + 22,840   =  442,132 cells   (+1.6%)
-   13 tiles   13 x 34,941 + 23,200   =  477,400 cells   (+9.8%, top estimated)
+Release 2.0 forms the metric in shell form and has 16 tiles. Its planned sizes
+are those of *Release 2.0 plan*, section Cell count:
 
-``NUM_TILES`` is therefore 12, the nearest of the allowed counts. The figures
-and the other counts are in the run record *First synthesis and the tile
-count*.
+============= ============== ============== ================
+Cells         Tile           Top            Block
+============= ============== ============== ================
+synthesis     about 21,900   about 24,300
+routed        about 22,100   about 37,100   about 390,700
+============= ============== ============== ================
+
+The tile's figure is the lane draft's 21,928 cells, grown by the 0.9% that
+release 1.0's tile grew from synthesis to route. The top's routed figure
+counts the cells that the flow adds, scaled from release 1.0's census, one
+hold buffer on each port bit of the crossings to rows 0 and 1, and the three
+reductions below. The block, 16 x 22,100 + 37,100, comes to about 10% under
+435,000. Sixteen is the largest count allowed, and a smaller one only moves
+the block further from 435,000, so 16 is the count nearest it. No logic is
+added to reach a size.
+
+Sign-off's size check holds each level's synthesized netlist, buffers and ties
+aside, to 1.5 times the cells that its limits plan: 57,000 for the top (38,000
+planned) and 78,000 for the tile (52,000). No limit bounds the routed count.
+The top's three reductions therefore take out only cells that the timing does
+not need. The input registers get a clock branch of their own and the delay
+line's gates sit on leaves ordered along the line, and each is judged by the
+hold buffers that it saves and by hold slack at FF. Long nets on M6 and M7 are
+cut into runs of 100 um instead of 70 um only where extraction shows a 100 um
+run within 20 ps of its estimate. Without the three the block would hold about
+392,800 cells (*Release 2.0 plan*, section Top cell count).
 
 The count sets the test-phase step (90/N degrees), the range of the phase index
 (0 to 4N - 1), the number of coefficient registers (N) and scan chains (2N +
-3), and the rows of the array. With 12 tiles these are 7.5 degrees, 0 to 47, 12
-registers, 27 chains and four columns by three rows. Throughput and latency do
-not depend on it, and internal widths are not trimmed to move the cell count.
+3), and the rows of the array. With 16 tiles these are 5.625 degrees, 0 to 63,
+16 registers, 35 chains and four columns by four rows. Throughput and latency
+do not depend on it, and internal widths are not trimmed to move the cell
+count.
 
 Worked examples
 ===============
