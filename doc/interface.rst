@@ -10,7 +10,7 @@ to ``core_clk``, and reach the core only through an apply. This document gives
 what is seen at the ports and registers of the top, ``juliet_cpe``, and of the
 hardened tile, ``cpe_tile``. The function behind them is given in *juliet-cpe
 specification*. N is the parameter ``NUM_TILES``, which can be 12 to 16 and is
-12 in this design.
+16 in this design.
 
 Top ports
 =========
@@ -150,7 +150,7 @@ Top ports
      - 2N + 3
      - both
      - west
-     - Chain inputs, 27 for 12 tiles (see `Scan`_).
+     - Chain inputs, 35 for 16 tiles (see `Scan`_).
    * - scan_out
      - out
      - 2N + 3
@@ -183,9 +183,9 @@ Bits     Field
 
 ``out_data`` is packed the same way, with every component in [-32, 31].
 ``out_phase`` is p in steps of 90/N degrees, from 0 to 4N - 1, and its value
-is quadrant x N + tile. With 12 tiles it runs from 0 to 47 in steps of 7.5
-degrees, so 47 is quadrant 3 and tile 11. Only for N = 16 are its bits 5:4 the
-quadrant and bits 3:0 the tile.
+is quadrant x N + tile. With 16 tiles it runs from 0 to 63 in steps of 5.625
+degrees, its bits 5:4 are the quadrant and bits 3:0 the tile, and 63 is
+quadrant 3 and tile 15 (354.375 degrees). For other N it is not a bit field.
 
 Sample ports
 ============
@@ -343,6 +343,21 @@ extension. After a fabric reset STATUS reads CORE_RESET as the core's state,
 and APPLY_BUSY reads 0 once the core's acknowledge of any earlier apply has
 dropped.
 
+With 16 tiles COEF[0] to COEF[15] fill 0x040 to 0x07C and TILE_EN takes all
+of CTRL's bits 31:16. After a fabric reset the registers read:
+
+========= ============ ============================================
+Offset    Register     Value
+========= ============ ============================================
+0x000     CTRL         0xFFFF0001
+0x00C     PENALTY0     0x30201000
+0x010     PENALTY1     0x00000040
+0x040     COEF[0]      0x0000003F (63, 0)
+0x044     COEF[1]      0x0000063F (63, 6)
+0x060     COEF[8]      0x00002D2D (45, 45)
+0x07C     COEF[15]     0x00003F06 (6, 63)
+========= ============ ============================================
+
 CTRL, PENALTY0, PENALTY1 and COEF[k] are the working registers. Writing them
 changes nothing in the core until an apply.
 
@@ -433,8 +448,8 @@ Where requests meet
        leaves lane 0 out never requests an apply.
    * - A write to STATUS, PHASE or a reserved field
      - Ignored.
-   * - An unmapped address (0x014 to 0x03C, COEF[k] for k >= N, which is
-       0x070 to 0x07C with 12 tiles, and 0x080 upward)
+   * - An unmapped address (0x014 to 0x03C, 0x080 upward, and COEF[k] for
+       k >= N, which is none with 16 tiles)
      - Reads 0. Writes are ignored. The response is OKAY.
    * - APPLY written while the core is in reset
      - The core takes no apply in reset, so the handshake waits. The apply
@@ -577,7 +592,7 @@ resets.
 In ``func`` the scan ports carry no data, since ``scan_en`` is 0 and no scan
 flop takes ``scan_in``. They are bounded there like asynchronous pins, without
 clock latency and without a hold check, to two core periods. The longest of
-them, from the north-east tile's chains to the west edge, runs about 700 um.
+them run from the east column's tiles across the array to the west edge.
 
 The sample and corrected-sample ports go straight to and from registers, and
 ``in_valid`` gates the input registers straight from the pin. ``core_rst_n`` and
@@ -674,7 +689,7 @@ edge.
 
 The tile's port budgets split each crossing cycle with the top, and count
 from the mean clock arrival at the tile's registers. In ``shift`` every
-functional input takes 440 ps and 60 ps, ``out_wsum`` keeps its ``func``
+functional input takes 470 ps and 60 ps, ``out_wsum`` keeps its ``func``
 budget, and the scan ports are timed as below.
 
 .. list-table::
@@ -687,11 +702,11 @@ budget, and the scan ports are timed as below.
      - Delay outside, min
    * - core_rst_n, in_data, cfg_cos, cfg_sin, cfg_penalty, cfg_enable
      - func
-     - 420 ps input
+     - 450 ps input
      - 60 ps input
    * - in_valid
      - func
-     - 440 ps input
+     - 470 ps input
      - 60 ps input
    * - out_wsum
      - func
@@ -699,7 +714,7 @@ budget, and the scan ports are timed as below.
      - 0 ps output
    * - scan_in
      - func
-     - 420 ps input
+     - 450 ps input
      - 30 ps input
    * - scan_out
      - func
@@ -724,7 +739,8 @@ Scan
 
 ``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]`` connect straight to the two
 chains of tile k. Bits 2N and 2N + 1 are the top's two ``core_clk`` chains, and
-bit 2N + 2 is the top's ``fab_clk`` chain. With 12 tiles these are bits 24, 25
-and 26. In ``shift`` ``scan_en`` is 1 and
+bit 2N + 2 is the top's ``fab_clk`` chain. With 16 tiles the tiles' chains are
+bits 0 to 31, the top's ``core_clk`` chains bits 32 and 33, and its
+``fab_clk`` chain bit 34. In ``shift`` ``scan_en`` is 1 and
 both clocks run at up to 100 MHz. Every chain inverts (see *juliet-cpe
 specification*, section Scan).
