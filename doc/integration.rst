@@ -2,8 +2,8 @@
 juliet-cpe integration notes
 ============================
 
-juliet-cpe is a hard block of 416.88 x 343.44 um that removes the carrier
-phase of one 4.5 GBd slice. It contains 12 copies of the hardened test-phase
+juliet-cpe is a hard block of 345.60 x 375.84 um that removes the carrier
+phase of one 4.5 GBd slice. It contains 16 copies of the hardened test-phase
 tile ``cpe_tile`` and no macros, and it builds its own clock trees from its two
 clock pins. Samples come in on the west half of the south edge and leave on
 the east half, so the equalizer and the demapper abut it from below. Clocks,
@@ -11,35 +11,38 @@ resets, the AHB-Lite register port and scan come in on the west edge. The chip
 places 16 instances for each carrier.
 
 This note gives the block as *juliet-cpe specification* and the constraints
-define it. Measured figures come from release 1.0 at commit 52f3687, the
-build of both levels in a fresh clone with an empty build folder, their
-sign-off runs and the project's own checks on their routed netlists
-(*Release 1.0*), unless a table names another run. Where a table names the
-seventh pass, the release build gave the same figure: it differs from the
-seventh pass only in the top's route (up to 20 router passes). The hand-off
-views in ``handoff/`` come from the eighth pass's build at commit 3bb3ed0
-(*Eighth pass: the tile's views against flat timing*): the same databases,
-netlists and SPEF as release 1.0's, with the tile's and the top's Liberty
-views written again with the earliest clock-to-output arcs; both levels'
-sign-off runs pass on it with release 1.0's figures.
+define it, for release 2.0. Release 2.0's RTL is built and its layout is
+being built, so its outline, pin positions, chain lengths and bump grid below
+are planned (*Release 2.0 plan*), and no layout figure of it exists yet.
+Measured figures come from release 1.0 at commit 52f3687, with 12 tiles on a
+die of 416.88 x 343.44 um: the build of both levels in a fresh clone with an
+empty build folder, their sign-off runs and the project's own checks on their
+routed netlists (*Release 1.0*), unless a table names another run. Where a
+table names the seventh pass, the release build gave the same figure: it
+differs from the seventh pass only in the top's route (up to 20 router
+passes). The hand-off views in ``handoff/`` are release 1.0's and come from
+the eighth pass's build at commit 3bb3ed0 (*Eighth pass: the tile's views
+against flat timing*): the same databases, netlists and SPEF as release 1.0's,
+with the tile's and the top's Liberty views written again with the earliest
+clock-to-output arcs; both levels' sign-off runs pass on it with release
+1.0's figures.
 
 Outline and placement
 =====================
 
 ================ ===================== ================= =====================
-Level            Outline (um)          Routing           Supply pins
+Level            Outline (um, planned) Routing           Supply pins
 ================ ===================== ================= =====================
-juliet_cpe       416.88 x 343.44       M1 to M7 signals  M9, under the bumps
-cpe_tile         92.88 x 92.88         M1 to M5          M5 straps
+juliet_cpe       345.60 x 375.84       M1 to M7 signals  M9, under the bumps
+cpe_tile         73.44 x 73.44         M1 to M5          M5 straps
 ================ ===================== ================= =====================
 
 The chip must follow these rules when it places an instance:
 
 * Place it unrotated and unmirrored (R0). The south-edge pin order matches the
   neighbors' order only in this orientation.
-* Put the die's center, (208.44, 171.72) um from its south-west corner, on a
-  VDD bump of the chip's field (see `Power`_). The M9 supply pins are drawn
-  for that position.
+* Put a VDD bump of the chip's field at (11, 9) um from the die's south-west
+  corner (see `Power`_). The M9 supply pins are drawn for that position.
 * Keep the block's origin on the 0.048 um grid of the M4 and M5 tracks, so
   that every signal pin lies on a chip track.
 * Route no chip signal over the block. M8 and M9 carry the power mesh and
@@ -48,24 +51,27 @@ The chip must follow these rules when it places an instance:
 The core keeps 1.08 um to every die edge, so the block needs no halo of its
 own and the neighbors can abut it.
 
-Inside, the tiles form four columns by three rows above a band along the south
-edge that holds the top's logic. Channels between tiles are 10.8 um wide. Every
-tile's pins face a channel between rows, and rows 0 and 1 share the lower
-channel (C01, y = 129.60 to 140.40 um), while row 2 faces the upper one (C12,
-233.28 to 244.08 um). The band is 36.72 um high. The columns start at x =
-6.48, 110.16, 213.84 and 317.52 um. The top's GDS takes in the tile's layout
-by its cell name ``cpe_tile``, so no other cell in the chip may have that
-name.
+Inside, the tiles form four columns by four rows above a band along the south
+edge that holds the top's logic, and a strip of 12.96 um along the west edge
+holds the register block, the fabric clock's logic and the core clock's root.
+Channels between tiles are 10.8 um wide. Every tile's pins face a channel
+between rows: rows 0 and 1 share C01 (y = 116.64 to 127.44 um) and rows 2 and
+3 share C23 (285.12 to 295.92 um). C12 (200.88 to 211.68 um) has no pins and
+carries the core clock's run from the west edge. The band is 43.20 um high.
+The columns start at x = 12.96, 97.20, 181.44 and 265.68 um. The top's GDS
+takes in the tile's layout by its cell name ``cpe_tile``, so no other cell in
+the chip may have that name.
 
 ============== =========== =============== ================ =============
 Row            Orientation Tiles           y (um)           Pins face
 ============== =========== =============== ================ =============
-0              MX          0 to 3          36.72 to 129.60  C01
-1              R0          4 to 7          140.40 to 233.28 C01
-2              R0          8 to 11         244.08 to 336.96 C12
+0              MX          0 to 3          43.20 to 116.64  C01
+1              R0          4 to 7          127.44 to 200.88 C01
+2              MX          8 to 11         211.68 to 285.12 C23
+3              R0          12 to 15        295.92 to 369.36 C23
 ============== =========== =============== ================ =============
 
-Each row fills from the die's center line outwards, with tiles 4r and 4r + 1
+Each row fills from the array's center line outwards, with tiles 4r and 4r + 1
 in the two inner columns and 4r + 2 and 4r + 3 in the west and east columns.
 
 Pin map
@@ -74,9 +80,10 @@ Pin map
 All signal pins of the top are placed by ``flow/juliet_cpe/pins.tcl`` on the
 die edge, on the track grid (0.012 um + k x 0.048 um). A south pin is a 0.024
 x 0.24 um M5 shape, and a west pin a 0.24 x 0.024 um M4 shape. The positions
-below are measured from the die's south-west corner and follow from the
-outline, and the abstract LEF is the authority on them. The north and east
-edges have no pins.
+below are measured from the die's south-west corner. They are planned, from
+the outline above and the pin script's rules, and the abstract LEF of the
+built block will be the authority on them. The north and east edges have no
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -86,56 +93,64 @@ edges have no pins.
      - Pins, in order
      - Layer
      - Pitch
-     - Span (um)
+     - Span (um, planned)
      - Faces
    * - south
      - ``in_valid``, ``in_data[0]`` to ``in_data[95]``, west to east (97)
      - M5
      - 1.296 um (27 tracks)
-     - x = 42.01 to 166.43, centered at a quarter of the width
+     - x = 24.16 to 148.57, centered at 86.40, a quarter of the width
      - equalizer
    * - south
      - ``out_valid``, ``out_phase[0]`` to ``[5]``, ``out_data[0]`` to
        ``[95]``, west to east (103)
      - M5
      - 1.296 um
-     - x = 246.54 to 378.73, centered at three quarters
+     - x = 193.07 to 325.26, centered at 259.20, three quarters
      - demapper
    * - west
-     - ``core_clk``, ``core_rst_n``, ``fab_clk``, ``fab_rst_n``,
+     - ``core_rst_n``, ``fab_clk``, ``fab_rst_n``,
        ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
        ``ahb_hready``, ``ahb_haddr[11:0]``, ``ahb_hwdata[31:0]``,
        ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``, ``scan_en``,
-       then ``scan_in`` and ``scan_out`` of bits 24, 25 and 26 in pairs,
-       south to north and LSB first (97)
+       then ``scan_in`` and ``scan_out`` of bits 32, 33 and 34 in pairs,
+       south to north and LSB first (96)
      - M4
      - 0.144 um (3 tracks)
-     - y = 2.08 to 15.90, along the band
+     - y = 2.08 to 15.76, along the band
      - chip fabric
+   * - west
+     - ``core_clk``
+     - M4
+     -
+     - y = 206.27, the track nearest the center line of C12 (206.28)
+     - chip clock
    * - west
      - scan ports of tiles 0 to 7, for tile k ``scan_in[2k]``,
        ``scan_in[2k+1]``, ``scan_out[2k]``, ``scan_out[2k+1]``, south to
        north (32)
      - M4
      - 0.144 um
-     - y = 132.73 to 137.20, level with C01
+     - y = 119.77 to 124.24, level with C01
      - tester
    * - west
-     - scan ports of tiles 8 to 11, in the same order (16)
+     - scan ports of tiles 8 to 15, in the same order (32)
      - M4
      - 0.144 um
-     - y = 237.56 to 239.72, level with C12
+     - y = 288.25 to 292.72, level with C23
      - tester
 
 The bit order inside ``in_data`` and ``out_data`` (four symbols of XI, XQ, YI
 and YQ, symbol 0 in the low bits) is given in *juliet-cpe interface*, section
-Bus packing. ``core_clk`` is at y = 2.08 um and ``fab_clk`` at 2.36 um.
+Bus packing. ``core_clk`` enters at the middle of C12, between rows 1 and 2,
+so that its run east to the tiles' clock tree passes no pins. ``fab_clk`` is
+at y = 2.22 um, with the AHB pins.
 
 The tile has all its 175 signal pins on its south edge, on M5 shapes of 0.024
-x 0.48 um, eight tracks (0.384 um) apart from 13.07 to 79.88 um. From west to
+x 0.48 um, eight tracks (0.384 um) apart from 3.32 to 70.14 um. From west to
 east they carry ``in_data[0]`` to ``[47]``, ``cfg_cos``, ``cfg_sin``,
 ``in_valid``, ``cfg_enable``, ``core_rst_n``, ``scan_en``, ``scan_in[0]``,
-``scan_out[0]``, ``core_clk`` (at 39.18 um), ``scan_in[1]``,
+``scan_out[0]``, ``core_clk`` (at 29.44 um), ``scan_in[1]``,
 ``scan_out[1]``, ``out_wsum``, ``cfg_penalty`` and ``in_data[48]`` to
 ``[95]``. Its supply pins are the M5 straps, 0.12 um wide at a pitch of 2.976
 um, which the top joins from its M6 straps.
@@ -206,11 +221,12 @@ straight to and from registers, and ``in_valid`` also gates the input
 registers straight from the pin.
 
 The tile's budgets split each crossing cycle between the top's wire and the
-tile's pin-to-register path. The top keeps 420 ps for the distribution from
-its input registers, which the constraints estimate at about 71 ps of
-clock-to-output and up to 290 ps of buffered M6 and M7 wire over 519 um at SS,
-with derate and detour on top. It keeps 330 ps for the return of the window
-sums over up to 387 um into its return register.
+tile's pin-to-register path. The top keeps 450 ps for the distribution from
+its input registers, which the constraints estimate at about 70 ps of
+clock-to-output and up to 293 ps of buffered M6 and M7 wire over 524 um at SS,
+with about 56 ps of derates and 31 ps left for the route's detour. It keeps
+330 ps for the return of the window sums over up to 410 um into its return
+register.
 
 .. list-table::
    :header-rows: 1
@@ -222,15 +238,15 @@ sums over up to 387 um into its return register.
      - Min outside
    * - ``core_rst_n``, ``in_data``, ``cfg_*``
      - func
-     - 420 ps input
+     - 450 ps input
      - 60 ps
    * - ``scan_in``
      - func
-     - 420 ps input
+     - 450 ps input
      - 30 ps
    * - ``in_valid``
      - func
-     - 440 ps input
+     - 470 ps input
      - 60 ps
    * - ``out_wsum``, ``scan_out``
      - func
@@ -238,7 +254,7 @@ sums over up to 387 um into its return register.
      - 0 ps
    * - ``core_rst_n``, ``in_valid``, ``in_data``, ``cfg_*``
      - shift
-     - 440 ps input
+     - 470 ps input
      - 60 ps
    * - ``out_wsum``
      - shift
@@ -252,8 +268,8 @@ sums over up to 387 um into its return register.
 ``in_valid`` gets 20 ps more than the other inputs, because the top's valid
 register that drives it also loads the band's own valid pipeline. The tile's
 Liberty views give every signal input a transition limit of 160 ps, which the
-top's repair and sign-off hold. The tile of the seventh pass is built and
-signed off with these budgets.
+top's repair and sign-off hold. Release 1.0's tile was built and signed off
+with 30 ps less at each input (420 and 440 ps), for its 519 um run.
 
 Crossings and clock latency
 ===========================
@@ -265,9 +281,10 @@ them still. The constraints bound every path between the clocks to one
 the chip need give those paths no relation of its own.
 
 The core_clk crossings between the top and the tiles rest on the skew
-budgets below, which the chip must keep if it rebuilds or edits the top. Each
-measured column is from the run named, in flat timing of both routed levels at
-SS unless another corner is given.
+budgets below, which the chip must keep if it rebuilds or edits the top.
+Release 2.0 keeps every limit. Each measured figure is release 1.0's, with 12
+tiles, from the run named, in flat timing of both routed levels at SS unless
+another corner is given.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +303,7 @@ SS unless another corner is given.
      - 40 ps
      - 36.7, 35.6 and 38.7 ps at SS, TT and FF
      - seventh pass
-   * - share of it: the twelve tiles' clock pins
+   * - share of it: the tiles' clock pins
      - 5 ps
      - 2.8 ps (435.6 to 438.4 ps, clock tree stage's estimate)
      - sixth pass, before routing
@@ -313,11 +330,17 @@ SS unless another corner is given.
 
 The clock latency that the chip balances to is the insertion delay from the
 ``core_clk`` pin to the block's sample registers, which the Liberty views
-carry. The top's clock to the tiles is a placed H-tree from a root beside the
-``core_clk`` pin, with the band's tree fed from C01's node. In flat timing of
-the seventh pass at SS the clock reaches the top's 510 crossing registers at
-605.4 to 658.0 ps and the tiles' 4,044 port registers at 612.5 to 653.8 ps,
-and every register of both levels at 599.1 to 667.4 ps.
+carry. In release 2.0 a root buffer in the west strip drives a run east along
+C12 from the ``core_clk`` pin to a split node between columns 1 and 2, which
+feeds a placed H-tree in each pin channel, C01 and C23. The band's tree is fed
+from C01's node (*juliet-cpe specification*, section Clock distribution).
+Release 1.0 ran the clock along the band and up the channel between columns 1
+and 2 instead, and in flat timing of its seventh pass at SS the clock reached
+the top's 510 crossing registers at 605.4 to 658.0 ps and the tiles' 4,044
+port registers at 612.5 to 653.8 ps, and every register of both levels at
+599.1 to 667.4 ps. Release 2.0's run to the split node is about 190 um and
+one buffer shorter, and its insertion will be read off its first clock
+tree.
 
 Resets
 ======
@@ -374,9 +397,11 @@ Power
 
 The chip feeds the block from its bump field. Each rail has a 16 um bump
 every 50 um in both directions, the VSS bumps are offset from the VDD bumps by
-25 um in x and y, and a VDD bump sits on the die's center. The block then
-lands 63 VDD bumps (9 columns by 7 rows) and 48 VSS bumps (8 by 6). Its supply
-pins are the M9 straps of each rail under each pad.
+25 um in x and y, and the first VDD bump sits 11 um from the die's west edge
+and 9 um from its south edge. The block then lands 56 VDD bumps (7 columns by
+8 rows) and 49 VSS bumps (7 by 7), each pad inside the die (planned). Its
+supply pins are the M9 straps of each rail under each pad. Release 1.0 put a
+VDD bump on the die's center and landed 63 VDD and 48 VSS bumps.
 
 ========= ========== ========== ====================================================
 Layer     Direction  Width      Pitch and role
@@ -393,7 +418,9 @@ M1, M2    horizontal 0.018 um   followpin rails
 
 The static IR-drop limit is 3% per rail from the bump pads down, and the drop
 ahead of the bumps is the chip's own. The two levels share it, because their
-drops add.
+drops add. The measured figures below are release 1.0's. Release 2.0 draws
+less over a smaller die with fewer bumps, and its grid is analyzed on the
+first floorplan, with the straps widened if the top's drop reads above 2.0%.
 
 ======== ============ ================================= =================
 Level    Share        Measured                          Run
@@ -407,7 +434,9 @@ Standard-cell power at full load is 291.2 mW at TT (243.4 mW at SS), and at
 idle and half load it is 7.5% and 55.7% of that at TT (seventh pass, on the
 routed netlists and SPEF of both levels with the testbench's activity, every
 cell pin annotated). The tiles take 260.7 mW of the full load at TT and the
-top's own cells 30.5 mW.
+top's own cells 30.5 mW. These are release 1.0's figures with 12 tiles.
+Release 2.0 is estimated at about 250 mW at TT, 216 mW of it in the 16 tiles
+(*Release 2.0 plan*, section Power).
 
 Scan
 ====
@@ -420,19 +449,23 @@ clocks, and no chain passes between the top's clock tree and a tile's, so
 there are no lockup latches.
 
 ================ ==================================== ========= =====================
-Scan bits        Chain                                Clock     Flops
+Scan bits        Chain                                Clock     Flops (planned)
 ================ ==================================== ========= =====================
-2k, 2k + 1       the two chains of tile k             core_clk  1,453 and 1,454
-24, 25           the top's core chains, west and east core_clk  1,543 and 1,544
-26               the top's fabric chain               fab_clk   481
+2k, 2k + 1       the two chains of tile k (0 to 31)   core_clk  1,009 and 1,010
+32, 33           the top's core chains, west and east core_clk  about 1,650 each
+34               the top's fabric chain               fab_clk   about 590
 ================ ==================================== ========= =====================
+
+The 35 chains are planned from the lane draft's flops and the top's estimate
+(*juliet-cpe specification*, section Scan), and the flow stitches them by
+length. Release 1.0 had 27 chains of up to 1,544 flops.
 
 Both clocks shift at up to 100 MHz (10 ns), and capture runs at speed in func.
 ``scan_en`` is held by case analysis in each mode and is not timed as a
 signal, so the tester must settle it before the first shift or capture edge.
 In func the scan ports carry no data and are only bounded, as in the budget
-table above. The seventh pass flushed a pattern through all 27 chains of the
-routed netlists, every tile copy included.
+table above. Release 1.0's seventh pass flushed a pattern through all 27
+chains of the routed netlists, every tile copy included.
 
 ================ ====================== ======================= ================
 Shift mode       SS                     TT                      FF
@@ -442,8 +475,8 @@ flat, hold       +13.0 ps               +5.8 ps                 +1.5 ps
 tile, hold       +15.4 ps               +8.5 ps                 +4.6 ps
 ================ ====================== ======================= ================
 
-The flat rows are from the seventh pass, both routed levels with every tile
-copy. The tile row is the seventh pass tile's finishing stage.
+The flat rows are from release 1.0's seventh pass, both routed levels with
+every tile copy. The tile row is the seventh pass tile's finishing stage.
 
 Registers
 =========
@@ -534,9 +567,14 @@ What is open
   ``scripts/view_vs_flat.sh`` does for the tile, and their scan ports keep
   the model's own figures, since the functional mode bounds them without
   clock latency.
-* The tile's port registers spread 19.4 ps on the routed tile, against their
-  budget of 10 ps; the crossing skew is met regardless.
-* The outline is 1.21 to 1, where the requirement asks for a near-square top.
+* Release 2.0's layout is being built. Its outline (1.088 to 1), pins,
+  chain lengths and bump grid above are planned, and the views in
+  ``handoff/`` are release 1.0's, with 12 tiles on a die of 416.88 x 343.44
+  um (1.21 to 1), until release 2.0's replace them.
+* Release 1.0's tile port registers spread 19.4 ps on the routed tile,
+  against their budget of 10 ps; the crossing skew is met regardless.
+  Release 2.0 balances the branch again after global route and on the routed
+  tile, and its spread is still to be measured.
 * The SDC files take their reference for the budgets from the ``signoff``
   tool's ``at_mean_arrival``, so a chip flow without that tool must put the
   block's mean core_clk and fab_clk arrival in its place.
