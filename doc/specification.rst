@@ -290,7 +290,7 @@ term of a shell that exists, so it never gives the minimum. With u = m it
 could. For r = (7, 0, 0, 0) and the penalties 255, 0, 0, 0, 0 the metric is
 402 (shell 0, 147 + 255), and u = m would give 343.
 
-The widths are exact. m takes 7 bits and I 12. The sum of the four I is at
+The magnitude m takes 7 bits and I takes 12. The sum of the four I is at
 most 12,996 (14 bits), U_s at most 256 (9 bits), and a term lies between
 -5,600 and 1,823, 14 bits in two's complement. The metric equals a
 candidate's score, so it lies in [0, 13,251], and the last addition is taken
@@ -852,7 +852,7 @@ Tile
 
 The tile is square at 58% starting utilization and routes on M1 to M5, with
 every signal pin on its south edge. Its outline is set from the synthesized
-cell area. The flow swaps each flop (all DFFHQNx1, 1.08 x 0.27 um) for its
+cell area. The flow swaps each flop (DFFHQNx1, 1.08 x 0.27 um) for its
 SDFHx1 scan twin (1.35 x 0.27 um), which adds 0.0729 um2 a flop. The lane
 draft synthesizes at 2,768.0 um2 with 2,019 flops (run record *Release 2.0
 lane draft*).
