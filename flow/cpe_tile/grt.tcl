@@ -51,24 +51,21 @@ global_connect
 
 # Port branch on the route's parasitics
 # The branch was balanced on the placement's estimate, which spread 19.4 ps
-# once routed in release 1.0. Its leaves and gate feeds now take the drive
-# and Vt that bring each group's mean nearest the median again, and are then
-# legalised in place.
+# once routed in release 1.0. Its leaves and gate feeds now take the Vt that
+# brings each group's mean nearest the median again. A change of drive would
+# move cells and their clock wires: on the first trial the spread went from
+# 6.4 ps to 15.9 ps once the swapped leaves were legalised.
 source flow/cpe_tile/port_branch.tcl
 estimate_parasitics -global_routing
 set port_groups [port_branch_groups [ord::get_db_block]]
-balance_port_branch $port_groups drives_and_flavours {}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file build/cpe_tile/reports/6_congestion_port_branch.rpt
-check_placement -verbose
+lassign [port_branch_spread $port_groups] low high count
+puts [format "port branch at global route: %d registers %.1f to %.1f ps, spread %.1f ps" \
+  $count $low $high [expr {$high - $low}]]
+balance_port_branch $port_groups vt_flavours {}
 
 estimate_parasitics -global_routing
 report_corners "Global route after repair"
 report_clock_skew
-lassign [port_branch_spread $port_groups] low high count
-puts [format "port branch after legalisation: %d registers %.1f to %.1f ps, spread %.1f ps" \
-  $count $low $high [expr {$high - $low}]]
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin 30

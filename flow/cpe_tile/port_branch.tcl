@@ -90,17 +90,3 @@ proc vt_flavours {inst} {
   }
   return [list ${cell}_ASAP7_75t_L ${cell}_ASAP7_75t_R ${cell}_ASAP7_75t_SL]
 }
-
-# Buffers of every drive in the three Vt flavours
-proc drives_and_flavours {inst} {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return {}
-  }
-  set names {}
-  foreach drive {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
-    foreach vt {L R SL} {
-      lappend names ${drive}_ASAP7_75t_$vt
-    }
-  }
-  return $names
-}
