@@ -22,10 +22,12 @@ transfers are specified in *juliet-cpe interface*.
 This is release 2.0, whose RTL is that of commit 1bb5e34. It computes each
 lane's metric in shell form and has 16 tiles in a four-by-four array.
 Release 1.0, with 12 tiles, was built from the RTL of commit 2deeff5 and
-signed off at commit 52f3687. Release 2.0's layout is being built, so its cell
-counts and floorplan are planned, from *Release 2.0 plan* and the lane draft
-that it was estimated from. A later change to rtl/ needs a reason from a
-report, a review or a failing test, named in its commit.
+signed off at commit 52f3687. Release 2.0's tile is synthesized and
+floorplanned at 75.60 um (see `Floorplan`_) and the rest of its layout is
+being built, so its cell counts and the top's floorplan are planned, from
+*Release 2.0 plan* and the lane draft that it was estimated from. A later
+change to rtl/ needs a reason from a report, a review or a failing test, named
+in its commit.
 
 .. list-table::
    :header-rows: 1
@@ -843,9 +845,10 @@ the top's core chains and 481 in its fabric chain.
 Floorplan
 =========
 
-Release 2.0's layout is being built, so the outline below is planned. It
-follows *Release 2.0 plan*, section Floorplan, and the figures will be read
-off the first floorplan.
+Release 2.0's tile is synthesized and floorplanned, and its outline below is
+the built one. The top's figures follow from it by the rules below. Their
+positions were read off a trial floorplan of the top with this tile, and they
+stay planned until the top is built.
 
 Tile
 ----
@@ -853,14 +856,14 @@ Tile
 The tile is square at 58% starting utilization and routes on M1 to M5, with
 every signal pin on its south edge. Its outline is set from the synthesized
 cell area. The flow swaps each flop (DFFHQNx1, 1.08 x 0.27 um) for its
-SDFHx1 scan twin (1.35 x 0.27 um), which adds 0.0729 um2 a flop. The lane
-draft synthesizes at 2,768.0 um2 with 2,019 flops (run record *Release 2.0
-lane draft*).
+SDFHx1 scan twin (1.35 x 0.27 um), which adds 0.0729 um2 a flop. Release
+2.0's tile synthesizes flat at 22,108 cells, 2,011 flops, 69 clock gates and
+2,800.7 um2 (the synthesis and floorplan logs of its first build).
 
 ::
 
-   2,768.0 + 2,019 x 0.0729  =  2,915.2 um2  of cells with scan
-   2,915.2 / 0.58            =  5,026.2 um2  of core, 70.90 um square
+   2,800.7 + 2,011 x 0.0729  =  2,947.3 um2  of cells with scan
+   2,947.3 / 0.58            =  5,081.6 um2  of core, 71.29 um square
 
 The die adds 1.08 um of rows to the south and north of the core and is rounded
 up to a multiple of 2.16 um, which holds whole pairs of rows and whole M3 to M5
@@ -869,19 +872,20 @@ grid. The core keeps the full height and is narrowed from the sides to 58%.
 
 ::
 
-   die          70.90 + 2 x 1.08  =  73.06 um,  taken as 34 x 2.16 = 73.44 um
-   core height  73.44 - 2 x 1.08  =  71.28 um
-   core width   5,026.2 / 71.28   =  70.51 um,  taken as 1,306 sites = 70.52 um
+   die          71.29 + 2 x 1.08  =  73.45 um,  taken as 35 x 2.16 = 75.60 um
+   core height  75.60 - 2 x 1.08  =  73.44 um
+   core width   5,081.6 / 73.44   =  69.19 um,  taken as 1,281 sites = 69.17 um
 
-The outline follows the area of the RTL as synthesized, so a tile whose cells
-with scan exceed 2,947 um2 (1.1% above the draft) takes 35 x 2.16 = 75.60 um,
-and the array grows by 8.64 um each way. Release 1.0's tile, 4,489.9 um2 and
-2,907 flops, was 92.88 um.
+The floorplan reads 58.0% on that core. A 73.44 um tile holds at most 2,947
+um2 of cells with scan, so the built tile misses it by 0.3 um2. The lane draft
+(2,768.0 um2 and 2,019 flops, run record *Release 2.0 lane draft*) planned
+73.44 um, so the array below is 8.64 um wider and higher than the plan's.
+Release 1.0's tile, 4,489.9 um2 and 2,907 flops, was 92.88 um.
 
 The 175 signal pins sit on M5 tracks along the south edge, eight tracks (0.384
-um) apart and centered, from 3.32 to 70.14 um, which leaves 3.3 um to each
-corner. If they do not fit beside the rows' end caps, the pitch goes to seven
-tracks. From west to east they carry lanes 0 and 1 of the samples, the
+um) apart and centered, from 4.43 to 71.24 um, which leaves about 4.4 um to
+each corner. If they do not fit beside the rows' end caps, the pitch goes to
+seven tracks. From west to east they carry lanes 0 and 1 of the samples, the
 coefficients, the valid, mask bit, reset and scan ports with the clock near
 the middle, the window sum, the penalties, and lanes 2 and 3 of the samples.
 Each lane's logic then sits above its own pins.
@@ -922,8 +926,8 @@ and pin access. The array of 16 tiles is
 
 ::
 
-   width   4 x 73.44 + 3 x 10.8  =  326.16 um
-   height  4 x 73.44 + 3 x 10.8  =  326.16 um
+   width   4 x 75.60 + 3 x 10.8  =  334.80 um
+   height  4 x 75.60 + 3 x 10.8  =  334.80 um
 
 Every tile's pins face a channel between rows, never the die's edge. Rows 0
 and 2 are mirrored (MX), so their pins face north, and rows 1 and 3 keep
@@ -951,7 +955,10 @@ markers there, most of them on M2.
 
 ::
 
-   (3,400 - 300) / 0.22 / 326.16  =  43.2 um,  taken as 20 x 2.16 = 43.20 um
+   (3,400 - 300) / 0.22 / 334.80  =  42.1 um,  taken as 20 x 2.16 = 43.20 um
+
+The trial floorplan's band holds 3,253.1 um2 of cells with scan, 22.5% of the
+band under the array.
 
 A margin of 6.48 um (3 x 2.16) on the east and north sides keeps the tiles
 off the die edge, and the core keeps 1.08 um to every die edge. The die is
@@ -959,99 +966,102 @@ then
 
 ::
 
-   width   12.96 + 326.16 + 6.48   =  345.60 um
-   height  43.20 + 326.16 + 6.48   =  375.84 um
-   aspect  375.84 / 345.60         =  1.088
-   area                               129,890 um2
+   width   12.96 + 334.80 + 6.48   =  354.24 um
+   height  43.20 + 334.80 + 6.48   =  384.48 um
+   aspect  384.48 / 354.24         =  1.085
+   area                               136,200 um2
 
 We call the top near-square when its longer side is at most 10% longer than
-its shorter, which the outline meets at 1.088. Without the west strip the band
-would have to hold the register block, and at the same height the aspect
-would be 375.84 / 339.12 = 1.108. Release 1.0's die, with 12 tiles in three
-rows, was 416.88 x 343.44 um (1.21).
+its shorter, which the outline meets at 1.085. The top's limits hold the die
+to 136,500 um2 and 1.10. Without the west strip the band would have to hold
+the register block, and at the same height the aspect would be 384.48 /
+347.76 = 1.106. Release 1.0's die, with 12 tiles in three rows, was 416.88 x
+343.44 um (1.21).
 
 ================ ============ ================= ===================
 Row              Orientation  Tile y (um)       Pins at y (um)
 ================ ============ ================= ===================
-0 (tiles 0-3)    MX           43.20 to 116.64   116.64, in C01
-1 (tiles 4-7)    R0           127.44 to 200.88  127.44, in C01
-2 (tiles 8-11)   MX           211.68 to 285.12  285.12, in C23
-3 (tiles 12-15)  R0           295.92 to 369.36  295.92, in C23
+0 (tiles 0-3)    MX           43.20 to 118.80   118.80, in C01
+1 (tiles 4-7)    R0           129.60 to 205.20  129.60, in C01
+2 (tiles 8-11)   MX           216.00 to 291.60  291.60, in C23
+3 (tiles 12-15)  R0           302.40 to 378.00  302.40, in C23
 ================ ============ ================= ===================
 
-C01 runs from 116.64 to 127.44 um, C12 from 200.88 to 211.68 um and C23 from
-285.12 to 295.92 um. The columns start at 12.96, 97.20, 181.44 and 265.68 um.
+C01 runs from 118.80 to 129.60 um, C12 from 205.20 to 216.00 um and C23 from
+291.60 to 302.40 um. The columns start at 12.96, 99.36, 185.76 and 272.16 um.
 
 In the band, data flows west to east. The ``in_*`` pins are centered on the
 west half of the south edge, a quarter of the die's width from its west edge
-(86.40 um), and the input registers sit by them. The delay line runs east
-along the band, the argmin sits at the middle, and the derotator and output
-registers sit under the ``out_*`` pins, which are centered three quarters of
-the width from the west edge (259.20 um). The equalizer sits below the west
-half of the block and the demapper below the east half.
+(88.52 um on the track grid), and the input registers sit by them. The delay
+line runs east along the band, the argmin sits at the middle, and the
+derotator and output registers sit under the ``out_*`` pins, which are
+centered three quarters of the width from the west edge (265.64 um). The
+equalizer sits below the west half of the block and the demapper below the
+east half.
 
 Distribution and return
 -----------------------
 
 The distribution stage is the longest wire in the design, with a fan-out of N
 tiles. We take its length as the Manhattan distance from the input registers,
-at the center of the ``in_*`` pins and half way up the band (86.40, 21.60
+at the center of the ``in_*`` pins and half way up the band (88.52, 21.60
 um), to the far end of the port pins of the farthest tile. That is tile 15,
-in the east column of row 3, whose pins face C23 at 295.92 um and end at
-335.82 um.
+in the east column of row 3, whose pins face C23 at 302.40 um and end at
+343.40 um.
 
 ::
 
-   east   335.82 - 86.40   =  249.4 um
-   north  295.92 - 21.60   =  274.3 um
-   total                      523.7 um
+   east   343.40 - 88.52   =  254.9 um
+   north  302.40 - 21.60   =  280.8 um
+   total                      535.7 um
 
 Buffered on M6 and M7 with strong buffers in the channels, this takes about
-236 to 293 ps at SS, scaled from release 1.0's 519 um. The top's share of the
+241 to 300 ps at SS, scaled from release 1.0's 519 um. The top's share of the
 tile's input budget must also cover the 5% derates on the clock paths that
 the two sides don't share (see `Clock distribution`_) and on the data path:
 
 ::
 
    clock to output at the input register        70 ps
-   wire, upper estimate                         293 ps
+   wire, upper estimate                         300 ps
    5% derate on the unshared clock paths        38 ps
-   5% derate on the data path (363 ps)          18 ps
-   total before the detour                      419 ps
+   5% derate on the data path (370 ps)          19 ps
+   total before the detour                      427 ps
 
 The tile's input budget therefore leaves the top 450 ps (470 ps for
 ``in_valid``, whose register also loads the band's own valid pipeline), which
-keeps 31 ps for the route's detour. The tile's side of the crossing is a
+keeps 23 ps for the route's detour. The tile's side of the crossing is a
 pin-to-register path with no logic, which keeps more than 350 ps of slack
 after the remaining 439 ps less setup and uncertainty.
 
 The window sums return from each tile to the argmin at the middle of the band
-(172.80, 21.60 um). The longest return runs from the ``out_wsum`` pins of a
-corner tile of row 3, about 404 um by the pin order, and we plan it at 410
-um, about 220 ps at SS. With the return register's setup of about 30 ps, the
-derates and the detour this stays within the 330 ps that the tile's output
-budget leaves the top.
+(177.12, 21.60 um). The longest return runs from tile 15's ``out_wsum``
+pins, which end 37.45 um into the tile (309.61 um). It is 132.5 um east and
+280.8 um north, 413.3 um in all, about 222 ps at SS. With the return
+register's setup of about 30 ps, the derates and the detour this stays within
+the 330 ps that the tile's output budget leaves the top.
 
 Clock skew
 ----------
 
 The requirement allows 100 ps of skew across the hierarchy, because the sample
 and window-sum buses cross every tile boundary. The crossings to the nearest
-tile row are short, though. Row 0's pins face C01 94 um above the band's
-middle, and the shortest distribution runs about 97 um, about 61 ps at FF.
-Spending 100 ps of skew there would fail hold on some 1,200 port bits, so we
-hold the skew between the top's crossing registers and the tiles' port
-registers to 40 ps. With the derates on the clock paths that the two sides
-don't share, about 16 ps at FF, the shortest crossing still falls short:
+tile row are short, though. Row 0's pins face C01 97 um above the band's
+middle, and the shortest distribution, to the east end of tile 2's pins, runs
+about 101 um, about 62 ps at FF. Spending 100 ps of skew there would fail hold
+on some 1,200 port bits, so we hold the skew between the top's crossing
+registers and the tiles' port registers to 40 ps. With the derates on the clock
+paths that the two sides don't share, about 16 ps at FF, the shortest crossing
+still falls short:
 
 ::
 
-   shortest crossing at FF                       61 ps
+   shortest crossing at FF                       62 ps
    crossing skew                                -40 ps
    hold uncertainty                              -8 ps
    hold time at the port register               -20 ps
    derates on the unshared clock paths          -16 ps
-   left                                         -23 ps
+   left                                         -22 ps
 
 The top's hold repair therefore adds delay on the crossings to rows 0 and 1,
 and the top's cell estimate counts one hold buffer on each of their port
@@ -1085,17 +1095,17 @@ Clock distribution
 ------------------
 
 The ``core_clk`` pin sits on the west edge at the center line of C12 (y =
-206.28 um). A root buffer in the west strip beside it drives a run east along
+210.60 um). A root buffer in the west strip beside it drives a run east along
 C12, which has no pins, to the split node where C12 crosses the channel
-between columns 1 and 2 (176.04, 206.28 um). From the split node the clock to
+between columns 1 and 2 (180.36, 210.60 um). From the split node the clock to
 the tiles is an H-tree that we place ourselves, one for each pin channel, so
 that every pin sees the same buffers and the same lengths of wire and the
 tree needs no delay chains.
 
-The tiles' clock pins sit on the tile's pin edge, 29.44 um from its west
-corner, so they face C01 and C23 at x = 42.40, 126.64, 210.88 and 295.12 um.
+The tiles' clock pins sit on the tile's pin edge, 30.54 um from its west
+corner, so they face C01 and C23 at x = 43.50, 129.90, 216.30 and 302.70 um.
 The split node drives a node in each pin channel at the midpoint of the pins
-(168.76 um). Each channel's node feeds two quarter nodes at 84.52 and 253.00
+(173.10 um). Each channel's node feeds two quarter nodes at 86.70 and 259.50
 um, and these feed a column node under each column's pins. A column node
 drives one leaf buffer for the row below its channel and one for the row
 above, so every pin hangs on a leaf of its own. Every buffer is a BUFx12 in
@@ -1104,17 +1114,17 @@ LVT, as in the tiles' own trees, and the wires run on M6 and M7.
 ==================================== ========== ====================
 Segment                              Wire (um)  Driven by
 ==================================== ========== ====================
-pin to the split node, along C12     176        root, one repeater
-split node to C01's or C23's node    91.5       split node
-channel's node to a quarter node     84.2       channel's node
-quarter node to a column node        42.1       quarter node
+pin to the split node, along C12     180        root, one repeater
+split node to C01's or C23's node    93.7       split node
+channel's node to a quarter node     86.4       channel's node
+quarter node to a column node        43.2       quarter node
 column node to a leaf and its pin    about 6    column node, leaf
 ==================================== ========== ====================
 
 The band's own tree, for every core_clk register and clock gate of the top,
 hangs from a root buffer above the middle of the band, under the channel
 between columns 1 and 2, where the stock tree builder grows the band's tree.
-A feed buffer beside C01's node drives a run of about 97 um down that channel
+A feed buffer beside C01's node drives a run of about 99 um down that channel
 to the band's root. The root, the run along C12 and the split node are thus
 shared by every crossing, and C01's node by the crossings to rows 0 and 1,
 and reconvergence pessimism removal gives their derates back. What the two
@@ -1172,16 +1182,17 @@ in both directions, and the two rails are offset from each other by 25 um. Each
 bump is a 16 um pad on the M9 straps, so the M9 straps alternate between the
 rails at a pitch of 25 um and every bump column lands on a strap of its own
 rail. The first VDD bump sits 11 um from the die's west edge and 9 um from its
-south edge, so over the die of 345.60 x 375.84 um VDD gets seven bump columns
-by eight rows (56 bumps) and VSS seven by seven (49), each pad inside the die.
-No cell is more than 34.6 um across from a VDD bump column, or 36 um from a
-VSS one. A VDD bump on the die's center, as in release 1.0, would give VDD only
-seven by seven.
+south edge, so over the die of 354.24 x 384.48 um VDD gets seven bump columns
+by eight rows (56 bumps) and VSS seven by seven (49), each pad inside the die,
+as the power grid stage reports on the trial floorplan. No cell is more than
+43.2 um across from a VDD bump column, at the east edge, or 36 um from a VSS
+one, at the west edge. A VDD bump on the die's center, as in release 1.0,
+would give VDD only seven by seven.
 
 The static IR-drop limit of 3% per rail is split between the levels, because
 their drops add. The top takes 2.25% and the tile 0.75%. The top carries the
 whole block's current from the bumps through M9 down to M6 and M7 and the
-tiles' M5 pins, while the tile only spreads its own current over 73 um on M5
+tiles' M5 pins, while the tile only spreads its own current over 76 um on M5
 and the followpin rails, so the top gets the larger share. The east and west
 edges lie farther from a bump column than in release 1.0, so the power grid
 stage runs a static IR analysis on the first floorplan, and the straps are
