@@ -2,7 +2,7 @@
 juliet-cpe integration notes
 ============================
 
-juliet-cpe is a hard block of 345.60 x 375.84 um that removes the carrier
+juliet-cpe is a hard block of 354.24 x 384.48 um that removes the carrier
 phase of one 4.5 GBd slice. It contains 16 copies of the hardened test-phase
 tile ``cpe_tile`` and no macros, and it builds its own clock trees from its two
 clock pins. Samples come in on the west half of the south edge and leave on
@@ -11,9 +11,12 @@ resets, the AHB-Lite register port and scan come in on the west edge. The chip
 places 16 instances for each carrier.
 
 This note gives the block as *juliet-cpe specification* and the constraints
-define it, for release 2.0. Release 2.0's RTL is built and its layout is
-being built, so its outline, pin positions, chain lengths and bump grid below
-are planned (*Release 2.0 plan*), and no layout figure of it exists yet.
+define it, for release 2.0. Release 2.0's RTL is built and its tile is
+synthesized and floorplanned at 75.60 um. The top's layout is being built, so
+its outline, pin positions, chain lengths and bump grid below are planned.
+They follow the built tile by the rules of *juliet-cpe specification*, section
+Floorplan, and were read off a trial floorplan of the top. No routed layout
+of release 2.0 exists yet.
 Measured figures come from release 1.0 at commit 52f3687, with 12 tiles on a
 die of 416.88 x 343.44 um: the build of both levels in a fresh clone with an
 empty build folder, their sign-off runs and the project's own checks on their
@@ -33,8 +36,8 @@ Outline and placement
 ================ ===================== ================= =====================
 Level            Outline (um, planned) Routing           Supply pins
 ================ ===================== ================= =====================
-juliet_cpe       345.60 x 375.84       M1 to M7 signals  M9, under the bumps
-cpe_tile         73.44 x 73.44         M1 to M5          M5 straps
+juliet_cpe       354.24 x 384.48       M1 to M7 signals  M9, under the bumps
+cpe_tile         75.60 x 75.60         M1 to M5          M5 straps
 ================ ===================== ================= =====================
 
 The chip must follow these rules when it places an instance:
@@ -55,20 +58,20 @@ Inside, the tiles form four columns by four rows above a band along the south
 edge that holds the top's logic, and a strip of 12.96 um along the west edge
 holds the register block, the fabric clock's logic and the core clock's root.
 Channels between tiles are 10.8 um wide. Every tile's pins face a channel
-between rows: rows 0 and 1 share C01 (y = 116.64 to 127.44 um) and rows 2 and
-3 share C23 (285.12 to 295.92 um). C12 (200.88 to 211.68 um) has no pins and
+between rows: rows 0 and 1 share C01 (y = 118.80 to 129.60 um) and rows 2 and
+3 share C23 (291.60 to 302.40 um). C12 (205.20 to 216.00 um) has no pins and
 carries the core clock's run from the west edge. The band is 43.20 um high.
-The columns start at x = 12.96, 97.20, 181.44 and 265.68 um. The top's GDS
+The columns start at x = 12.96, 99.36, 185.76 and 272.16 um. The top's GDS
 takes in the tile's layout by its cell name ``cpe_tile``, so no other cell in
 the chip may have that name.
 
 ============== =========== =============== ================ =============
 Row            Orientation Tiles           y (um)           Pins face
 ============== =========== =============== ================ =============
-0              MX          0 to 3          43.20 to 116.64  C01
-1              R0          4 to 7          127.44 to 200.88 C01
-2              MX          8 to 11         211.68 to 285.12 C23
-3              R0          12 to 15        295.92 to 369.36 C23
+0              MX          0 to 3          43.20 to 118.80  C01
+1              R0          4 to 7          129.60 to 205.20 C01
+2              MX          8 to 11         216.00 to 291.60 C23
+3              R0          12 to 15        302.40 to 378.00 C23
 ============== =========== =============== ================ =============
 
 Each row fills from the array's center line outwards, with tiles 4r and 4r + 1
@@ -80,10 +83,10 @@ Pin map
 All signal pins of the top are placed by ``flow/juliet_cpe/pins.tcl`` on the
 die edge, on the track grid (0.012 um + k x 0.048 um). A south pin is a 0.024
 x 0.24 um M5 shape, and a west pin a 0.24 x 0.024 um M4 shape. The positions
-below are measured from the die's south-west corner. They are planned, from
-the outline above and the pin script's rules, and the abstract LEF of the
-built block will be the authority on them. The north and east edges have no
-pins.
+below are measured from the die's south-west corner and give pin centers.
+They were read off the trial floorplan and are planned until the top is
+built, and the abstract LEF of the built block will be the authority on them.
+The north and east edges have no pins.
 
 .. list-table::
    :header-rows: 1
@@ -99,14 +102,15 @@ pins.
      - ``in_valid``, ``in_data[0]`` to ``in_data[95]``, west to east (97)
      - M5
      - 1.296 um (27 tracks)
-     - x = 24.16 to 148.57, centered at 86.40, a quarter of the width
+     - x = 26.32 to 150.73, centered at 88.52, the track nearest a quarter
+       of the width (88.56)
      - equalizer
    * - south
      - ``out_valid``, ``out_phase[0]`` to ``[5]``, ``out_data[0]`` to
        ``[95]``, west to east (103)
      - M5
      - 1.296 um
-     - x = 193.07 to 325.26, centered at 259.20, three quarters
+     - x = 199.55 to 331.74, centered at 265.64, three quarters
      - demapper
    * - west
      - ``core_rst_n``, ``fab_clk``, ``fab_rst_n``,
@@ -123,7 +127,7 @@ pins.
      - ``core_clk``
      - M4
      -
-     - y = 206.27, the track nearest the center line of C12 (206.28)
+     - y = 210.59, the track nearest the center line of C12 (210.60)
      - chip clock
    * - west
      - scan ports of tiles 0 to 7, for tile k ``scan_in[2k]``,
@@ -131,13 +135,13 @@ pins.
        north (32)
      - M4
      - 0.144 um
-     - y = 119.77 to 124.24, level with C01
+     - y = 121.93 to 126.40, level with C01
      - tester
    * - west
      - scan ports of tiles 8 to 15, in the same order (32)
      - M4
      - 0.144 um
-     - y = 288.25 to 292.72, level with C23
+     - y = 294.73 to 299.20, level with C23
      - tester
 
 The bit order inside ``in_data`` and ``out_data`` (four symbols of XI, XQ, YI
@@ -147,10 +151,10 @@ so that its run east to the tiles' clock tree passes no pins. ``fab_clk`` is
 at y = 2.22 um, with the AHB pins.
 
 The tile has all its 175 signal pins on its south edge, on M5 shapes of 0.024
-x 0.48 um, eight tracks (0.384 um) apart from 3.32 to 70.14 um. From west to
+x 0.48 um, eight tracks (0.384 um) apart from 4.43 to 71.24 um. From west to
 east they carry ``in_data[0]`` to ``[47]``, ``cfg_cos``, ``cfg_sin``,
 ``in_valid``, ``cfg_enable``, ``core_rst_n``, ``scan_en``, ``scan_in[0]``,
-``scan_out[0]``, ``core_clk`` (at 29.44 um), ``scan_in[1]``,
+``scan_out[0]``, ``core_clk`` (at 30.54 um), ``scan_in[1]``,
 ``scan_out[1]``, ``out_wsum``, ``cfg_penalty`` and ``in_data[48]`` to
 ``[95]``. Its supply pins are the M5 straps, 0.12 um wide at a pitch of 2.976
 um, which the top joins from its M6 straps.
@@ -222,11 +226,11 @@ registers straight from the pin.
 
 The tile's budgets split each crossing cycle between the top's wire and the
 tile's pin-to-register path. The top keeps 450 ps for the distribution from
-its input registers, which the constraints estimate at about 70 ps of
-clock-to-output and up to 293 ps of buffered M6 and M7 wire over 524 um at SS,
-with about 56 ps of derates and 31 ps left for the route's detour. It keeps
-330 ps for the return of the window sums over up to 410 um into its return
-register.
+its input registers, which we estimate at about 70 ps of clock-to-output and
+up to 300 ps of buffered M6 and M7 wire over 536 um at SS, with about 57 ps of
+derates and 23 ps left for the route's detour (*juliet-cpe specification*,
+section Distribution and return). It keeps 330 ps for the return of the
+window sums over up to 414 um into its return register.
 
 .. list-table::
    :header-rows: 1
@@ -399,9 +403,10 @@ The chip feeds the block from its bump field. Each rail has a 16 um bump
 every 50 um in both directions, the VSS bumps are offset from the VDD bumps by
 25 um in x and y, and the first VDD bump sits 11 um from the die's west edge
 and 9 um from its south edge. The block then lands 56 VDD bumps (7 columns by
-8 rows) and 49 VSS bumps (7 by 7), each pad inside the die (planned). Its
-supply pins are the M9 straps of each rail under each pad. Release 1.0 put a
-VDD bump on the die's center and landed 63 VDD and 48 VSS bumps.
+8 rows) and 49 VSS bumps (7 by 7), each pad inside the die (planned, and so
+reported by the power grid stage on the trial floorplan). Its supply pins are
+the M9 straps of each rail under each pad. Release 1.0 put a VDD bump on the
+die's center and landed 63 VDD and 48 VSS bumps.
 
 ========= ========== ========== ====================================================
 Layer     Direction  Width      Pitch and role
@@ -567,8 +572,8 @@ What is open
   ``scripts/view_vs_flat.sh`` does for the tile, and their scan ports keep
   the model's own figures, since the functional mode bounds them without
   clock latency.
-* Release 2.0's layout is being built. Its outline (1.088 to 1), pins,
-  chain lengths and bump grid above are planned, and the views in
+* Release 2.0's top is being built. Its outline (354.24 x 384.48 um, 1.085 to
+  1), pins, chain lengths and bump grid above are planned, and the views in
   ``handoff/`` are release 1.0's, with 12 tiles on a die of 416.88 x 343.44
   um (1.21 to 1), until release 2.0's replace them.
 * Release 1.0's tile port registers spread 19.4 ps on the routed tile,
