@@ -344,6 +344,73 @@ um at eight M5 tracks, which leaves 3.3 um to each corner of a 73.44 um edge.
 If the pins do not fit beside the rows' end caps, the pitch goes to seven
 tracks (58.5 um).
 
+The built tile came out above the threshold. Flat synthesis gives 22,108
+cells, 2,011 flops, 69 clock gates and 2,800.7 um2, which is 2,947.3 um2 of
+logic with scan, so by the rule the tile takes 75.60 um, with a core of 69.17
+x 73.44 um at 58.0% (floorplan log of the tile's first build). The figures
+below are the plan's for 73.44 um. Those that move are given here for the
+built tile, read off a trial floorplan of the top, and are planned until the
+top is built. *juliet-cpe specification*, section Floorplan, carries them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 73.44 um tile, as planned
+     - 75.60 um tile, as built
+   * - tile's signal pins, clock pin
+     - 3.32 to 70.14 um, 29.44 um
+     - 4.43 to 71.24 um, 30.54 um
+   * - array
+     - 326.16 um square
+     - 334.80 um square
+   * - die
+     - 345.60 x 375.84 um (1.088, 129,890 um2)
+     - 354.24 x 384.48 um (1.085, 136,200 um2)
+   * - rows 0 to 3 start at y
+     - 43.20, 127.44, 211.68, 295.92 um
+     - 43.20, 129.60, 216.00, 302.40 um
+   * - columns start at x
+     - 12.96, 97.20, 181.44, 265.68 um
+     - 12.96, 99.36, 185.76, 272.16 um
+   * - C01, C12, C23 start at y
+     - 116.64, 200.88, 285.12 um
+     - 118.80, 205.20, 291.60 um
+   * - ``in_*`` and ``out_*`` centers
+     - 86.40, 259.20 um
+     - 88.52, 265.64 um
+   * - ``core_clk`` pin, split node
+     - y = 206.28, (176.04, 206.28) um
+     - y = 210.60, (180.36, 210.60) um
+   * - tiles' clock pins at x
+     - 42.40, 126.64, 210.88, 295.12 um
+     - 43.50, 129.90, 216.30, 302.70 um
+   * - channel and quarter nodes at x
+     - 168.76, 84.52 and 253.00 um
+     - 173.10, 86.70 and 259.50 um
+   * - tree to the tiles' clock pins
+     - 400 um, about 385 ps at SS
+     - 410 um, about 390 ps at SS
+   * - farthest distribution
+     - 523.7 um, 31 ps left for the detour
+     - 535.7 um, 23 ps left for the detour
+   * - shortest distribution
+     - about 97 um, hold 23 ps short at FF
+     - about 101 um, hold 22 ps short at FF
+   * - longest return
+     - 410.0 um
+     - 413.3 um
+   * - bumps, VDD and VSS
+     - 56 and 49, cells within 34.6 and 36 um
+     - 56 and 49, cells within 43.2 and 36 um
+
+The die stays within the top's limits, which now hold it to 136,500 um2 and
+1.10. The band stays at 43.20 um, and the derates of the unshared clock paths
+stay at about 31 and 38 ps at SS. The east edge's cells lie 43.2 um from the
+last VDD bump column, so the IR analysis on the first floorplan decides
+whether the straps are widened.
+
 Array and band
 --------------
 
