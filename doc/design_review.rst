@@ -349,8 +349,9 @@ plan's figures and checked the shell form against the 16-candidate minimum
 over every four magnitudes from 0 to 64 under nine penalty tables and over 40
 million random cases, at the plan's widths, and found no difference. The
 faults found are T1 to T8, and the plan is fixed as the table says. T9 was
-found later and is fixed the same way. Release 2.0's RTL is built but its
-layout is not, so every check below is still to run.
+found later and is fixed the same way. Release 2.0's tile is synthesized and
+floorplanned but neither level is routed, so every check below is still to
+run.
 
 .. list-table::
    :header-rows: 1
@@ -465,3 +466,13 @@ layout is not, so every check below is still to run.
        where extraction shows a 100 um run within 20 ps of its estimate.
      - the first pass's cell census at placement and global route
      - to run
+
+The built tile came out at 2,947.3 um2 of logic with scan, 0.3 um2 above the
+threshold of T5, so it takes 75.60 um and the die is 354.24 x 384.48 um
+(1.085, 136,200 um2), as *Release 2.0 plan*, section Floorplan, foresaw. The
+figures of T3, T4 and T7 move with it and stay planned until the top is
+built. The farthest distribution is 535.7 um, which brings the top's part of
+the input budget to about 427 ps of the 450 ps and leaves 23 ps for the
+detour. The last VDD bump column lies 43.2 um from the east edge, against the
+34.6 um of T4's fix, so the IR analysis on the first floorplan decides whether
+the straps are widened there.
