@@ -53,8 +53,7 @@ synthesize() {
 }
 
 declare -A report rtlil
-synthesize hierarchical SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
-  SYNTH_CANONICALIZE_TCL="$PWD/flow/common/canonicalize_hierarchical.tcl"
+synthesize hierarchical SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
 flat_report=""
 if [[ $flat == yes ]]; then
   synthesize flat

@@ -20,9 +20,20 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 # split the registers behind keep wires and those in the cone of an ICG
 # enable into single bits and mark the bits keep before the generic passes.
 yosys proc
-flatten
 
-select -set enable_cone t:ICG*_ASAP7_75t_* {%ci1:+[ENA]} {%ci*:-$dff[D,CLK]}
+# With SYNTH_HIERARCHICAL (scripts/module_counts.sh) every module is kept
+# whatever its size, and nothing is flattened. A clock gate's enable then
+# enters through the enable port of a cpe_clock_gate instance, so the cone
+# starts there too, and it stops at the module's own boundary.
+if {$::env(SYNTH_HIERARCHICAL)} {
+  setattr -mod -set keep_hierarchy 1 {A:blackbox} {A:liberty_cell} %u %n
+  select -set enable_cone t:ICG*_ASAP7_75t_* {%ci1:+[ENA]} t:cpe_clock_gate* {%ci1:+[enable]} %u \
+    w:* %i %cie* {%ci1:+$dff[Q]}
+} else {
+  flatten
+  select -set enable_cone t:ICG*_ASAP7_75t_* {%ci1:+[ENA]} {%ci*:-$dff[D,CLK]}
+}
+
 select -set kept_wires w:* a:keep %i
 select -set replicated {@enable_cone} {@kept_wires} {%ci1:+$dff[Q]} %u {t:$dff} %i
 select -set replicated_outputs @replicated {%co1:+$dff[Q]} w:* %i
