@@ -406,3 +406,25 @@ and detailed routing.
      -
      -
      - *Flat timing from sign-off's reference register*
+   * - tile-place-3
+     - cpe_tile
+     - 0ad33dc
+     - synthesis of both levels, tile floorplan at 75.60 um, global placement
+     - -2.1
+     - -5.8
+     -
+     -
+     -
+     - 2,988
+     - *Release 2.0 trial synthesis*
+   * - synth-modules-2
+     - both
+     - 3e3a6a8 (release 2.0's RTL), again at d5bceed
+     - synthesis only, every module kept, and flat for comparison
+     -
+     -
+     -
+     -
+     -
+     - tile 2,801; top 3,185 (top cells), flat synthesis
+     - *Release 2.0 trial synthesis*
