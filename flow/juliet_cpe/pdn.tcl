@@ -13,15 +13,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump field
 # Each rail has a 16 um bump every 50 um both ways, VSS offset by 25 um in x
-# and y. The first VDD bump sits 11 um from the west edge and 9 um from the
-# south edge, which gives VDD 7 columns by 8 rows and VSS 7 by 7 with every
-# pad inside the die.
+# and y. The field of both rails is centred on the die, with a VDD bump at
+# its south-west corner. On the 354.24 x 384.48 um die that gives VDD 7
+# columns by 8 rows and VSS 7 by 7, and no cell lies more than about 40 um
+# across from a bump column or row of either rail. With the first VDD bump 11
+# um from the west edge, as planned for the 345.60 um die, the east edge lay
+# 43.2 um from the last VDD column.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set bump_pitch 50.0
 set bump_size 16.0
-set first_vdd_x [expr {[ord::dbu_to_microns [$die xMin]] + 11.0}]
-set first_vdd_y [expr {[ord::dbu_to_microns [$die yMin]] + 9.0}]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set field_width [expr {$bump_pitch / 2 * floor(($die_width - $bump_size) / ($bump_pitch / 2))}]
+set field_height [expr {$bump_pitch / 2 * floor(($die_height - $bump_size) / ($bump_pitch / 2))}]
+set first_vdd_x [expr {[ord::dbu_to_microns [$die xMin]] + round(50 * ($die_width - $field_width)) / 100.0}]
+set first_vdd_y [expr {[ord::dbu_to_microns [$die yMin]] + round(50 * ($die_height - $field_height)) / 100.0}]
+puts [format "bump field %.1f x %.1f um, first VDD bump at (%.2f, %.2f)" $field_width $field_height $first_vdd_x $first_vdd_y]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 
