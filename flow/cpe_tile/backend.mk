@@ -55,9 +55,15 @@ TILE_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef &: $(TILE)/finish.stamp
 	$(call run_openroad,flow/cpe_tile/finish.tcl,$(TILE)/logs/6_finish.log)
 
+# The DEF reader joins each wire's segments into one path. Read segment by
+# segment, a wire whose last segment is shorter than half its width (a
+# router's jog of a few nm) lost a piece on M2 in the GDS, 7 on release
+# 2.0's first tile.
 $(KLAYOUT_TECH): $(ASAP7)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TILE_LEFS) --reference-dir $(TILE)
+	sed -i 's#^  </lefdef>#   <joined-paths>true</joined-paths>\n  </lefdef>#' $@
+	grep -q '<joined-paths>true</joined-paths>' $@
 
 $(TILE)/6_final.gds: $(TILE)/6_final.def $(KLAYOUT_TECH)
 	klayout -zz -rd design_name=cpe_tile -rd in_def=$(TILE)/6_final.def \

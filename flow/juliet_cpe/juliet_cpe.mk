@@ -169,7 +169,8 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(
 	$(call run_top_openroad,flow/juliet_cpe/finish.tcl,$(TOP)/logs/6_finish.log)
 	$(call run_top_openroad,flow/juliet_cpe/eco.tcl,$(TOP)/logs/6_eco.log)
 
-# The tile's GDS goes in by cell name, beside the standard cells'
+# The tile's GDS goes in by cell name, beside the standard cells'. Wires
+# are read as joined paths, as for the tile (flow/cpe_tile/backend.mk).
 TOP_KLAYOUT_TECH := $(TOP)/klayout.lyt
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -179,6 +180,8 @@ TOP_GDS_IN := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 $(TOP_KLAYOUT_TECH): $(ASAP7_DIR)/KLayout/asap7.lyt $(TILE_VIEWS)/cpe_tile.lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_LEFS) --reference-dir $(TOP)
+	sed -i 's#^  </lefdef>#   <joined-paths>true</joined-paths>\n  </lefdef>#' $@
+	grep -q '<joined-paths>true</joined-paths>' $@
 
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_KLAYOUT_TECH) build/cpe_tile/6_final.gds
 	klayout -zz -rd design_name=juliet_cpe -rd in_def=$(TOP)/6_final.def \
