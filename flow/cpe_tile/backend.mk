@@ -30,12 +30,15 @@ $(TILE)/6_route.odb: $(TILE)/route.stamp
 	$(call run_openroad,flow/cpe_tile/route.tcl,$(TILE)/logs/6_route.log)
 
 $(TILE)/eco.stamp: $(TILE)/6_route.odb constraints/cpe_tile_shift.sdc constraints/cpe_tile_func.sdc \
-    flow/cpe_tile/eco.tcl flow/cpe_tile/port_branch.tcl \
+    flow/cpe_tile/eco.tcl flow/cpe_tile/port_branch.tcl flow/cpe_tile/port_branch_eco.tcl \
     flow/cpe_tile/eco_check.tcl flow/common/timed_liberty.tcl flow/common/extraction.tcl $(STAGE_COMMON) FORCE
 	$(hash-inputs)
 
 $(TILE)/6_eco.odb: $(TILE)/eco.stamp
 	$(call run_openroad,flow/cpe_tile/eco.tcl,$(TILE)/logs/6_eco.log)
+	$(call run_openroad,flow/cpe_tile/port_branch_eco.tcl,$(TILE)/logs/6_eco_port_branch.log)
+	PORT_BRANCH_APPLY=$(TILE)/eco_check/port_branch_swaps.txt \
+	  $(call run_openroad,flow/cpe_tile/port_branch_eco.tcl,$(TILE)/logs/6_eco_port_branch_apply.log)
 	CORNER=SS $(call run_openroad,flow/cpe_tile/eco_check.tcl,$(TILE)/logs/6_eco_check_SS.log)
 	CORNER=TT $(call run_openroad,flow/cpe_tile/eco_check.tcl,$(TILE)/logs/6_eco_check_TT.log)
 	CORNER=FF $(call run_openroad,flow/cpe_tile/eco_check.tcl,$(TILE)/logs/6_eco_check_FF.log)

@@ -125,21 +125,4 @@ foreach line $swaps {
   puts "  $line"
 }
 
-# Port branch on the extracted route at SS
-# Only Vt swaps of the leaves and gate feeds, which keep every footprint, so
-# the route and its parasitics stay as they are.
-source flow/common/timed_liberty.tcl
-source flow/common/extraction.tcl
-source flow/cpe_tile/port_branch.tcl
-read_timed_libraries SS
-extract_routed build/cpe_tile/eco_check/port_branch_SS.spef
-read_spef build/cpe_tile/eco_check/port_branch_SS.spef
-set ::clock_tree_built 1
-read_sdc constraints/cpe_tile_func.sdc
-set port_groups [port_branch_groups $block]
-lassign [port_branch_spread $port_groups] low high count
-puts [format "port branch routed at SS: %d registers %.1f to %.1f ps, spread %.1f ps" \
-  $count $low $high [expr {$high - $low}]]
-balance_port_branch $port_groups vt_flavours {}
-
 save_stage build/cpe_tile/6_eco.odb
