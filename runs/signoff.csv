@@ -1,18 +1,19 @@
 name,figure,value
 cpe_tile,bench_latency_cycles,20
 cpe_tile,bench_symbols_per_cycle,4
-cpe_tile,cell_area_um2,4888.56
-cpe_tile,core_area_um2,8230.12
-cpe_tile,die_area_um2,8626.69
+cpe_tile,cell_area_um2,3081.88
+cpe_tile,core_area_um2,5080.14
+cpe_tile,die_area_um2,5715.36
+cpe_tile,die_aspect,1
 cpe_tile,excepted_endpoints,0
 cpe_tile,exceptions,2
-cpe_tile,hold_slack_ns,0.004627
+cpe_tile,hold_slack_ns,0.00487
 cpe_tile,period_ns,0.8889
-cpe_tile,power_mw,19.6124
-cpe_tile,setup_slack_ns,0.010913
-cpe_tile,synth_cells,36539
-cpe_tile,timed_endpoints,11858
-cpe_tile,wire_length_um,136170
+cpe_tile,power_mw,12.9177
+cpe_tile,setup_slack_ns,0.00888
+cpe_tile,synth_cells,22108
+cpe_tile,timed_endpoints,8218
+cpe_tile,wire_length_um,72491.2
 juliet_cpe,bench_latency_cycles,20
 juliet_cpe,bench_symbols_per_cycle,4
 juliet_cpe,cell_area_um2,5092.37
