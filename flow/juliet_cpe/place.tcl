@@ -191,7 +191,16 @@ foreach {name cells center rows} $guides {
     }
   }
   dict set held $name $seeds
+  if {$center eq "strip"} {
+    set strip_zone_top $y_top
+  }
 }
+
+# The strip above the register block's zone is blocked too. Left open, it
+# drew distribution buffers that pull towards several tiles up to 285 um
+# above the band, and their loads' chains ran up and down it (in_data to
+# tile 14 arrived at 1,139 ps on the first placement).
+set strip [odb::dbBlockage_create $block [$core xMin] $strip_zone_top $strip_x [$core yMax]]
 global_placement -timing_driven -density 0.5
 dict for {name seeds} $held {
   foreach inst $seeds {
@@ -201,8 +210,8 @@ dict for {name seeds} $held {
 
 # The placer's overflow leaves a few cells that pull hard towards the tiles
 # above the band, some on a tile, beyond the legalizer's reach. They go
-# straight down into the band's top row before legalization, but for those
-# in the west strip.
+# straight down into the band's top row before legalization, or in the west
+# strip into the top row of the register block's zone.
 set moved 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
@@ -211,14 +220,16 @@ foreach inst [$block getInsts] {
   set height [[$inst getMaster] getHeight]
   set width [[$inst getMaster] getWidth]
   lassign [$inst getLocation] x y
-  if {$y + $height > $band_top && $x + $width > $strip_x} {
-    $inst setLocation $x [expr {$band_top - $height}]
+  set top [expr {$x + $width > $strip_x ? $band_top : $strip_zone_top}]
+  if {$y + $height > $top} {
+    $inst setLocation $x [expr {$top - $height}]
     incr moved
   }
 }
-puts "moved into the band: $moved cells"
+puts "moved into the band or the register block's zone: $moved cells"
 detailed_placement
 odb::dbBlockage_destroy $array
+odb::dbBlockage_destroy $strip
 
 # Scan chains
 # Bits 2N and 2N+1 of scan_in and scan_out carry the west and east halves of
