@@ -473,6 +473,7 @@ threshold of T5, so it takes 75.60 um and the die is 354.24 x 384.48 um
 figures of T3, T4 and T7 move with it and stay planned until the top is
 built. The farthest distribution is 535.7 um, which brings the top's part of
 the input budget to about 427 ps of the 450 ps and leaves 23 ps for the
-detour. The last VDD bump column lies 43.2 um from the east edge, against the
-34.6 um of T4's fix, so the IR analysis on the first floorplan decides whether
-the straps are widened there.
+detour. With T4's first VDD column at 11 um, the last would lie 43.2 um from
+the east edge, so the build centres the bump field on the die instead (first
+VDD bump at 14.62 and 17.24 um, every cell within about 40 um of a column
+and row of either rail).

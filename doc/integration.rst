@@ -401,10 +401,10 @@ Power
 
 The chip feeds the block from its bump field. Each rail has a 16 um bump
 every 50 um in both directions, the VSS bumps are offset from the VDD bumps by
-25 um in x and y, and the first VDD bump sits 11 um from the die's west edge
-and 9 um from its south edge. The block then lands 56 VDD bumps (7 columns by
-8 rows) and 49 VSS bumps (7 by 7), each pad inside the die (planned, and so
-reported by the power grid stage on the trial floorplan). Its supply pins are
+25 um in x and y, and the field of both rails is centred on the die, with the
+first VDD bump at (14.62, 17.24) um from the die's south-west corner. The
+block then lands 56 VDD bumps (7 columns by 8 rows) and 49 VSS bumps (7 by
+7), each pad inside the die, as the power grid stage reports. Its supply pins are
 the M9 straps of each rail under each pad. Release 1.0 put a VDD bump on the
 die's center and landed 63 VDD and 48 VSS bumps.
 

@@ -403,13 +403,15 @@ top is built. *juliet-cpe specification*, section Floorplan, carries them.
      - 413.3 um
    * - bumps, VDD and VSS
      - 56 and 49, cells within 34.6 and 36 um
-     - 56 and 49, cells within 43.2 and 36 um
+     - 56 and 49 from a centred field, cells within about 40 um
 
 The die stays within the top's limits, which now hold it to 136,500 um2 and
 1.10. The band stays at 43.20 um, and the derates of the unshared clock paths
-stay at about 31 and 38 ps at SS. The east edge's cells lie 43.2 um from the
-last VDD bump column, so the IR analysis on the first floorplan decides
-whether the straps are widened.
+stay at about 31 and 38 ps at SS. With the first VDD bump 11 um from the west
+edge, the east edge's cells would lie 43.2 um from the last VDD bump column,
+so the build centres the field of both rails on the die (first VDD bump at
+14.62 and 17.24 um), which keeps every cell within about 40 um of a bump
+column and row of either rail.
 
 Array and band
 --------------

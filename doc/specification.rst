@@ -1181,12 +1181,12 @@ The chip feeds the block from its bump field. Each rail has a bump every 50 um
 in both directions, and the two rails are offset from each other by 25 um. Each
 bump is a 16 um pad on the M9 straps, so the M9 straps alternate between the
 rails at a pitch of 25 um and every bump column lands on a strap of its own
-rail. The first VDD bump sits 11 um from the die's west edge and 9 um from its
-south edge, so over the die of 354.24 x 384.48 um VDD gets seven bump columns
-by eight rows (56 bumps) and VSS seven by seven (49), each pad inside the die,
-as the power grid stage reports on the trial floorplan. No cell is more than
-43.2 um across from a VDD bump column, at the east edge, or 36 um from a VSS
-one, at the west edge. A VDD bump on the die's center, as in release 1.0,
+rail. The field of both rails is centred on the die, with the first VDD bump
+14.62 um from the die's west edge and 17.24 um from its south edge, so over
+the die of 354.24 x 384.48 um VDD gets seven bump columns by eight rows (56
+bumps) and VSS seven by seven (49), each pad inside the die, as the power
+grid stage reports. No cell is more than about 40 um across from a bump
+column or row of either rail. A VDD bump on the die's center, as in release 1.0,
 would give VDD only seven by seven.
 
 The static IR-drop limit of 3% per rail is split between the levels, because

@@ -6,45 +6,34 @@ equalizer, scores them against NUM_TILES test phases in parallel, picks the
 phase whose decisions fit best over a 16-symbol window, unwraps the quadrant,
 and sends the derotated symbols with a 6-bit phase index to the soft demapper.
 It is built in ASAP7 for 1.125 GHz at SS (0.63 V, 100 C) as two levels: the
-hardened test-phase tile `cpe_tile`, placed NUM_TILES = 12 times, and the top
+hardened test-phase tile `cpe_tile`, placed NUM_TILES = 16 times, and the top
 `juliet_cpe`. The function is specified in [juliet-cpe specification](doc/specification.rst)
 and the ports and registers in [juliet-cpe interface](doc/interface.rst).
 
-![Routed top level, release 1.0](runs/juliet_cpe_route_release_1_0.png)
+![Routed tile, release 2.0 first pass](runs/cpe_tile_route_2_0.png)
 
-The signed-off design is release 1.0, at commit 52f3687: both levels end
-their sign-off runs SIGNOFF PASS, and it was built from scratch and run with
-the release bars ([Release 1.0](runs/release_1_0.rst)). To rebuild it, clone
-the repository, check out 52f3687, make `build/` an empty folder and run
-`make -k signoff` (several hours); `make -k -j3 release signoff` adds the
-runs with the release bars. Later commits up to this one change no RTL, no
-constraint and no stage of the flow that release 1.0's databases come from:
-the eighth pass (3bb3ed0) wrote the tile's views again, and a build of
-cc92d8c in a fresh clone gave the hand-off netlists byte for byte.
+The signed-off design is still release 1.0, at commit 52f3687, with 12 tiles:
+both levels ended their sign-off runs SIGNOFF PASS, and it was built from
+scratch and run with the release bars ([Release 1.0](runs/release_1_0.rst)).
+To rebuild it, clone the repository, check out 52f3687, make `build/` an
+empty folder and run `make -k signoff` (several hours); `make -k -j3 release
+signoff` adds the runs with the release bars. Its sign-off compared the lock
+of its time: the testbench, the vectors and the limits locked for release
+2.0 differ (16 tiles, the new outline goals), so 52f3687's copies of those
+files do not match the lock of today.
 
-Release 2.0 is planned ([Release 2.0 plan](doc/release_2_plan.rst)): the
+Release 2.0 is being built ([Release 2.0 plan](doc/release_2_plan.rst)): the
 16 test phases of the requirements in a near-square four-by-four array, with
-a lane that computes the same symbol metric from about two fifths of the
-cells. Its plan has been reviewed ([juliet-cpe design
-review](doc/design_review.rst), T1 to T8), and the testbench, the model and
-the vector generator that it will be checked with serve any tile count from
-12 to 16 without an edit. Nothing of release 2.0 is built yet.
+a lane (`cpe_metric`) that computes each symbol's lowest candidate score in
+shell form from about two fifths of release 1.0's cells. The RTL, the
+vectors at 16 tiles and the flow of both levels have landed, and its first
+pass has gone through both levels to GDS and a whole sign-off run each
+([Release 2.0, first pass](runs/release_2_0_first_pass.rst)). It is not
+signed off: the misses stand in signoff/pending and under Status.
 
-The figures below are of the eighth pass ([Eighth pass: the tile's views
-against flat timing](runs/top_pass8.rst)), built from release 1.0's build at
-3bb3ed0 with the views written again: the tile's stages did not change, and
-the top, rebuilt from placement with the new views, came out byte for byte
-as release 1.0's (databases, netlist and DEF; the SPEF but for its date
-line). Flat timing of the routed netlists of both levels with every tile
-copy and its SPEF meets setup and hold in func and shift at SS, TT and FF,
-with a skew across the hierarchy of at most 68.4 ps and a crossing skew of
-at most 38.7 ps, and the tile's Liberty views read pessimistic against flat
-timing on every pin of every copy in func at SS, TT and FF and in shift at SS
-and FF. Flat timing's figures were made again at e358013 with the port
-budgets counted from sign-off's reference register. What stays open is
-listed under Status.
+FIRST_PASS_SECTION
 
-## The eighth pass: the tile's views against flat timing
+## Release 1.0: the eighth pass, the tile's views against flat timing
 
 * Each clock-to-output arc of the views is written twice, with the latest
   path's tables and with the earliest path's, told apart by a condition on
@@ -67,7 +56,7 @@ wiring was tried and taken out: the router does not check its new wires
 against special wiring for corner spacing, and the sign-off run found two
 such errors ([Marker repair](runs/marker_repair.rst)).
 
-## Closure: what the seventh pass changed
+## Release 1.0: what the seventh pass changed
 
 * The tile's input hold budget is 60 ps, from flat timing of the sixth pass
   at FF (the earliest distributed bit reached its tile 66.1 ps after that
@@ -107,8 +96,9 @@ again from the generator and the model and compared with the committed ones,
 the testbench with its coverage and mutants under `signoff` (the top's draw and
 the tile's own), a four-state
 reset simulation in Icarus, the tile through synthesis and global placement
-with its constraint, supply, floorplan and scan checks, and `signoff run
---early` on both levels.
+with its constraint, supply, floorplan and scan checks (the floorplan check
+also run on the placed tile given release 1.0's outline, where it must
+fail), and `signoff run --early` on both levels.
 It needs the machine's OpenROAD, ORFS (`$FLOW_HOME`), Yosys, Verilator, Icarus
 and the `signoff` command, which is the project's sign-off tool.
 
@@ -123,7 +113,7 @@ runs of `make signoff` record their figures in runs/signoff.csv; `make -k -j3
 release signoff` then runs both levels again with the release bars
 (`signoff run --release`), which compare the figures with that record.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Figures come from the eighth pass at 3bb3ed0 ([Eighth pass: the tile's
 views against flat timing](runs/top_pass8.rst)): both levels' sign-off runs
@@ -170,10 +160,13 @@ bad input ([Own checks seen to fail](runs/own_checks.rst)).
 | `scripts/slvt_share.tcl` | SLVT cells over all cells of the top and every tile copy (28%) |
 | `scripts/added_cells.sh BASE LATER` | the top's cells added after synthesis, by the tile pins, ports or band they serve (report only) |
 | `scripts/utilization.tcl` | cell area over core area of each level (report only) |
-| `scripts/scan_flush.sh` | a pattern through all 2N + 3 chains of the routed netlists (27 for 12 tiles), each chain at most 2,000 flops, the two halves of each level within one flop, and every flop on a chain |
+| `scripts/scan_flush.sh` | a pattern through all 2N + 3 chains of the routed netlists (35 for 16 tiles), each chain at most 2,000 flops, the two halves of each level within one flop, and every flop on a chain |
 | `scripts/reset_x_check.sh [--netlist]` | four-state simulation in Icarus: no control output unknown after reset, on the RTL (in CI) or the routed netlists |
 | `scripts/vectors_check.sh` | every vector file in tests/cases made again by the generator and the model (in CI, `make vectors-check`), byte for byte, with no file missing on either side |
 | `scripts/power_ratios.sh` | standard-cell power at idle, half and full load from the testbench's runs `idle`, `half_load` and `workload` on the routed netlists and SPEF, at TT and SS: tables for the tile, the top and the whole block (internal, switching and leakage power, the clock network's share, the ungated port and return registers' share) in build/power/power_report.txt, with the share of cell pins annotated from each run (at least 95%); idle at most 15% and half load at most 60% of full load at TT |
+
+| `make port-branch` (`flow/cpe_tile/port_branch_check.tcl`) | the tile's port branch on the finished tile, extracted at SS: the spread of clock arrival over the registers that the branch clocks, at most 10 ps |
+| `make lane-equivalence` | release 2.0's lane against release 1.0's, in two steps: SAT of each lane against a reference of its own structure, then exhaustive simulation of the clipped D vectors over all 128^4 rotated inputs (outside CI) |
 
 ## Status
 
