@@ -349,9 +349,8 @@ plan's figures and checked the shell form against the 16-candidate minimum
 over every four magnitudes from 0 to 64 under nine penalty tables and over 40
 million random cases, at the plan's widths, and found no difference. The
 faults found are T1 to T8, and the plan is fixed as the table says. T9 was
-found later and is fixed the same way. Release 2.0's tile is synthesized and
-floorplanned but neither level is routed, so every check below is still to
-run.
+found later and is fixed the same way. The status column gives what release
+2.0's first pass showed (run record *Release 2.0, first pass*).
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +389,7 @@ run.
        crossings, and one hold buffer a port bit is counted in the top's
        cell estimate (about 37,100 cells after the plan's three reductions).
      - flat timing at FF, the top's cell census at global route
-     - to run
+     - met on the first pass: flat hold in func at FF +2.7 ps; the census at global route counts no hold buffer on the distribution to rows 0 and 1 (run record *Release 2.0, first pass*)
    * - T3
      - At the farthest tile (523.7 um) clock to output, wire and both
        derates come to 419 ps of the top's 420 ps share of the tile's input
@@ -401,7 +400,7 @@ run.
        ``in_valid``). The tile's side has no logic and keeps more than 350
        ps of slack.
      - the tile's and the top's sign-off runs, flat timing at SS
-     - to run
+     - open: the tile signs off with 450 and 470 ps (setup +8.9 ps at SS), but the top misses setup at SS by 26.0 ps on cfg_penalty to tile 15 and flat timing by 24.5 ps, so the route's detour took more than the 23 ps left (*Release 2.0, first pass*)
    * - T4
      - With the first VDD bump column 9 um from the west edge the last lies
        at 309 um, and cells near the east edge are 36 um from a VDD column
@@ -413,7 +412,7 @@ run.
        analysis on the first floorplan and widens the straps if the drop
        reads above 2.0%.
      - the power grid stage, the top's sign-off run
-     - to run
+     - met on the first pass with the field centred on the die: sign-off's static drop 1.72% (VDD) and 1.63% (VSS) against 2.25%, tile 0.124%; no strap was widened
    * - T5
      - With the first estimate (2,801 um2) the tile's die, 73.46 um, was
        taken as 73.44 um, rounded down against the specification's rule,
@@ -424,7 +423,7 @@ run.
        outline follows the synthesized area, and above 2,947 um2 the tile
        takes 75.60 um, for which the plan gives the die and the distances.
      - the tile's floorplan check in CI
-     - to run
+     - met: the built tile is 75.60 um by the rule (2,947.3 um2 with scan); the CI floorplan check holds it and fails on release 1.0's 92.88 um
    * - T6
      - Seven buffers and 400 um of wire at the plan's own rates give about
        385 ps at the tiles' clock pins, not 350 ps, and about 545 ps at the
@@ -432,7 +431,7 @@ run.
      - minor
      - Figures corrected.
      - the first clock tree's insertion report
-     - to run
+     - read off the first clock tree: tiles' clock pins at 328.7 to 330.1 ps on the H-tree (estimate), then 405 ps after 8 delay buffers that meet the band's crossing registers at about 574 ps; the tiles' port registers at about 581 ps
    * - T7
      - The band was divided over the die's width, where the specification
        divides over the array's: 3,100 / 0.22 / 326.16 = 43.2 um, not
@@ -441,7 +440,7 @@ run.
      - The band is 43.20 um, the die 345.60 x 375.84 um (aspect 1.088,
        129,890 um2), and the distances follow.
      - the top's floorplan check
-     - to run
+     - met: band 43.20 um, die 354.24 x 384.48 um (1.085) for the 75.60 um tile, in the top's floorplan report and sign-off's goals
    * - T8
      - Slips: the tile's margin under 26,000, the scorer total (lane 0 maps
        to 5,255 cells), the tile's IR drop by the plan's own rule (0.148%,
@@ -465,13 +464,12 @@ run.
        and by hold slack at FF. The 100 um cut on M6 and M7 goes in only
        where extraction shows a 100 um run within 20 ps of its estimate.
      - the first pass's cell census at placement and global route
-     - to run
+     - run: the census counts 7,748 cells added at placement and 16,675 at global route (1,405 removed), the routed top holds 39,968 cells and the synthesized 24,698 against sign-off's 57,000; the input registers' branch and the delay line's leaf order are not built yet (626 and 682 hold buffers on their paths)
 
 The built tile came out at 2,947.3 um2 of logic with scan, 0.3 um2 above the
 threshold of T5, so it takes 75.60 um and the die is 354.24 x 384.48 um
 (1.085, 136,200 um2), as *Release 2.0 plan*, section Floorplan, foresaw. The
-figures of T3, T4 and T7 move with it and stay planned until the top is
-built. The farthest distribution is 535.7 um, which brings the top's part of
+figures of T3, T4 and T7 move with it. The farthest distribution is 535.7 um, which brings the top's part of
 the input budget to about 427 ps of the 450 ps and leaves 23 ps for the
 detour. With T4's first VDD column at 11 um, the last would lie 43.2 um from
 the east edge, so the build centres the bump field on the die instead (first

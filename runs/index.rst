@@ -428,3 +428,36 @@ and detailed routing.
      -
      - tile 2,801; top 3,185 (top cells), flat synthesis
      - *Release 2.0 trial synthesis*
+   * - tile-2.0-pass-1
+     - cpe_tile
+     - c9ba506
+     - GDS and a whole sign-off run
+     - +8.9
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 3,082
+     - *Release 2.0, first pass*
+   * - top-2.0-place-1
+     - juliet_cpe
+     - 9e5cc02
+     - global placement, west strip open
+     - -320.1
+     - -62,274
+     -
+     -
+     -
+     - 96,813
+     - *Release 2.0, first pass*
+   * - top-2.0-pass-1
+     - juliet_cpe
+     - 9bb4c0e
+     - GDS and a whole sign-off run
+     - -26.0
+     - -37.1
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 97,721
+     - *Release 2.0, first pass*

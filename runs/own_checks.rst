@@ -27,6 +27,15 @@ listed here. The bad inputs were temporary copies, not committed.
    * - ``scripts/check_floorplan.tcl``
      - a signal pin moved off the south edge, and a broken scan chain
      - ``FAIL`` lines and a non-zero exit
+   * - ``scripts/check_floorplan.tcl``, release 2.0's checks
+     - the placed release 2.0 tile given release 1.0's outline of 92.88 um
+       (``tests/cases/release_1_0_outline.tcl``, run in CI by ``make
+       ci-tile``)
+     - ``FAIL die side 92.88 um, by the rule 75.60 um`` and a pin line, exit 1
+   * - ``make port-branch`` (``flow/cpe_tile/port_branch_check.tcl``)
+     - release 2.0's first routed tile, whose branch spreads 12.4 ps
+     - ``FAIL port branch at SS: 333 registers 229.2 to 241.6 ps, spread
+       12.4 ps (at most 10.0)``, exit 1
    * - ``scripts/reset_x_check.sh``
      - a copy of the RTL without the reset of ``out_valid``, a missing
        ``iverilog``, and a broken netlist file

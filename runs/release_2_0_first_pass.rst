@@ -90,4 +90,124 @@ area 4,887.7 um2 in the Liberty). It stands in signoff/pending until release
 Top
 ---
 
-TOP_SECTION
+The top was synthesized at 24,698 cells, 3,899 flops and 142 clock gates
+(3,185.2 um2). Its floorplan gives a die of 354.24 x 384.48 um (aspect
+1.085, 136,200 um2): four rows of 75.60 um tiles with rows 0 and 2
+mirrored, 10.8 um channels, a band of 43.20 um (3,253.1 um2 of band cells at
+22.5%), the west strip of 12.96 um and 6.48 um east and north. The bump field
+gives VDD 56 bumps and VSS 49.
+
+The first placement read -320.1 ps (TNS -62.3 ns) on tile inputs of the top
+rows. The worst path, ``in_data[82]`` to tile 14, arrived at 1,139 ps through
+15 buffers that climbed the west strip to 285 um, came back down into the
+band and rose again to the tile. The strip had been left open over its whole
+height for the register block, so the placer parked distribution buffers that
+pull towards several tiles there. The strip above the register block's zone
+is now blocked during global placement like the array, and the same stage
+then read +2.3 ps with no negative endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow of commit 9bb4c0e)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Other
+   * - placement (estimate, ideal clock)
+     - +2.3
+     -
+     - 96,624 um2, 2,980 cells moved down out of the array
+   * - clock tree, after repair
+     - +0.2
+     - +10.0
+     - tiles' clock pins 328.7 to 330.1 ps on the H-tree, 405 ps after 8
+       delay buffers; crossing registers at 574 ps
+   * - global route, before and after repair
+     - -148.8, -47.3 (TNS -828.3)
+     - +8.6
+     - no overflow, 900,251 um of wire
+   * - detailed route, extracted
+     - -87.0 (TNS -5,551.5)
+     - +2.7
+     - 10,090, 1,704, 1,217, 48, 8, 7, 7, 0 markers
+   * - finishing, after the crossing and Vt swaps
+     - -26.0 (TNS -37.1)
+     - +2.7
+     - 97,721 um2
+
+The misses at SS are all on the distribution from the band to the far tiles.
+Sign-off's worst is ``cfg_penalty[17]`` from the configuration's penalty
+register to tile 15 in the north-east corner: the band's register launches at
+about 590 ps and the data needs 764 ps through 16 repeaters, where the plan
+allowed about 427 ps for 536 um and 23 ps for the detour. The long nets are
+still cut every 70 um, which costs a buffer delay per cut.
+
+The cell census (``scripts/added_cells.sh`` against the floorplan's netlist)
+counts 7,748 cells added at placement and 16,675 at global route, with 1,405
+removed. At global route 5,867 repeaters serve ``in_data``, 2,701
+``cfg_penalty`` and 1,495 the ``out_wsum`` returns. The hold buffers are
+1,904 in the band, 682 of them on the delay line, and 623 on the ``in_data``
+inputs, as the plan counted (700 and 640). The input registers' own clock
+branch and the delay line's leaf order, which were to take these out, are not
+built: the input registers also launch the distribution, so their clock is
+held by the crossing window, and moving it needs a decision that this pass
+did not make. No hold buffer was needed on the crossings to rows 0 and 1.
+The routed top holds 39,968 cells, and the block 409,840 with the 16 tiles
+(23,117 each), 5.8% under the requirements' 435,000.
+
+Sign-off of the top (flow of commit 9bb4c0e)::
+
+   SIGNOFF FAIL juliet_cpe (not signed off): 27 passed; failed: slack, rebuilt, levels, record; not applicable: frozen, antenna, faults
+   fail setup/func/SS: -0.025984 ns (at least 0), u_config.g_penalty[0].penalty_half[17]$_SDFF_PP0_/QN to g_tile[15].u_tile/cfg_penalty[17]; 4 of 10420 endpoints miss, by 0.03711 ns in all
+
+Routing (no marker), DRC on 281 of the die's 1,404 windows, LVS, the grid,
+IR drop (1.72% VDD and 1.63% VSS against 2.25%), clocks, electrical limits,
+hold at every corner (worst +2.7 ps at FF), coverage, mutants and the goals
+(die 136,200 um2 and aspect 1.085) pass. ``rebuilt`` fails on release 1.0's
+hand-off views, ``levels`` because the tile's run fails on the same, and
+``record`` because runs/signoff.csv still holds release 1.0's figures.
+
+.. image:: juliet_cpe_route_2_0.png
+   :width: 500
+
+Own checks on the same netlists
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func, SS
+     - FAIL: setup -24.5 ps (TNS -107.2 ps); hold +17.5 ps; skew 84.7 ps
+       over 35,470 registers; crossing skew 35.1 ps
+   * - flat timing, func, TT and FF
+     - PASS: setup +174.8 and +288.2 ps, hold +10.1 and +2.7 ps, skew 65.8
+       and 56.7 ps, crossing skew 24.3 ps at TT and -21.1 ps at FF as the
+       script prints it (at most 40)
+   * - flat timing, shift, SS, TT and FF
+     - PASS: setup +492.7, +603.2 and +666.8 ps, hold +17.5, +10.1 and
+       +2.7 ps
+   * - view check, func at SS, TT, FF, shift at SS and FF
+     - VIEW_RESULTS
+   * - scan flush
+     - PASS: 35 chains, tile 1,005 and 1,006 flops, top 1,647, 1,647 and
+       605
+   * - reset-X on the netlists
+     - PASS
+   * - SLVT share
+     - PASS: 17.2% of 409,840 cells (tile 17.1%, top 18.3%)
+   * - utilization
+     - tile 60.7%, top 13.6% without taps and fill
+   * - power at idle, half and full load
+     - PASS at TT: 266.9 mW at full load, idle 9.4%, half load 57.2% (SS:
+       225.7 mW, 13.1% and 58.4%)
+   * - the tile's port branch
+     - FAIL: 12.4 ps at SS against 10 ps
+   * - cell census
+     - placement and global route, as above (report only)
+
+Power at full load is 7% above the plan's 250 mW and the ratios within
+half a point and two points of its estimates; the top draws more than
+planned because of the repeaters on the distribution. Every miss above
+stands in signoff/pending with its figure.

@@ -4,7 +4,7 @@
 # usage: scripts/scan_flush.sh [TILE_NETLIST [TOP_NETLIST]]
 #
 # The tile runs alone (2 chains), then the top with its N copies of the tile
-# (2 N + 3 chains, 27 for N = 12). Each level's chain count is the width of
+# (2 N + 3 chains, 35 for N = 16). Each level's chain count is the width of
 # scan_out in its netlist. Each chain's length is the delay at which its output
 # repeats its input in the simulation, inverted once for every flop.
 set -euo pipefail

@@ -31,7 +31,30 @@ pass has gone through both levels to GDS and a whole sign-off run each
 ([Release 2.0, first pass](runs/release_2_0_first_pass.rst)). It is not
 signed off: the misses stand in signoff/pending and under Status.
 
-FIRST_PASS_SECTION
+## Release 2.0, first pass
+
+Both levels of release 2.0 were built to GDS from commit 9bb4c0e's flow (the
+tile's stages from c9ba506's) and run through `signoff` with every mode and
+corner, then through the own checks on the same netlists ([Release 2.0,
+first pass](runs/release_2_0_first_pass.rst)).
+
+![Routed top level, release 2.0 first pass](runs/juliet_cpe_route_2_0.png)
+
+| Target | Specification | First pass of release 2.0 |
+|---|---|---|
+| Core clock | 1.125 GHz (888.9 ps) at SS | tile: setup +8.9 ps at SS, hold +4.9 ps at FF; top with the tiles' views: setup -26.0 ps at SS on 4 endpoints (cfg_penalty to tile 15), hold +2.7 ps at FF; flat: setup -24.5 ps at SS, +174.8 ps at TT, +288.2 ps at FF, hold +17.5, +10.1 and +2.7 ps |
+| Throughput and latency | 4 symbols a cycle, at most 21 cycles | 4.0 and 20 cycles in every run of the bench at 16 tiles |
+| Size | about 435,000 placed cells | 409,840 routed (16 x 23,117 + 39,968), -5.8%; synthesis 22,108 and 24,698 against sign-off's 78,000 and 57,000 |
+| Tile outline | square, 58% at start | 75.60 x 75.60 um by the specification's rule (2,947.3 um2 with scan), 58.0% at the floorplan, 60.7% routed |
+| Top outline | at most 136,500 um2 and 1.10 | 354.24 x 384.48 um, 136,200 um2, aspect 1.085 (sign-off's goals pass) |
+| Scan chains | at most 2,000 flops | 35 chains: tile 1,005 and 1,006, top 1,647, 1,647 and 605, all flushed |
+| Static IR drop | top 2.25%, tile 0.75% | top 1.72% (VDD), tile 0.124% |
+| Skew | 100 ps, 40 ps at crossings | flat 84.7, 65.8 and 56.7 ps at SS, TT and FF; crossing 35.1 ps at SS |
+| Tile port branch | at most 10 ps | 12.4 ps at SS after the routed tile's Vt ECO (open) |
+| SLVT share | at most 28% | 17.2% |
+| Power | idle at most 15%, half load at most 60% | 266.9 mW at full load (TT), idle 9.4%, half load 57.2% |
+| Mutants and coverage | 26 of 30, 14 of 20; 90% | top 30 of 30 and 20 of 20; tile 28 of 30 and 20 of 20 (survivor 17 listed, 30 cannot change an output); coverage 381 of 381 lines and 130 of 130 branches |
+| Sign-off | SIGNOFF PASS at both levels | tile: FAIL on `rebuilt` alone (hand-off views still release 1.0's); top: FAIL on setup at SS, `rebuilt`, `levels` and `record`; each miss is in signoff/pending |
 
 ## Release 1.0: the eighth pass, the tile's views against flat timing
 
@@ -170,44 +193,48 @@ bad input ([Own checks seen to fail](runs/own_checks.rst)).
 
 ## Status
 
-Closed: the specification, interface and design review table
-([juliet-cpe design review](doc/design_review.rst)), the reference model, the
-RTL of both levels at full size, the testbench with all 12 runs passing against
-the model, mutants and coverage in CI, constraints for both modes and levels,
-scan chains at both levels, both levels routed to GDS with a whole sign-off
-run each, the sign-off of both levels (release 1.0),
-flat timing across the hierarchy at every corner and mode, the crossing skew,
-the tile's input hold budget from flat timing, the views' derates and edge
-rates, the tile's views against flat timing on every pin (eighth pass), the hand-off folder with its `[[rebuilt]]` entries, and the project's
-own checks on the routed netlists. The RTL is frozen at commit 2deeff5; a
-later change to rtl/ needs a reason from a report, a review or a failing test.
+Release 1.0 (12 tiles) is signed off at 52f3687: the specification,
+interface and design review table, the reference model, the RTL of both
+levels at full size, the testbench, mutants and coverage, constraints, scan,
+both levels routed with a whole sign-off run each, flat timing at every
+corner and mode, the tile's views against flat timing, the hand-off folder
+and the own checks, all as [Release 1.0](runs/release_1_0.rst) records.
 
-Release 1.0 was built from scratch in a fresh clone with an empty build
-folder by `make -k -j3 release signoff`; its top sign-off runs were started
-again by hand with the Makefile's commands (the first was killed when the
-machine ran out of memory). It reproduced the seventh pass's tile and a
-separate build's routed top byte for byte (SPEF but for its date line;
-[Release 1.0](runs/release_1_0.rst)).
+Release 2.0 (16 tiles), closed so far:
 
-Closed since the eighth pass: flat timing counts the port budgets from
-sign-off's reference register (at FF the worst setup, on a port path, moves
-from +279.8 to +266.5 ps; every other figure is unchanged), the view check's
-stop on two different reference registers was seen to fail, and the tile's
-bench catches all three of its former mutant survivors.
+- RTL: `cpe_metric` in place of `cpe_scorer` and `cpe_min16`, NUM_TILES =
+  16, 35 scan chains. The bench, the gate bench (69 gates a tile), reset-X,
+  coverage, the mutants of both levels and `make vectors-check` at 16 tiles
+  run in CI.
+- The flow of both levels at 16 tiles: the 75.60 um tile, the four-by-four
+  array with the west strip, the core clock from C12, the centred bump
+  field, the port branch's balance at global route and its ECO on the
+  routed tile, the floorplan check in CI (seen to fail on release 1.0's
+  outline), and the typical tile view among the tile views that flat timing
+  builds.
+- The first pass: both levels to GDS, a whole sign-off run each and every
+  own check on the same netlists ([Release 2.0, first
+  pass](runs/release_2_0_first_pass.rst)).
 
-Open:
+Open, each in signoff/pending with its figure:
 
-- The top's outline (1.21 to 1), signoff/pending row `top_outline`, the
-  only row at either level. Release 2.0's plan brings it to 1.088 with 16
-  tiles.
-- The tile's port registers spread 19.4 ps routed, against the branch's
-  10 ps budget (the crossing skew is met). Release 2.0's plan closes it.
-- The top's own views carry the earliest clock-to-output too, but no check
-  compares them with flat timing pin by pin, as `scripts/view_vs_flat.sh`
-  does for the tile's.
-- Release 2.0's lane equivalence was tried on a draft and not decided
-  ([Release 2.0 lane draft](runs/lane_draft.rst)); the plan gives the
-  two-step check that replaces it.
+- Setup at SS on the distribution to the far tiles: -26.0 ps with the
+  tiles' views, -24.5 ps flat.
+- The tile's port branch, 12.4 ps against 10 ps.
+- The hand-off views (`rebuilt`) and runs/signoff.csv (`record`) still hold
+  release 1.0's; the top's `levels` fails on the tile's `rebuilt`.
+- Mutant 17 of the tile's own draw survives (28 of 30 against the bar of 26);
+  the generator change that catches it is given in the testbench's notes.
+
+Open, not yet in a pending row:
+
+- The input registers' own clock branch and the delay line's leaf order are
+  not built (626 and 682 hold buffers on their paths at global route).
+- The top's own views are not compared with flat timing pin by pin, as
+  `scripts/view_vs_flat.sh` does for the tile's.
+- The lane equivalence check of the plan (two steps) has not landed; the
+  draft's whole-lane miter was not decided ([Release 2.0 lane
+  draft](runs/lane_draft.rst)).
 
 ## Layout of the repository
 
