@@ -210,4 +210,6 @@ Own checks on the same netlists
 Power at full load is 7% above the plan's 250 mW and the ratios within
 half a point and two points of its estimates; the top draws more than
 planned because of the repeaters on the distribution. Every miss above
-stands in signoff/pending with its figure.
+stands in signoff/pending with its figure. The two sign-off reports, as the
+command printed them, are kept beside this record
+(``signoff_2_0_pass1_cpe_tile.txt`` and ``signoff_2_0_pass1_juliet_cpe.txt``).
