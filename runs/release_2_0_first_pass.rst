@@ -163,8 +163,10 @@ Sign-off of the top (flow of commit 9bb4c0e)::
 Routing (no marker), DRC on 281 of the die's 1,404 windows, LVS, the grid,
 IR drop (1.72% VDD and 1.63% VSS against 2.25%), clocks, electrical limits,
 hold at every corner (worst +2.7 ps at FF), coverage, mutants and the goals
-(die 136,200 um2 and aspect 1.085) pass. ``rebuilt`` fails on release 1.0's
-hand-off views, ``levels`` because the tile's run fails on the same, and
+(die 136,200 um2 and aspect 1.085) pass. ``rebuilt`` stops with an error,
+since the top's hand-off views were not written in this pass (``there is no
+file build/handoff/juliet_cpe_*.lib``), ``levels`` fails because the tile's
+run fails on its own ``rebuilt``, and
 ``record`` because runs/signoff.csv still holds release 1.0's figures.
 
 .. image:: juliet_cpe_route_2_0.png
