@@ -454,11 +454,11 @@ clocks, and no chain passes between the top's clock tree and a tile's, so
 there are no lockup latches.
 
 ================ ==================================== ========= =====================
-Scan bits        Chain                                Clock     Flops (planned)
+Scan bits        Chain                                Clock     Flops (first pass)
 ================ ==================================== ========= =====================
-2k, 2k + 1       the two chains of tile k (0 to 31)   core_clk  1,009 and 1,010
-32, 33           the top's core chains, west and east core_clk  about 1,650 each
-34               the top's fabric chain               fab_clk   about 590
+2k, 2k + 1       the two chains of tile k (0 to 31)   core_clk  1,005 and 1,006
+32, 33           the top's core chains, west and east core_clk  1,647 each
+34               the top's fabric chain               fab_clk   605
 ================ ==================================== ========= =====================
 
 The 35 chains are planned from the lane draft's flops and the top's estimate

@@ -609,12 +609,15 @@ them (*Release 2.0 plan*, section Lane pipeline and clock gates).
      - 1
    * - all
      - valid chains and mask history (not gated)
-     - 44
+     - 37
      - 0
    * - total
      -
-     - 2,019
+     - 2,012
      - 69
+
+The RTL holds 2,012 flops a tile, and flat synthesis keeps 2,011 of them
+(run record *Release 2.0 trial synthesis*).
 
 A lane's metric unit holds 196 flops under 8 gates: ICGx4, ICGx4 and ICGx5 in
 stage 5, ICGx4, ICGx5 and ICGx5 in stage 6, ICGx5 in stage 7 and ICGx3 in
@@ -790,8 +793,8 @@ measured 7.5% idle and 55.7% at half load (*juliet-cpe integration notes*,
 section Power). For release 2.0 the plan estimates about 9.8% and 55%
 (*Release 2.0 plan*, section Power), since the tile's gated logic shrinks
 while its ungated part stays. With 16 tiles the ungated port and return
-registers are 5,392 of about 36,200 flops (16 tiles of 2,019 and the top's
-about 3,890) and toggle only their clock pins when idle, because the data they
+registers are 5,392 of 36,075 flops (16 tiles of 2,011 after synthesis and
+the top's 3,899) and toggle only their clock pins when idle, because the data they
 sample holds.
 
 Both ratios are judged at TT (0.7 V, 25 C), the corner at which the sign-off
@@ -824,7 +827,7 @@ a top pin, so none passes between trees.
    * - 2k, 2k+1
      - the two chains of tile k
      - core_clk
-     - 1,009 and 1,010 (2,019 in a tile)
+     - 1,005 and 1,006 (2,011 in a tile after synthesis)
    * - 2N, 2N+1
      - the top's core chains, west and east halves
      - core_clk
