@@ -609,15 +609,17 @@ them (*Release 2.0 plan*, section Lane pipeline and clock gates).
      - 1
    * - all
      - valid chains and mask history (not gated)
-     - 37
+     - 44
      - 0
    * - total
      -
-     - 2,012
+     - 2,019
      - 69
 
-The RTL holds 2,012 flops a tile, and flat synthesis keeps 2,011 of them
-(run record *Release 2.0 trial synthesis*).
+These are the plan's figures. The RTL as built holds 2,027 flop bits a tile
+(Yosys, elaborated and flattened): 37 in the lanes' valid chains and mask
+history and 341 in the window with its own valid bits. Flat synthesis keeps
+2,011 of them (run record *Release 2.0 trial synthesis*).
 
 A lane's metric unit holds 196 flops under 8 gates: ICGx4, ICGx4 and ICGx5 in
 stage 5, ICGx4, ICGx5 and ICGx5 in stage 6, ICGx5 in stage 7 and ICGx3 in
