@@ -191,7 +191,9 @@ Own checks on the same netlists
      - PASS: setup +492.7, +603.2 and +666.8 ps, hold +17.5, +10.1 and
        +2.7 ps
    * - view check, func at SS, TT, FF, shift at SS and FF
-     - VIEW_RESULTS
+     - PASS at all five: the tile's views read pessimistic on every pin of
+       the 16 copies (2,768 setup and 2,704 to 2,768 hold checks), the
+       least by 0.41 ps in setup and 1.47 ps in hold
    * - scan flush
      - PASS: 35 chains, tile 1,005 and 1,006 flops, top 1,647, 1,647 and
        605
