@@ -140,7 +140,11 @@ Sign-off's worst is ``cfg_penalty[17]`` from the configuration's penalty
 register to tile 15 in the north-east corner: the band's register launches at
 about 590 ps and the data needs 764 ps through 16 repeaters, where the plan
 allowed about 427 ps for 536 um and 23 ps for the detour. The long nets are
-still cut every 70 um, which costs a buffer delay per cut.
+still cut every 70 um, which costs a buffer delay per cut. The finishing
+stage's Vt ECO took the route from -87.0 to -26.0 ps: 9 clock trims and 4
+crossing trims, then 1,358 data cells of the 156 failing paths to SLVT in one
+round. In the second round the 4 paths left held no cell that a Vt swap
+could still speed up, so the rest needs buffering or placement, not swaps.
 
 The cell census (``scripts/added_cells.sh`` against the floorplan's netlist)
 counts 7,748 cells added at placement and 16,675 at global route, with 1,405
