@@ -348,8 +348,9 @@ limits, to a reviewer who had no part in it. The reviewer recomputed the
 plan's figures and checked the shell form against the 16-candidate minimum
 over every four magnitudes from 0 to 64 under nine penalty tables and over 40
 million random cases, at the plan's widths, and found no difference. The
-faults found are T1 to T8, and the plan is fixed as the table says. Release
-2.0 is not built yet, so every check below is still to run.
+faults found are T1 to T8, and the plan is fixed as the table says. T9 was
+found later and is fixed the same way. The status column gives what release
+2.0's first pass showed (run record *Release 2.0, first pass*).
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +389,7 @@ faults found are T1 to T8, and the plan is fixed as the table says. Release
        crossings, and one hold buffer a port bit is counted in the top's
        cell estimate (about 37,100 cells after the plan's three reductions).
      - flat timing at FF, the top's cell census at global route
-     - to run
+     - met on the first pass: flat hold in func at FF +2.7 ps; the census at global route counts no hold buffer on the distribution to rows 0 and 1 (run record *Release 2.0, first pass*)
    * - T3
      - At the farthest tile (523.7 um) clock to output, wire and both
        derates come to 419 ps of the top's 420 ps share of the tile's input
@@ -399,7 +400,7 @@ faults found are T1 to T8, and the plan is fixed as the table says. Release
        ``in_valid``). The tile's side has no logic and keeps more than 350
        ps of slack.
      - the tile's and the top's sign-off runs, flat timing at SS
-     - to run
+     - open: the tile signs off with 450 and 470 ps (setup +8.9 ps at SS), but the top misses setup at SS by 26.0 ps on cfg_penalty to tile 15 and flat timing by 24.5 ps, so the route's detour took more than the 23 ps left (*Release 2.0, first pass*)
    * - T4
      - With the first VDD bump column 9 um from the west edge the last lies
        at 309 um, and cells near the east edge are 36 um from a VDD column
@@ -411,18 +412,18 @@ faults found are T1 to T8, and the plan is fixed as the table says. Release
        analysis on the first floorplan and widens the straps if the drop
        reads above 2.0%.
      - the power grid stage, the top's sign-off run
-     - to run
+     - met on the first pass with the field centred on the die: sign-off's static drop 1.72% (VDD) and 1.63% (VSS) against 2.25%, tile 0.124%; no strap was widened
    * - T5
      - With the first estimate (2,801 um2) the tile's die, 73.46 um, was
        taken as 73.44 um, rounded down against the specification's rule,
        and its core came out wider than high.
      - moderate
      - The estimate is now the committed draft's (2,768.0 um2), which gives
-       73.06 um rounded up to 73.44 um with a core of 71.28 x 70.47 um. The
+       73.06 um rounded up to 73.44 um with a core of 71.28 x 70.52 um. The
        outline follows the synthesized area, and above 2,947 um2 the tile
        takes 75.60 um, for which the plan gives the die and the distances.
      - the tile's floorplan check in CI
-     - to run
+     - met: the built tile is 75.60 um by the rule (2,947.3 um2 with scan); the CI floorplan check holds it and fails on release 1.0's 92.88 um
    * - T6
      - Seven buffers and 400 um of wire at the plan's own rates give about
        385 ps at the tiles' clock pins, not 350 ps, and about 545 ps at the
@@ -430,7 +431,7 @@ faults found are T1 to T8, and the plan is fixed as the table says. Release
      - minor
      - Figures corrected.
      - the first clock tree's insertion report
-     - to run
+     - read off the first clock tree: tiles' clock pins at 328.7 to 330.1 ps on the H-tree (estimate), then 405 ps after 8 delay buffers that meet the band's crossing registers at about 574 ps; the tiles' port registers at about 581 ps
    * - T7
      - The band was divided over the die's width, where the specification
        divides over the array's: 3,100 / 0.22 / 326.16 = 43.2 um, not
@@ -439,7 +440,7 @@ faults found are T1 to T8, and the plan is fixed as the table says. Release
      - The band is 43.20 um, the die 345.60 x 375.84 um (aspect 1.088,
        129,890 um2), and the distances follow.
      - the top's floorplan check
-     - to run
+     - met: band 43.20 um, die 354.24 x 384.48 um (1.085) for the 75.60 um tile, in the top's floorplan report and sign-off's goals
    * - T8
      - Slips: the tile's margin under 26,000, the scorer total (lane 0 maps
        to 5,255 cells), the tile's IR drop by the plan's own rule (0.148%,
@@ -451,3 +452,26 @@ faults found are T1 to T8, and the plan is fixed as the table says. Release
        with the new band.
      - none needed
      - fixed in the plan
+   * - T9
+     - The plan took the top's 38,000 cells as a bound on the routed top and
+       stopped a pass whose global route held more than 37,500. Sign-off's
+       ``size`` check holds only the synthesized netlist, buffers and ties
+       aside, to 1.5 times the planned cells (57,000 for the top, 78,000 for
+       the tile), and no limit bounds the routed count.
+     - moderate
+     - The stop is dropped. The input registers' own clock branch and the
+       delay line's leaf order stay, judged by the hold buffers they save
+       and by hold slack at FF. The 100 um cut on M6 and M7 goes in only
+       where extraction shows a 100 um run within 20 ps of its estimate.
+     - the first pass's cell census at placement and global route
+     - run: the census counts 7,748 cells added at placement and 16,675 at global route (1,405 removed), the routed top holds 39,968 cells and the synthesized 24,698 against sign-off's 57,000; the input registers' branch and the delay line's leaf order are not built yet (626 and 682 hold buffers on their paths)
+
+The built tile came out at 2,947.3 um2 of logic with scan, 0.3 um2 above the
+threshold of T5, so it takes 75.60 um and the die is 354.24 x 384.48 um
+(1.085, 136,200 um2), as *Release 2.0 plan*, section Floorplan, foresaw. The
+figures of T3, T4 and T7 move with it. The farthest distribution is 535.7 um, which brings the top's part of
+the input budget to about 427 ps of the 450 ps and leaves 23 ps for the
+detour. With T4's first VDD column at 11 um, the last would lie 43.2 um from
+the east edge, so the build centres the bump field on the die instead (first
+VDD bump at 14.62 and 17.24 um, every cell within about 40 um of a column
+and row of either rail).

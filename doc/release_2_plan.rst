@@ -14,7 +14,7 @@ latency of 20 cycles.
 
 This plan is folded into *juliet-cpe specification* as release 2.0 is built.
 Its design review is in *juliet-cpe design review*, section Review of
-the release 2.0 plan (T1 to T8), and the plan below is as fixed there. The testbench, the
+the release 2.0 plan (T1 to T9), and the plan below is as fixed there. The testbench, the
 reference model and the vector generator do not change for release 2.0. They
 take the tile count from the vectors, and the whole bench passes on release
 1.0's RTL set to 16 tiles (*Testbench*, section Sixteen tiles).
@@ -331,9 +331,9 @@ outline follows from the draft's cell area, as in the specification:
    70.90 + 2 x 1.08          =  73.06 um,  taken as 34 x 2.16 = 73.44 um
    core height 71.28 um, core width 5,026.2 / 71.28 = 70.51 um
 
-The core is 71.28 um high and 70.47 um wide (1,305 sites), which leaves 1.48
-um to the die's west and east edges, more than the 1.08 um to the south and
-north. The outline follows the synthesized area, so a
+The core is 71.28 um high and 70.52 um wide (1,306 sites, the nearest whole
+number, as the floorplan rounds it), which leaves 1.46 um to the die's west
+and east edges, more than the 1.08 um to the south and north. The outline follows the synthesized area, so a
 tile whose cells with scan exceed 2,947 um2 (1.1% above the draft) takes 35 x
 2.16 = 75.60 um. The array then grows by 8.64 um each way, to a die of 354.24
 x 384.48 um (aspect 1.085, 136,200 um2), the farthest distribution grows to
@@ -343,6 +343,75 @@ The 175 pins span 66.81
 um at eight M5 tracks, which leaves 3.3 um to each corner of a 73.44 um edge.
 If the pins do not fit beside the rows' end caps, the pitch goes to seven
 tracks (58.5 um).
+
+The built tile came out above the threshold. Flat synthesis gives 22,108
+cells, 2,011 flops, 69 clock gates and 2,800.7 um2, which is 2,947.3 um2 of
+logic with scan, so by the rule the tile takes 75.60 um, with a core of 69.17
+x 73.44 um at 58.0% (floorplan log of the tile's first build). The figures
+below are the plan's for 73.44 um. Those that move are given here for the
+built tile, read off a trial floorplan of the top, and are planned until the
+top is built. *juliet-cpe specification*, section Floorplan, carries them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 73.44 um tile, as planned
+     - 75.60 um tile, as built
+   * - tile's signal pins, clock pin
+     - 3.32 to 70.14 um, 29.44 um
+     - 4.43 to 71.24 um, 30.54 um
+   * - array
+     - 326.16 um square
+     - 334.80 um square
+   * - die
+     - 345.60 x 375.84 um (1.088, 129,890 um2)
+     - 354.24 x 384.48 um (1.085, 136,200 um2)
+   * - rows 0 to 3 start at y
+     - 43.20, 127.44, 211.68, 295.92 um
+     - 43.20, 129.60, 216.00, 302.40 um
+   * - columns start at x
+     - 12.96, 97.20, 181.44, 265.68 um
+     - 12.96, 99.36, 185.76, 272.16 um
+   * - C01, C12, C23 start at y
+     - 116.64, 200.88, 285.12 um
+     - 118.80, 205.20, 291.60 um
+   * - ``in_*`` and ``out_*`` centers
+     - 86.40, 259.20 um
+     - 88.52, 265.64 um
+   * - ``core_clk`` pin, split node
+     - y = 206.28, (176.04, 206.28) um
+     - y = 210.60, (180.36, 210.60) um
+   * - tiles' clock pins at x
+     - 42.40, 126.64, 210.88, 295.12 um
+     - 43.50, 129.90, 216.30, 302.70 um
+   * - channel and quarter nodes at x
+     - 168.76, 84.52 and 253.00 um
+     - 173.10, 86.70 and 259.50 um
+   * - tree to the tiles' clock pins
+     - 400 um, about 385 ps at SS
+     - 410 um, about 390 ps at SS
+   * - farthest distribution
+     - 523.7 um, 31 ps left for the detour
+     - 535.7 um, 23 ps left for the detour
+   * - shortest distribution
+     - about 97 um, hold 23 ps short at FF
+     - about 101 um, hold 22 ps short at FF
+   * - longest return
+     - 410.0 um
+     - 413.3 um
+   * - bumps, VDD and VSS
+     - 56 and 49, cells within 34.6 and 36 um
+     - 56 and 49 from a centred field, cells within about 40 um
+
+The die stays within the top's limits, which now hold it to 136,500 um2 and
+1.10. The band stays at 43.20 um, and the derates of the unshared clock paths
+stay at about 31 and 38 ps at SS. With the first VDD bump 11 um from the west
+edge, the east edge's cells would lie 43.2 um from the last VDD bump column,
+so the build centres the field of both rails on the die (first VDD bump at
+14.62 and 17.24 um), which keeps every cell within about 40 um of a bump
+column and row of either rail.
 
 Array and band
 --------------
@@ -405,11 +474,11 @@ Distribution and return
 
 The input registers sit at (86.40, 21.60 um), by the ``in_*`` pins half way up
 the band. The farthest port pin is the east end of tile 15's pins, in row 3
-of the east column, at (335.81, 295.92 um).
+of the east column, at (335.82, 295.92 um).
 
 ::
 
-   east   335.81 - 86.40   =  249.4 um
+   east   335.82 - 86.40   =  249.4 um
    north  295.92 - 21.60   =  274.3 um
    total                      523.7 um
 
@@ -491,10 +560,10 @@ quarter node to a column node      42.1        quarter node
 column node to a leaf and its pin  about 6     column node, leaf
 ================================== =========== ==========
 
-The tiles' clock pins keep their place in the pin order, 29.43 um from the
-tile's west corner, so they face C01 and C23 at x = 42.39, 126.63, 210.87 and
-295.11 um. A channel's node sits at their midpoint (168.75 um) and the
-quarter nodes at 84.51 and 252.99 um. Each column node drives one leaf for the
+The tiles' clock pins keep their place in the pin order, 29.44 um from the
+tile's west corner, so they face C01 and C23 at x = 42.40, 126.64, 210.88 and
+295.12 um. A channel's node sits at their midpoint (168.76 um) and the
+quarter nodes at 84.52 and 253.00 um. Each column node drives one leaf for the
 row below its channel and one for the row above, so all 16 pins hang on
 leaves of their own and see the same tree. The band's tree hangs from a feed
 buffer beside C01's node, as in release 1.0, through a run of about 97 um
@@ -631,9 +700,14 @@ well inside 15% and 60%.
 Top cell count
 ==============
 
-The top's limit is 38,000 cells, twice the specification's estimate of
-19,000. Release 1.0's top synthesizes at 22,913 cells with 12 tiles (22,840 in
-the first synthesis's record) and routes at 34,554. We counted the cells that
+The top's limits give it a planned size of 38,000 cells, twice the
+specification's estimate of 19,000, and the tile 52,000. Sign-off's ``size`` check holds the
+synthesized netlist, buffers and ties aside, to 1.5 times the planned cells,
+which is 57,000 for the top and 78,000 for the tile. No limit bounds the
+routed count. Release 2.0's top is estimated at about 24,300 cells at
+synthesis and its tile at about 21,900, well inside both. Release 1.0's top
+synthesizes at 22,913 cells with 12 tiles (22,840 in the first synthesis's
+record) and routes at 34,554. We counted the cells that
 the flow added on the release 1.0 build, by what each serves (run record
 *Release 1.0 top, cells after synthesis*, ``scripts/added_cells.sh``):
 
@@ -681,34 +755,39 @@ Of the hold buffers, 640 are on the input port registers and 700 on the delay
 line, neither of which grows with N, and the rest grow with the band's
 registers. The crossings to rows 0 and 1 add up to 1,200 hold buffers (see
 `Distribution and return`_). The top then comes to 24,300 + 15,170 + 1,200 -
-1,480, about 39,200 cells, over its limit.
+1,480, about 39,200 cells routed.
 
-Three changes bring it down, each with its own check at placement or global
-route:
+Three changes take out cells that the timing does not need. No limit asks
+for them, so each is judged on what it does to the timing:
 
 * The input port registers take 640 hold buffers, because their gates' clock
   arrives later than the mean that the ``in_*`` budgets count from. Their
   gates get a branch of their own, balanced to the band's mean as the tile's
-  port branch is. Target: 500 fewer.
+  port branch is. It is judged by the hold buffers that it saves on those
+  registers (target 500 fewer) and by their hold slack at FF.
 * The delay line is a shift with no logic between stages, so skew between two
   neighbouring stages' gated clocks becomes a hold repair (700 buffers). The
   band's tree is built with each stage's gates on leaves ordered along the
-  line. Target: 400 fewer.
+  line. It is judged by the hold buffers saved on the line (target 400
+  fewer) and by the line's hold slack at FF.
 * Release 1.0 cuts every long net into runs of 70 um after placement,
   because extraction put the coupling of a long straight wire at its far end
   and doubled the delay of 160 um runs against the global route's estimate.
   That cut added 3,310 of the 9,590 repeaters (the placement database holds
   the rest). On the nets that global route puts on M6 and M7, whose tracks
-  are wider, release 2.0 cuts at 100 um, once a 100 um run on those layers is
-  shown to stay within 20 ps of its estimate after extraction. Scaled to 16
-  tiles, target: 1,200 fewer.
+  are wider, release 2.0 cuts at 100 um, but only where extraction shows a
+  100 um run on those layers within 20 ps of its estimate. Elsewhere the cut
+  stays at 70 um. Scaled to 16 tiles, target: 1,200 fewer.
 
-That gives about 37,100 cells, 2.4% under the limit, which is too little to
-leave to chance. ``scripts/added_cells.sh`` runs on the placement and
-global-route databases of each pass, and a pass whose global route holds more
-than 37,500 cells is not routed. If the three changes fall short at the first global
-route, the pass stops there, and the census shows which group to take up
-next.
+With all three the top comes to about 37,100 cells routed, and the block to
+about 390,700 (see `Cell count`_). Without them the block would hold about
+392,800 cells, still 9.7% under 435,000. ``scripts/added_cells.sh`` runs on the
+placement and global-route databases of each pass, and its census shows
+what each change saved and which group to take up next. A pass is routed
+whatever its count. An earlier version of this plan stopped a pass whose
+global route held more than 37,500 cells, reading the 38,000 as a bound on
+the routed top, which it is not (*juliet-cpe design review*, section Review
+of the release 2.0 plan, T9).
 
 How the new lane is proved equal
 ================================
@@ -773,11 +852,11 @@ What release 2.0 implements
   sign-off configuration and constraints.
 * The floorplan, clock, power grid and pin scripts for the outline above, the
   west strip, the port branch's balance and ECO, the input registers' clock
-  branch, the delay line's leaf order, the 100 um cut on M6 and M7, and the
-  new bump grid.
+  branch, the delay line's leaf order, the 100 um cut on M6 and M7 where
+  extraction allows it, and the new bump grid.
 * The lane equivalence check, and the cell census at placement and global
   route.
-* The specification, the interface's examples for 12 tiles, and the README.
+* The specification, the interface's examples for 16 tiles, and the README.
 
 Locked for release 2.0: ``tb/juliet_cpe_tb.sv``, ``tb/juliet_cpe_gate_tb.sv``,
 ``model/juliet_cpe_model.py`` and ``tests/cases/gen_vectors.py``, with the

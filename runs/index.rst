@@ -406,6 +406,61 @@ and detailed routing.
      -
      -
      - *Flat timing from sign-off's reference register*
+   * - tile-place-3
+     - cpe_tile
+     - 0ad33dc
+     - synthesis of both levels, tile floorplan at 75.60 um, global placement
+     - -2.1
+     - -5.8
+     -
+     -
+     -
+     - 2,988
+     - *Release 2.0 trial synthesis*
+   * - synth-modules-2
+     - both
+     - 3e3a6a8 (release 2.0's RTL), again at d5bceed
+     - synthesis only, every module kept, and flat for comparison
+     -
+     -
+     -
+     -
+     -
+     - tile 2,801; top 3,185 (top cells), flat synthesis
+     - *Release 2.0 trial synthesis*
+   * - tile-2.0-pass-1
+     - cpe_tile
+     - c9ba506
+     - GDS and a whole sign-off run
+     - +8.9
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 3,082
+     - *Release 2.0, first pass*
+   * - top-2.0-place-1
+     - juliet_cpe
+     - 9e5cc02
+     - global placement, west strip open
+     - -320.1
+     - -62,274
+     -
+     -
+     -
+     - 96,813
+     - *Release 2.0, first pass*
+   * - top-2.0-pass-1
+     - juliet_cpe
+     - 9bb4c0e
+     - GDS and a whole sign-off run
+     - -26.0
+     - -37.1
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 97,721
+     - *Release 2.0, first pass*
    * - lane-equivalence-1
      - cpe_tile, one lane
      - d4b0922 (release 2.0's lane of 1bb5e34, release 1.0's of 52f3687)

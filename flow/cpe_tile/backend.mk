@@ -17,7 +17,7 @@ $(TILE)/5_cts.odb: $(TILE)/cts.stamp
 	$(call run_openroad,flow/cpe_tile/cts.tcl,$(TILE)/logs/5_cts.log)
 
 $(TILE)/grt.stamp: $(TILE)/5_cts.odb constraints/cpe_tile_func.sdc flow/cpe_tile/grt.tcl \
-    flow/common/corners.tcl $(STAGE_COMMON) FORCE
+    flow/cpe_tile/port_branch.tcl flow/common/corners.tcl $(STAGE_COMMON) FORCE
 	$(hash-inputs)
 
 $(TILE)/6_1_grt.odb: $(TILE)/grt.stamp
@@ -29,12 +29,16 @@ $(TILE)/route.stamp: $(TILE)/6_1_grt.odb flow/cpe_tile/route.tcl $(STAGE_COMMON)
 $(TILE)/6_route.odb: $(TILE)/route.stamp
 	$(call run_openroad,flow/cpe_tile/route.tcl,$(TILE)/logs/6_route.log)
 
-$(TILE)/eco.stamp: $(TILE)/6_route.odb constraints/cpe_tile_shift.sdc flow/cpe_tile/eco.tcl \
+$(TILE)/eco.stamp: $(TILE)/6_route.odb constraints/cpe_tile_shift.sdc constraints/cpe_tile_func.sdc \
+    flow/cpe_tile/eco.tcl flow/cpe_tile/port_branch.tcl flow/cpe_tile/port_branch_eco.tcl \
     flow/cpe_tile/eco_check.tcl flow/common/timed_liberty.tcl flow/common/extraction.tcl $(STAGE_COMMON) FORCE
 	$(hash-inputs)
 
 $(TILE)/6_eco.odb: $(TILE)/eco.stamp
 	$(call run_openroad,flow/cpe_tile/eco.tcl,$(TILE)/logs/6_eco.log)
+	$(call run_openroad,flow/cpe_tile/port_branch_eco.tcl,$(TILE)/logs/6_eco_port_branch.log)
+	PORT_BRANCH_APPLY=$(TILE)/eco_check/port_branch_swaps.txt \
+	  $(call run_openroad,flow/cpe_tile/port_branch_eco.tcl,$(TILE)/logs/6_eco_port_branch_apply.log)
 	CORNER=SS $(call run_openroad,flow/cpe_tile/eco_check.tcl,$(TILE)/logs/6_eco_check_SS.log)
 	CORNER=TT $(call run_openroad,flow/cpe_tile/eco_check.tcl,$(TILE)/logs/6_eco_check_TT.log)
 	CORNER=FF $(call run_openroad,flow/cpe_tile/eco_check.tcl,$(TILE)/logs/6_eco_check_FF.log)
@@ -54,9 +58,15 @@ TILE_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef &: $(TILE)/finish.stamp
 	$(call run_openroad,flow/cpe_tile/finish.tcl,$(TILE)/logs/6_finish.log)
 
+# The DEF reader joins each wire's segments into one path. Read segment by
+# segment, a wire whose last segment is shorter than half its width (a
+# router's jog of a few nm) lost a piece on M2 in the GDS, 7 on release
+# 2.0's first tile.
 $(KLAYOUT_TECH): $(ASAP7)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TILE_LEFS) --reference-dir $(TILE)
+	sed -i 's#^  </lefdef>#   <joined-paths>true</joined-paths>\n  </lefdef>#' $@
+	grep -q '<joined-paths>true</joined-paths>' $@
 
 $(TILE)/6_final.gds: $(TILE)/6_final.def $(KLAYOUT_TECH)
 	klayout -zz -rd design_name=cpe_tile -rd in_def=$(TILE)/6_final.def \

@@ -49,6 +49,20 @@ global_route -end_incremental -congestion_report_file build/cpe_tile/reports/6_c
 check_placement -verbose
 global_connect
 
+# Port branch on the route's parasitics
+# The branch was balanced on the placement's estimate, which spread 19.4 ps
+# once routed in release 1.0. Its leaves and gate feeds now take the Vt that
+# brings each group's mean nearest the median again. A change of drive would
+# move cells and their clock wires: on the first trial the spread went from
+# 6.4 ps to 15.9 ps once the swapped leaves were legalised.
+source flow/cpe_tile/port_branch.tcl
+estimate_parasitics -global_routing
+set port_groups [port_branch_groups [ord::get_db_block]]
+lassign [port_branch_spread $port_groups] low high count
+puts [format "port branch at global route: %d registers %.1f to %.1f ps, spread %.1f ps" \
+  $count $low $high [expr {$high - $low}]]
+balance_port_branch $port_groups vt_flavours {}
+
 estimate_parasitics -global_routing
 report_corners "Global route after repair"
 report_clock_skew

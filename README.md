@@ -6,45 +6,57 @@ equalizer, scores them against NUM_TILES test phases in parallel, picks the
 phase whose decisions fit best over a 16-symbol window, unwraps the quadrant,
 and sends the derotated symbols with a 6-bit phase index to the soft demapper.
 It is built in ASAP7 for 1.125 GHz at SS (0.63 V, 100 C) as two levels: the
-hardened test-phase tile `cpe_tile`, placed NUM_TILES = 12 times, and the top
+hardened test-phase tile `cpe_tile`, placed NUM_TILES = 16 times, and the top
 `juliet_cpe`. The function is specified in [juliet-cpe specification](doc/specification.rst)
 and the ports and registers in [juliet-cpe interface](doc/interface.rst).
 
-![Routed top level, release 1.0](runs/juliet_cpe_route_release_1_0.png)
+![Routed tile, release 2.0 first pass](runs/cpe_tile_route_2_0.png)
 
-The signed-off design is release 1.0, at commit 52f3687: both levels end
-their sign-off runs SIGNOFF PASS, and it was built from scratch and run with
-the release bars ([Release 1.0](runs/release_1_0.rst)). To rebuild it, clone
-the repository, check out 52f3687, make `build/` an empty folder and run
-`make -k signoff` (several hours); `make -k -j3 release signoff` adds the
-runs with the release bars. Later commits up to this one change no RTL, no
-constraint and no stage of the flow that release 1.0's databases come from:
-the eighth pass (3bb3ed0) wrote the tile's views again, and a build of
-cc92d8c in a fresh clone gave the hand-off netlists byte for byte.
+The signed-off design is still release 1.0, at commit 52f3687, with 12 tiles:
+both levels ended their sign-off runs SIGNOFF PASS, and it was built from
+scratch and run with the release bars ([Release 1.0](runs/release_1_0.rst)).
+To rebuild it, clone the repository, check out 52f3687, make `build/` an
+empty folder and run `make -k signoff` (several hours); `make -k -j3 release
+signoff` adds the runs with the release bars. Its sign-off compared the lock
+of its time: the testbench, the vectors and the limits locked for release
+2.0 differ (16 tiles, the new outline goals), so 52f3687's copies of those
+files do not match the lock of today.
 
-Release 2.0 is planned ([Release 2.0 plan](doc/release_2_plan.rst)): the
+Release 2.0 is being built ([Release 2.0 plan](doc/release_2_plan.rst)): the
 16 test phases of the requirements in a near-square four-by-four array, with
-a lane that computes the same symbol metric from about two fifths of the
-cells. Its plan has been reviewed ([juliet-cpe design
-review](doc/design_review.rst), T1 to T8), and the testbench, the model and
-the vector generator that it will be checked with serve any tile count from
-12 to 16 without an edit. Nothing of release 2.0 is built yet.
+a lane (`cpe_metric`) that computes each symbol's lowest candidate score in
+shell form from about two fifths of release 1.0's cells. The RTL, the
+vectors at 16 tiles and the flow of both levels have landed, and its first
+pass has gone through both levels to GDS and a whole sign-off run each
+([Release 2.0, first pass](runs/release_2_0_first_pass.rst)). It is not
+signed off: the misses stand in signoff/pending and under Status.
 
-The figures below are of the eighth pass ([Eighth pass: the tile's views
-against flat timing](runs/top_pass8.rst)), built from release 1.0's build at
-3bb3ed0 with the views written again: the tile's stages did not change, and
-the top, rebuilt from placement with the new views, came out byte for byte
-as release 1.0's (databases, netlist and DEF; the SPEF but for its date
-line). Flat timing of the routed netlists of both levels with every tile
-copy and its SPEF meets setup and hold in func and shift at SS, TT and FF,
-with a skew across the hierarchy of at most 68.4 ps and a crossing skew of
-at most 38.7 ps, and the tile's Liberty views read pessimistic against flat
-timing on every pin of every copy in func at SS, TT and FF and in shift at SS
-and FF. Flat timing's figures were made again at e358013 with the port
-budgets counted from sign-off's reference register. What stays open is
-listed under Status.
+## Release 2.0, first pass
 
-## The eighth pass: the tile's views against flat timing
+Both levels of release 2.0 were built to GDS from commit 9bb4c0e's flow (the
+tile's stages from c9ba506's) and run through `signoff` with every mode and
+corner, then through the own checks on the same netlists ([Release 2.0,
+first pass](runs/release_2_0_first_pass.rst)).
+
+![Routed top level, release 2.0 first pass](runs/juliet_cpe_route_2_0.png)
+
+| Target | Specification | First pass of release 2.0 |
+|---|---|---|
+| Core clock | 1.125 GHz (888.9 ps) at SS | tile: setup +8.9 ps at SS, hold +4.9 ps at FF; top with the tiles' views: setup -26.0 ps at SS on 4 endpoints (cfg_penalty to tile 15), hold +2.7 ps at FF; flat: setup -24.5 ps at SS, +174.8 ps at TT, +288.2 ps at FF, hold +17.5, +10.1 and +2.7 ps |
+| Throughput and latency | 4 symbols a cycle, at most 21 cycles | 4.0 and 20 cycles in every run of the bench at 16 tiles |
+| Size | about 435,000 placed cells | 409,840 routed (16 x 23,117 + 39,968), -5.8%; synthesis 22,108 and 24,698 against sign-off's 78,000 and 57,000 |
+| Tile outline | square, 58% at start | 75.60 x 75.60 um by the specification's rule (2,947.3 um2 with scan), 58.0% at the floorplan, 60.7% routed |
+| Top outline | at most 136,500 um2 and 1.10 | 354.24 x 384.48 um, 136,200 um2, aspect 1.085 (sign-off's goals pass) |
+| Scan chains | at most 2,000 flops | 35 chains: tile 1,005 and 1,006, top 1,647, 1,647 and 605, all flushed |
+| Static IR drop | top 2.25%, tile 0.75% | top 1.72% (VDD), tile 0.124% |
+| Skew | 100 ps, 40 ps at crossings | flat 84.7, 65.8 and 56.7 ps at SS, TT and FF; crossing 35.1 ps at SS |
+| Tile port branch | at most 10 ps | 12.4 ps at SS after the routed tile's Vt ECO (open) |
+| SLVT share | at most 28% | 17.2% |
+| Power | idle at most 15%, half load at most 60% | 266.9 mW at full load (TT), idle 9.4%, half load 57.2% |
+| Mutants and coverage | 26 of 30, 14 of 20; 90% | top 30 of 30 and 20 of 20; tile 28 of 30 and 20 of 20 (survivor 17 listed, 30 cannot change an output); coverage 381 of 381 lines and 130 of 130 branches |
+| Sign-off | SIGNOFF PASS at both levels | tile: FAIL on `rebuilt` alone (hand-off views still release 1.0's); top: FAIL on setup at SS, `rebuilt`, `levels` and `record`; each miss is in signoff/pending |
+
+## Release 1.0: the eighth pass, the tile's views against flat timing
 
 * Each clock-to-output arc of the views is written twice, with the latest
   path's tables and with the earliest path's, told apart by a condition on
@@ -67,7 +79,7 @@ wiring was tried and taken out: the router does not check its new wires
 against special wiring for corner spacing, and the sign-off run found two
 such errors ([Marker repair](runs/marker_repair.rst)).
 
-## Closure: what the seventh pass changed
+## Release 1.0: what the seventh pass changed
 
 * The tile's input hold budget is 60 ps, from flat timing of the sixth pass
   at FF (the earliest distributed bit reached its tile 66.1 ps after that
@@ -107,8 +119,9 @@ again from the generator and the model and compared with the committed ones,
 the testbench with its coverage and mutants under `signoff` (the top's draw and
 the tile's own), a four-state
 reset simulation in Icarus, the tile through synthesis and global placement
-with its constraint, supply, floorplan and scan checks, and `signoff run
---early` on both levels.
+with its constraint, supply, floorplan and scan checks (the floorplan check
+also run on the placed tile given release 1.0's outline, where it must
+fail), and `signoff run --early` on both levels.
 It needs the machine's OpenROAD, ORFS (`$FLOW_HOME`), Yosys, Verilator, Icarus
 and the `signoff` command, which is the project's sign-off tool.
 
@@ -123,7 +136,7 @@ runs of `make signoff` record their figures in runs/signoff.csv; `make -k -j3
 release signoff` then runs both levels again with the release bars
 (`signoff run --release`), which compare the figures with that record.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Figures come from the eighth pass at 3bb3ed0 ([Eighth pass: the tile's
 views against flat timing](runs/top_pass8.rst)): both levels' sign-off runs
@@ -170,51 +183,58 @@ bad input ([Own checks seen to fail](runs/own_checks.rst)).
 | `scripts/slvt_share.tcl` | SLVT cells over all cells of the top and every tile copy (28%) |
 | `scripts/added_cells.sh BASE LATER` | the top's cells added after synthesis, by the tile pins, ports or band they serve (report only) |
 | `scripts/utilization.tcl` | cell area over core area of each level (report only) |
-| `scripts/scan_flush.sh` | a pattern through all 2N + 3 chains of the routed netlists (27 for 12 tiles), each chain at most 2,000 flops, the two halves of each level within one flop, and every flop on a chain |
+| `scripts/scan_flush.sh` | a pattern through all 2N + 3 chains of the routed netlists (35 for 16 tiles), each chain at most 2,000 flops, the two halves of each level within one flop, and every flop on a chain |
 | `scripts/reset_x_check.sh [--netlist]` | four-state simulation in Icarus: no control output unknown after reset, on the RTL (in CI) or the routed netlists |
 | `scripts/vectors_check.sh` | every vector file in tests/cases made again by the generator and the model (in CI, `make vectors-check`), byte for byte, with no file missing on either side |
 | `scripts/power_ratios.sh` | standard-cell power at idle, half and full load from the testbench's runs `idle`, `half_load` and `workload` on the routed netlists and SPEF, at TT and SS: tables for the tile, the top and the whole block (internal, switching and leakage power, the clock network's share, the ungated port and return registers' share) in build/power/power_report.txt, with the share of cell pins annotated from each run (at least 95%); idle at most 15% and half load at most 60% of full load at TT |
 
+| `make port-branch` (`flow/cpe_tile/port_branch_check.tcl`) | the tile's port branch on the finished tile, extracted at SS: the spread of clock arrival over the registers that the branch clocks, at most 10 ps |
+| `make lane-equivalence` | release 2.0's lane against release 1.0's, in two steps: SAT of each lane against a reference of its own structure, then exhaustive simulation of the clipped D vectors over all 128^4 rotated inputs (outside CI) |
+
 ## Status
 
-Closed: the specification, interface and design review table
-([juliet-cpe design review](doc/design_review.rst)), the reference model, the
-RTL of both levels at full size, the testbench with all 12 runs passing against
-the model, mutants and coverage in CI, constraints for both modes and levels,
-scan chains at both levels, both levels routed to GDS with a whole sign-off
-run each, the sign-off of both levels (release 1.0),
-flat timing across the hierarchy at every corner and mode, the crossing skew,
-the tile's input hold budget from flat timing, the views' derates and edge
-rates, the tile's views against flat timing on every pin (eighth pass), the hand-off folder with its `[[rebuilt]]` entries, and the project's
-own checks on the routed netlists. The RTL is frozen at commit 2deeff5; a
-later change to rtl/ needs a reason from a report, a review or a failing test.
+Release 1.0 (12 tiles) is signed off at 52f3687: the specification,
+interface and design review table, the reference model, the RTL of both
+levels at full size, the testbench, mutants and coverage, constraints, scan,
+both levels routed with a whole sign-off run each, flat timing at every
+corner and mode, the tile's views against flat timing, the hand-off folder
+and the own checks, all as [Release 1.0](runs/release_1_0.rst) records.
 
-Release 1.0 was built from scratch in a fresh clone with an empty build
-folder by `make -k -j3 release signoff`; its top sign-off runs were started
-again by hand with the Makefile's commands (the first was killed when the
-machine ran out of memory). It reproduced the seventh pass's tile and a
-separate build's routed top byte for byte (SPEF but for its date line;
-[Release 1.0](runs/release_1_0.rst)).
+Release 2.0 (16 tiles), closed so far:
 
-Closed since the eighth pass: flat timing counts the port budgets from
-sign-off's reference register (at FF the worst setup, on a port path, moves
-from +279.8 to +266.5 ps; every other figure is unchanged), the view check's
-stop on two different reference registers was seen to fail, and the tile's
-bench catches all three of its former mutant survivors.
+- RTL: `cpe_metric` in place of `cpe_scorer` and `cpe_min16`, NUM_TILES =
+  16, 35 scan chains. The bench, the gate bench (69 gates a tile), reset-X,
+  coverage, the mutants of both levels and `make vectors-check` at 16 tiles
+  run in CI.
+- The flow of both levels at 16 tiles: the 75.60 um tile, the four-by-four
+  array with the west strip, the core clock from C12, the centred bump
+  field, the port branch's balance at global route and its ECO on the
+  routed tile, the floorplan check in CI (seen to fail on release 1.0's
+  outline), and the typical tile view among the tile views that flat timing
+  builds.
+- The first pass: both levels to GDS, a whole sign-off run each and every
+  own check on the same netlists ([Release 2.0, first
+  pass](runs/release_2_0_first_pass.rst)).
 
-Open:
+Open, each in signoff/pending with its figure:
 
-- The top's outline (1.21 to 1), signoff/pending row `top_outline`, the
-  only row at either level. Release 2.0's plan brings it to 1.088 with 16
-  tiles.
-- The tile's port registers spread 19.4 ps routed, against the branch's
-  10 ps budget (the crossing skew is met). Release 2.0's plan closes it.
-- The top's own views carry the earliest clock-to-output too, but no check
-  compares them with flat timing pin by pin, as `scripts/view_vs_flat.sh`
-  does for the tile's.
-- Release 2.0's lane equivalence was tried on a draft and not decided
-  ([Release 2.0 lane draft](runs/lane_draft.rst)); the plan gives the
-  two-step check that replaces it.
+- Setup at SS on the distribution to the far tiles: -26.0 ps with the
+  tiles' views, -24.5 ps flat.
+- The tile's port branch, 12.4 ps against 10 ps.
+- The hand-off views (`rebuilt`) and runs/signoff.csv (`record`) still hold
+  release 1.0's; the top's `levels` fails on the tile's `rebuilt`.
+- Mutant 17 of the tile's own draw survives (28 of 30 against the bar of 26);
+  the generator change that catches it is given in the testbench's notes.
+
+Open, not yet in a pending row:
+
+- The input registers' own clock branch and the delay line's leaf order are
+  not built (626 and 682 hold buffers on their paths at global route).
+- The top's own views are not compared with flat timing pin by pin, as
+  `scripts/view_vs_flat.sh` does for the tile's.
+- The lane equivalence check of the plan (two steps) has not landed; the
+  draft's whole-lane miter was not decided ([Release 2.0 lane
+  draft](runs/lane_draft.rst)).
 
 ## Layout of the repository
 
