@@ -377,7 +377,10 @@ found later and is fixed the same way. The status column gives what release
        all 128^4 vectors, clipped at 255 above their lowest entry.
      - the lane equivalence check of release 2.0, seen to fail on a lane
        with one distance sum changed and on the u = m copy
-     - to run
+     - met: ``make lane-equivalence`` passes both steps (release 2.0 by one
+       miter, release 1.0 by 135 lemmas and a miter, 268,435,456 of
+       268,435,456 clipped D vectors equal), and each step fails on its
+       broken copy (run record *Lane equivalence of release 2.0*)
    * - T2
      - The derates of the four-row tree's unshared clock paths (about 16 ps
        at FF) were set against the skew budget's 10 ps. With them the

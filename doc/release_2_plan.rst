@@ -822,7 +822,13 @@ which is complete:
    and takes the lowest of each group (D_s is the top value, 16,383, where a
    shell has no candidate). For release 2.0, D_s is the sum of I plus 392 s -
    28 U_s from its own stage registers. Each reference shares all its
-   arithmetic with its lane, so the solver can match the two by structure.
+   arithmetic with its lane. For release 2.0 that lets one miter decide. For
+   release 1.0 it did not: the lane adds each penalty before its 16-way
+   minimum and the reference after, and the miter alone stayed undecided in
+   30 minutes. Its step 1 is therefore a chain of SAT lemmas, each assuming
+   only those before it, that the lane's metric and the reference are each at
+   most every one of the lane's 16 scores and equal to one of them (run record
+   *Lane equivalence of release 2.0*).
 2. D_s depends on the rotated components alone, so the two lanes' D vectors
    are compared by simulation over all 128^4 vectors of rotated components in
    [-63, 64], which is exhaustive. Two functions min_s(D_s + P[s]) agree for

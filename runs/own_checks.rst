@@ -32,6 +32,13 @@ listed here. The bad inputs were temporary copies, not committed.
        (``tests/cases/release_1_0_outline.tcl``, run in CI by ``make
        ci-tile``)
      - ``FAIL die side 92.88 um, by the rule 75.60 um`` and a pin line, exit 1
+   * - ``make lane-equivalence`` (``make lane-equivalence-cases``)
+     - a copy of release 1.0's lane with candidate 5's sum plus 1, a copy of
+       ``cpe_metric`` with shell 2's term plus 1, and one with u = m for m at
+       most 7
+     - step 1 a counterexample to ``score_split[5]`` and to the miter, step 2
+       ``different r = (7, 0, 0, 0)``, each exit 1 (run record *Lane
+       equivalence of release 2.0*)
    * - ``make port-branch`` (``flow/cpe_tile/port_branch_check.tcl``)
      - release 2.0's first routed tile, whose branch spreads 12.4 ps
      - ``FAIL port branch at SS: 333 registers 229.2 to 241.6 ps, spread

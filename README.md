@@ -212,6 +212,9 @@ Release 2.0 (16 tiles), closed so far:
   routed tile, the floorplan check in CI (seen to fail on release 1.0's
   outline), and the typical tile view among the tile views that flat timing
   builds.
+- The lane equivalence with release 1.0 in the plan's two steps, each seen
+  to fail on a broken lane ([Lane equivalence of release
+  2.0](runs/lane_equivalence.rst)).
 - The first pass: both levels to GDS, a whole sign-off run each and every
   own check on the same netlists ([Release 2.0, first
   pass](runs/release_2_0_first_pass.rst)).
@@ -232,9 +235,8 @@ Open, not yet in a pending row:
   not built (626 and 682 hold buffers on their paths at global route).
 - The top's own views are not compared with flat timing pin by pin, as
   `scripts/view_vs_flat.sh` does for the tile's.
-- The lane equivalence check of the plan (two steps) has not landed; the
-  draft's whole-lane miter was not decided ([Release 2.0 lane
-  draft](runs/lane_draft.rst)).
+- The lane equivalence check runs outside CI (`make lane-equivalence`,
+  about 5 minutes); it was run on the RTL, not on the synthesized netlists.
 
 ## Layout of the repository
 
