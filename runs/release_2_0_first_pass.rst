@@ -176,6 +176,46 @@ run fails on its own ``rebuilt``, and
 .. image:: juliet_cpe_route_2_0.png
    :width: 500
 
+Congestion and misses by class
+------------------------------
+
+Neither global route overflowed. The tile's used 33.6% of M2 and 34.8% of
+M3 and little of M4 and M5; the top's 18.7% of M2, 28.0% of M3 and 7 to 14%
+of M4 to M7 over the whole die, most of it in the band and the channels::
+
+   cpe_tile   M2 33.64%  M3 34.80%  M4 3.91%   M5 3.58%                       total 20.21%, overflow 0
+   juliet_cpe M2 18.71%  M3 27.98%  M4 14.25%  M5 11.56%  M6 11.99%  M7 7.15%  total 15.11%, overflow 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Misses
+     - Figure
+     - Pending row
+   * - timing
+     - top setup at SS with the tiles' views; flat setup at SS
+     - -26.0 ps on 4 endpoints; -24.5 ps (TNS -107.2 ps)
+     - ``juliet_cpe:slack:setup/func/SS``, ``flat_timing``
+   * - clock
+     - the tile's port branch
+     - 12.4 ps against 10 ps
+     - ``tile_port_branch``
+   * - hand-off and record
+     - ``rebuilt`` at both levels, the top's ``levels`` through the tile's
+       run, ``record``
+     - release 1.0's views and figures
+     - ``cpe_tile:rebuilt``, ``juliet_cpe:rebuilt``, ``juliet_cpe:levels``,
+       ``juliet_cpe:record``
+   * - verification
+     - mutant 17 of the tile's own draw
+     - 28 of 30 against the bar of 26
+     - ``tile_mutant_17``
+   * - physical (DRC, LVS, routing, antennas, IR, grid, electrical)
+     - none
+     -
+     -
+
 Own checks on the same netlists
 -------------------------------
 
