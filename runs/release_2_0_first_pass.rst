@@ -77,7 +77,8 @@ Sign-off of the tile after the fixes (flow of commit c9ba506)::
    SIGNOFF FAIL cpe_tile (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, macros, antenna, levels, faults
 
 Every check but ``rebuilt`` passes: setup at every corner and mode (worst
-+8.9 ps in func at SS), hold (worst +4.9 ps at FF), routing with no marker,
++8.9 ps in func at SS, from the port register ``data_port[83]`` into lane
+3's rotator product ``q_cos[12]``), hold (worst +4.9 ps at FF), routing with no marker,
 DRC on 36 of 64 windows, LVS, IR drop 0.124% (VDD) and 0.12% (VSS), port
 skew 20.4 ps, coverage and mutants (28 of 30, 20 of 20). ``rebuilt`` fails
 because the hand-off folder still holds release 1.0's views (92.88 um tile,
