@@ -16,6 +16,7 @@
     "rtl/cpe_regs.sv",
     "rtl/cpe_config.sv",
     "rtl/cpe_phase_readout.sv",
+    "rtl/cpe_reset_notice.sv",
     "rtl/juliet_cpe.sv"
   ],
   "inc": [],

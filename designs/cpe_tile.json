@@ -33,6 +33,7 @@
       "rtl/cpe_regs.sv",
       "rtl/cpe_config.sv",
       "rtl/cpe_phase_readout.sv",
+      "rtl/cpe_reset_notice.sv",
       "rtl/juliet_cpe.sv",
       "tb/juliet_cpe_gate_table.sv",
       "tb/juliet_cpe_tb.sv"

@@ -352,7 +352,7 @@ Resets
 ``core_rst_n`` and ``fab_rst_n`` are active low and synchronous, timed as data
 inputs of their own clocks with the budgets above. The chip should drive each
 from a register on the same clock. Both clocks must run while a reset is
-asserted.
+asserted. The two clocks may run at any ratio up to their rated frequencies.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +372,7 @@ asserted.
      - the address phase at fabric edge f + 2
    * - both together
      - as each above
-     - 8 fab_clk cycles of overlap
+     - 8 cycles of each clock of overlap
      - as each above
 
 A core reset alone discards the groups in flight and keeps the last applied
@@ -384,8 +384,8 @@ working configuration to its defaults. The exact behavior is given in
 At power-on:
 
 #. Start ``core_clk`` and ``fab_clk``.
-#. Hold ``core_rst_n`` and ``fab_rst_n`` low together for at least 8
-   ``fab_clk`` cycles.
+#. Hold ``core_rst_n`` and ``fab_rst_n`` low together for at least 8 cycles
+   of each clock.
 #. Release both, in either order.
 #. Send traffic. The defaults enable the estimator and every tile with the
    default penalties and coefficients, so no register write is needed.
@@ -394,7 +394,9 @@ At power-on:
 
 After a fabric reset alone the registers show their defaults while the core
 keeps what it had, so software should apply again to bring them back into
-agreement.
+agreement. An apply written in the first few cycles after a fabric reset
+starts once the core has answered the reset notice, within 6 T_fab + 6 T_core
+of the reset.
 
 Power
 =====

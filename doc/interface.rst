@@ -256,7 +256,10 @@ states. An address phase is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
      - 1
      - RO
      - see below
-     - CORE_RESET, the core is in reset (synchronized).
+     - CORE_RESET, the core is in reset: its reset register, low from edge
+       X + 1 to edge f + 2 of `Core reset`_, seen through a two-flop
+       ``fab_clk`` synchronizer. It follows two to three ``fab_clk`` cycles
+       late and can miss a core reset shorter than one ``fab_clk`` cycle.
    * -
      -
      - 31:2
@@ -341,7 +344,7 @@ coefficient table for N in *juliet-cpe specification*, section Rotation.
 Penalties are unsigned. COS and SIN read back as written, without sign
 extension. After a fabric reset STATUS reads CORE_RESET as the core's state,
 and APPLY_BUSY reads 0 once the core's acknowledge of any earlier apply has
-dropped.
+dropped, and 1 until then.
 
 With 16 tiles COEF[0] to COEF[15] fill 0x040 to 0x07C and TILE_EN takes all
 of CTRL's bits 31:16. After a fabric reset the registers read:
@@ -391,19 +394,37 @@ Apply
 Software writes the working registers and then writes CTRL with APPLY = 1. The
 same write also updates EST_EN and TILE_EN, and the apply takes a snapshot of
 every working register at the edge after the write, so it carries that write's
-fields too. The fabric copies the snapshot into a transfer register and raises
-a request. The core sees the request through a two-flop synchronizer, loads its
+fields too. A write that takes effect at the snapshot's own edge is not in the
+snapshot, and the next apply carries it. The fabric copies the snapshot into a
+transfer register and raises a request. The core sees the request through a two-flop synchronizer, loads its
 working configuration from the transfer register at that edge (edge L in
 `Configuration loads`_), and raises an acknowledge at edge L + 18, when the
 last of its delayed copies has taken the new values, so that a later load
 cannot overtake one in progress. The fabric sees the acknowledge through its
 own synchronizer and drops the request, the core drops the acknowledge when it
 sees the request low, and the apply ends when the fabric sees the acknowledge
-low. APPLY_BUSY is 1 from the write of APPLY until that end, about 17
-``fab_clk`` cycles in all (about 34 ns in the testbench).
+low. The apply ends between 2 T_fab and 7 T_fab + 4 T_core after edge L + 18,
+and a pending apply starts then. APPLY_BUSY is 1 from the write of APPLY until
+that end, 15 or 16 ``fab_clk`` cycles at the nominal clocks.
+
+The core loads each request once. It marks a request as taken when it loads it
+and clears the mark only when it sees the request low, so it never loads the
+same request twice, and it loads only at the third edge after the request
+rose or later, never on a request that has dropped before its synchronizer.
 
 The transfer register has no reset and changes only while no request is
 outstanding, so the core always loads a whole snapshot.
+
+After a fabric reset neither crossing starts a new request until the core has
+seen every request low. The reset raises a notice to the core, which the core
+echoes back through a synchronizer on each side. The notice drops once the
+fabric sees the echo, and the crossings start again when the fabric sees the
+echo drop. The first new request rises at most 6 T_fab + 6 T_core after the
+first edge at which the fabric reset acts, or 4 T_fab + 3 T_core after the
+last, whichever is later. At the nominal clocks that is 17.3 ns after a reset
+of one cycle and about 5 ``fab_clk`` cycles after the end of a longer one. An
+apply written in that time waits as pending and starts when the notice is
+over.
 
 Phase readout
 -------------
@@ -421,6 +442,19 @@ plus the core edge at which the holding register takes p:
    lag  <=  ceil((9 T_fab + 7 T_core) / T_core) + 1  core edges
 
 which is 29 core edges at the nominal clocks.
+
+The readout's side in the core has no reset, so a core reset does not disturb
+the handshake. Its holding register follows p through the reset, and p is 0
+from the edge at which the reset acts. The bound therefore holds across a core
+reset, counted from that edge: PHASE reads a value of p from before the reset
+for at most the lag, and 0 after that until p changes again.
+
+A fabric reset clears PHASE to 0 and withdraws the readout's request. PHASE
+reads 0 until the first readout after the reset notice (see `Apply`_) crosses,
+at most 9 T_fab + 9 T_core after the first edge at which the fabric reset acts,
+or 7 T_fab + 6 T_core after the last, whichever is later (26 ns after a reset
+of one cycle at the nominal clocks). The first value to cross is as recent as
+any other, a value that p had within the bound above.
 
 Where requests meet
 -------------------
@@ -455,21 +489,26 @@ Where requests meet
      - The core takes no apply in reset, so the handshake waits. The apply
        completes after the core leaves reset.
    * - A core reset during a handshake
-     - A load that the core has already taken runs on through the reset, and
-       every part of it applies from edge L as in `Configuration loads`_. The
-       core drops its acknowledge. If the fabric had not yet seen it, the
-       request is still up after the reset and the core loads the same
-       snapshot again, which changes nothing. The working configuration ends
-       as that snapshot.
+     - Neither handshake sees it. A load that the core has already taken runs
+       on through the reset, every part of it applies from edge L as in
+       `Configuration loads`_, and the acknowledge rises at L + 18 and drops as
+       usual. A request that the core had not yet taken is loaded at the first
+       edge after the reset allowed by `Configuration loads`_. The core never
+       loads a request twice. The phase readout goes on through the reset.
    * - A fabric reset during a handshake
      - The request drops and the pending apply is cancelled. The core has
-       loaded either the whole snapshot or nothing, never part of it. A new
-       apply waits until the core's acknowledge has dropped, because the
-       fabric's acknowledge synchronizer has no reset.
+       loaded either the whole snapshot or nothing, never part of it, and does
+       not acknowledge a request that dropped before its copies had loaded. A
+       new apply waits for the reset notice (see `Apply`_) and until the core's
+       acknowledge has dropped, because the fabric's acknowledge synchronizer
+       has no reset. The readout's request drops too, and PHASE reads 0 until
+       the next readout crosses.
    * - Both resets together
      - Registers and working configuration both return to their defaults. A
        load in progress is abandoned, and every part of the configuration in
-       the core is cleared to its default.
+       the core is cleared to its default at one edge. After that the core
+       loads nothing until it has seen the request low, so a snapshot whose
+       request the fabric reset withdrew is never loaded.
    * - A transfer with ``ahb_hsel``, ``ahb_htrans[1]`` or ``ahb_hready`` low
      - Not taken. Nothing changes.
 
@@ -488,11 +527,14 @@ against the reference model given the edge L of each apply, and the window of
 a group near L can mix scores made with the old and the new configuration.
 Edge L follows the CTRL write by the handshake's synchronizer delays. The
 write takes effect at the ``fab_clk`` edge that ends its data phase, and the
-apply's snapshot and request follow at the next ``fab_clk`` edge. The core's
+apply's snapshot and request follow at the next ``fab_clk`` edge, or once the
+reset notice of `Apply`_ is over if a fabric reset came just before. The core's
 two synchronizer flops take the request at the next two ``core_clk`` edges,
 and L is the third, provided ``core_rst_n`` is high two edges before it.
-Software sees L only as a time a few ``fab_clk`` cycles after the write (8 to
-10 core edges at the nominal clocks).
+Otherwise L is the first later edge at which ``core_rst_n`` was high two edges
+before and at least 19 edges have passed since the previous L. Software sees L
+only as a time a few ``fab_clk`` cycles after the write (5 or 6 core edges
+after the write takes effect, at the nominal clocks).
 The rule holds exactly across a core reset alone, which neither cancels nor
 delays a load that the core has taken.
 
@@ -500,7 +542,15 @@ Resets
 ======
 
 Each reset is synchronous and active low, and is sampled at every edge of its
-own clock. Both clocks must run while a reset is asserted.
+own clock. Both clocks must run while a reset is asserted. Either clock may
+stop while no reset is asserted. The crossings then wait for it, and PHASE is
+older by the pause.
+
+The crossings work at any ratio of the two clock periods, as long as neither
+clock runs faster than its rated period (888.9 ps and 2.0 ns), because the
+crossing paths are timed at those periods. No handshake relies on a pulse
+being long enough to be seen: every request, acknowledge and reset notice is a
+level that stays until the other side has answered it.
 
 Core reset
 ----------
@@ -545,8 +595,10 @@ Both resets
 
 The working configuration returns to its defaults only while both resets are
 asserted together. At power-on both resets must be held low together for at
-least 8 ``fab_clk`` cycles with both clocks running. A shorter overlap may
-leave the working configuration as it was.
+least 8 cycles of each clock with both clocks running. A shorter overlap may
+leave the working configuration as it was, or clear it. Either way every part
+of it is cleared together or none is, because the working registers, the lag
+timer and every delayed copy take one registered sample of the two resets.
 
 Timing budgets
 ==============

@@ -689,17 +689,22 @@ given in *juliet-cpe interface*, section Apply.
 A core reset alone does not disturb a load in progress. The timer runs on
 through the reset, so every copy still loads at its own lag after L and the
 rule above holds exactly across the reset. The tiles and the derotator agree,
-and the mask history is never rewritten by a reset. While the core is in reset
-it takes no new load. A request that is still up after the reset is loaded
-again, and because it carries the same transfer word nothing changes. The
-timer and every copy are cleared to the defaults only while both resets are
-asserted.
+and the mask history is never rewritten by a reset. The core's side of the
+handshake has no core reset either, so the acknowledge rises and drops as it
+would have without the reset. While the core is in reset it takes no new
+load. The core marks a request as taken when it loads it and clears the mark
+only once it sees the request low, so a request is never loaded twice.
 
 A core reset alone and a fabric reset alone both keep the working
 configuration. It returns to its defaults only while the core is in reset and
 a synchronized copy of ``fab_rst_n`` is low, that is while both resets are
-asserted together, as at power-on. The defaults are the coefficient table for
-N, the default penalties, every tile enabled and the estimator enabled.
+asserted together, as at power-on. One registered sample of the two resets
+clears the working registers and the timer and loads every copy with its
+default at the same edge, so the configuration is never partly cleared. After
+that clear the core loads nothing until it has seen the request low, because
+the request still in its synchronizer may be one that the fabric reset
+withdrew. The defaults are the coefficient table for N, the default
+penalties, every tile enabled and the estimator enabled.
 
 Clocks and resets
 =================
@@ -714,12 +719,17 @@ fab_clk  fab_clk  2.0 ns    AHB-Lite registers, fabric side of the crossings
 The two clocks are asynchronous to each other. Setup uncertainty is 27 ps and
 hold uncertainty 8 ps on both. Control bits cross only through two-flop
 synchronizers (``cpe_sync``). Data crosses only as a word qualified by a
-request and acknowledge pair, and it is held stable while either is up.
+request and acknowledge pair, and it is held stable while either is up. Every
+request and acknowledge is a level that stays until the other side has
+answered it, so the crossings work at any ratio of the two periods, as long as
+neither clock runs faster than the period above.
 
 Each domain has its own active-low synchronous reset, ``core_rst_n`` and
 ``fab_rst_n``, timed as a data input of its clock. Only control state is reset
-(valid bits, the unwrap state, handshake state and the working
-configuration). Datapath registers are not, because valid qualifies them.
+(valid bits, the unwrap state, the fabric's side of the handshakes and the
+working configuration). The core's side of each handshake has no core reset,
+because an acknowledge forced low would send the fabric a transition it did
+not ask for. Datapath registers are not, because valid qualifies them.
 ``core_rst_n`` is registered at the pin and reaches the top's logic and every
 tile through the same number of register stages, so the whole core domain
 enters and leaves reset in the same cycle. Every reset register runs on the
@@ -733,14 +743,19 @@ ignores ``in_valid``, sets p = 0 and ``tie_held`` = 1, and keeps the working
 configuration, so traffic after it uses the last applied configuration from
 the first cycle. A configuration load already taken finishes at its fixed lags
 (see `Configuration`_). The core takes no new apply while the reset lasts, and
-an apply that is waiting completes once it ends.
+an apply that is waiting completes once it ends. Neither handshake sees the
+reset.
 
 A fabric reset alone returns the AHB registers to their defaults, cancels a
 pending apply, clears the phase readout and idles the AHB port. The core keeps
 its working configuration until software applies a new one. A transfer that
 the reset cuts off neither hangs the core nor delivers a half-written word,
 because the transfer register has no reset and changes only while no request
-is outstanding.
+is outstanding. The reset withdraws the request of each crossing, perhaps
+after the core has seen it, so it also raises a reset notice to the core
+(``cpe_reset_notice``). Neither crossing raises a new request until the core
+has echoed the notice and the echo has dropped again, by which time the core
+has seen every withdrawn request low.
 
 Both resets together also return the working configuration to its defaults.
 The edges at which each reset acts, the minimum widths and the first cycle in

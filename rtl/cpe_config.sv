@@ -2,7 +2,8 @@
 // transfer register, and delayed copies of them keep every later stage on the
 // configuration of its own group. A load at edge L starts a timer and each copy
 // loads at its own lag after L. The acknowledge waits until the last copy has
-// loaded, so a second load can never land inside a lag.
+// loaded, so a second load can never land inside a lag. The handshake state
+// ignores a core reset alone, so that a reset never sends the fabric a pulse.
 
 module cpe_config
   import cpe_config_pkg::*;
@@ -50,7 +51,8 @@ module cpe_config
   logic                                power_on_next;
   logic                                load;
   logic [4:0]                          timer;
-  logic                                withdrawn;
+  logic                                taken;
+  logic                                stale;
   logic [NUM_TILES-1:0][COEF_BITS-1:0] work_coef;
   logic [PENALTY_BITS-1:0]             work_penalty;
   logic [NUM_TILES-1:0]                work_mask;
@@ -75,16 +77,19 @@ module cpe_config
     .q   (fab_reset_seen_n)
   );
 
-  assign use_defaults = !core_reset_n && !fab_reset_seen_n;
   assign power_on_next = !core_reset_pin_n && !fab_reset_seen_n;
-  assign load = core_reset_n && request_seen && !apply_acknowledge && timer == 5'd0;
+  assign load = core_reset_n && request_seen && !taken && !stale && timer == 5'd0;
 
-  // Handshake and lag timer. A core reset alone leaves a load in progress to
-  // finish, so every copy still lands at its own lag and the tiles and the
-  // derotator never disagree after the reset. Only the power-on condition
-  // clears the timer. A request that drops while the copies load was cut off
-  // by a fabric reset, so it is not acknowledged, and the request after it
-  // loads again.
+  // The clear and the copy enables both take this one sample of the two
+  // resets. Sampled apart, a fabric reset that arrives as a core reset ends
+  // cleared the working registers but none of the copies.
+  always_ff @(posedge core_clk) begin
+    use_defaults <= power_on_next;
+  end
+
+  // Lag timer. A core reset alone leaves a load in progress to finish, so every
+  // copy still lands at its own lag and the tiles and the derotator never
+  // disagree after the reset. Only the power-on condition clears it.
   always_ff @(posedge core_clk) begin
     if (use_defaults) begin
       timer <= 5'd0;
@@ -97,21 +102,29 @@ module cpe_config
     end
   end
 
+  // Handshake. A request is taken once and stays taken until it is seen low.
+  // After the power-on clear the request in the synchronizer may be one that
+  // the fabric reset withdrew, so it is stale until seen low. A request that
+  // drops while the copies load was cut off by a fabric reset, so it is not
+  // acknowledged, and the request after it loads again.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      apply_acknowledge <= 1'b0;
-      withdrawn <= 1'b0;
+    if (!request_seen || use_defaults) begin
+      taken <= 1'b0;
     end else if (load) begin
-      withdrawn <= 1'b0;
-    end else if (timer == 5'(LAST_COUNT)) begin
-      apply_acknowledge <= request_seen && !withdrawn;
-    end else if (timer != 5'd0) begin
-      if (!request_seen) begin
-        withdrawn <= 1'b1;
-      end
-    end else if (!request_seen) begin
-      apply_acknowledge <= 1'b0;
+      taken <= 1'b1;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (use_defaults) begin
+      stale <= 1'b1;
+    end else if (!request_seen) begin
+      stale <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    apply_acknowledge <= request_seen && taken && (timer == 5'd0 || timer == 5'(LAST_COUNT));
   end
 
   // Working configuration

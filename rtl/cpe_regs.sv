@@ -26,6 +26,7 @@ module cpe_regs
   output logic                                ahb_hresp,
   output logic                                fab_reset_pin_n,
   input  logic                                core_reset_n,
+  input  logic                                fab_ready,
   input  logic [5:0]                          phase,
   output logic                                apply_request,
   input  logic                                apply_acknowledge,
@@ -168,7 +169,7 @@ module cpe_regs
     .q   (acknowledge_seen)
   );
 
-  assign start = fab_reset_pin_n && pending && !apply_request && !acknowledge_seen;
+  assign start = fab_reset_pin_n && pending && !apply_request && !acknowledge_seen && fab_ready;
   assign busy = pending || apply_request || acknowledge_seen;
 
   always_ff @(posedge fab_clk) begin

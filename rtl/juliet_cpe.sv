@@ -56,6 +56,7 @@ module juliet_cpe
   logic [5:0]                          phase;
   logic [3:0][COEF_BITS-1:0]           selected_coef;
   logic                                fab_reset_pin_n;
+  logic                                fab_ready;
   logic [5:0]                          fab_phase;
   logic                                apply_request;
   logic                                apply_acknowledge;
@@ -169,12 +170,19 @@ module juliet_cpe
   );
 
   cpe_phase_readout u_phase_readout (
-    .core_clk     (core_clk),
-    .core_reset_n (core_reset_n),
-    .phase        (phase),
-    .fab_clk      (fab_clk),
-    .fab_reset_n  (fab_reset_pin_n),
-    .fab_phase    (fab_phase)
+    .core_clk    (core_clk),
+    .phase       (phase),
+    .fab_clk     (fab_clk),
+    .fab_reset_n (fab_reset_pin_n),
+    .fab_ready   (fab_ready),
+    .fab_phase   (fab_phase)
+  );
+
+  cpe_reset_notice u_reset_notice (
+    .fab_clk     (fab_clk),
+    .fab_reset_n (fab_reset_pin_n),
+    .core_clk    (core_clk),
+    .fab_ready   (fab_ready)
   );
 
   // Registers
@@ -194,6 +202,7 @@ module juliet_cpe
     .ahb_hresp                 (ahb_hresp),
     .fab_reset_pin_n           (fab_reset_pin_n),
     .core_reset_n              (core_reset_n),
+    .fab_ready                 (fab_ready),
     .phase                     (fab_phase),
     .apply_request             (apply_request),
     .apply_acknowledge         (apply_acknowledge),

@@ -85,8 +85,9 @@ reason = "a zero-wait slave tells a transfer from IDLE or BUSY by HTRANS[1] alon
 # Crossings between core_clk and fab_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["apply_acknowledge", "apply_request", "u_phase_readout.acknowledge", "u_phase_readout.request"]
-reason = "request and acknowledge of the apply and phase readout handshakes, each through a two-flop cpe_sync"
+from = ["apply_acknowledge", "apply_request", "u_phase_readout.acknowledge", "u_phase_readout.request",
+        "u_reset_notice.notice", "u_reset_notice.echo"]
+reason = "request and acknowledge of the apply and phase readout handshakes, and the fabric reset notice and its echo, each through a two-flop cpe_sync"
 
 [[crossing]]
 scheme = "reset"
