@@ -8,13 +8,13 @@ END UNITS
 MACRO cpe_tile
   FOREIGN cpe_tile 0 0 ;
   CLASS BLOCK ;
-  SIZE 92.88 BY 92.88 ;
+  SIZE 75.6 BY 75.6 ;
   PIN cfg_cos[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.488 0 31.512 0.48 ;
+        RECT  22.848 0 22.872 0.48 ;
     END
   END cfg_cos[0]
   PIN cfg_cos[1]
@@ -22,7 +22,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.872 0 31.896 0.48 ;
+        RECT  23.232 0 23.256 0.48 ;
     END
   END cfg_cos[1]
   PIN cfg_cos[2]
@@ -30,7 +30,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.256 0 32.28 0.48 ;
+        RECT  23.616 0 23.64 0.48 ;
     END
   END cfg_cos[2]
   PIN cfg_cos[3]
@@ -38,7 +38,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.64 0 32.664 0.48 ;
+        RECT  24 0 24.024 0.48 ;
     END
   END cfg_cos[3]
   PIN cfg_cos[4]
@@ -46,7 +46,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  33.024 0 33.048 0.48 ;
+        RECT  24.384 0 24.408 0.48 ;
     END
   END cfg_cos[4]
   PIN cfg_cos[5]
@@ -54,7 +54,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  33.408 0 33.432 0.48 ;
+        RECT  24.768 0 24.792 0.48 ;
     END
   END cfg_cos[5]
   PIN cfg_cos[6]
@@ -62,7 +62,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  33.792 0 33.816 0.48 ;
+        RECT  25.152 0 25.176 0.48 ;
     END
   END cfg_cos[6]
   PIN cfg_enable
@@ -70,7 +70,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  37.248 0 37.272 0.48 ;
+        RECT  28.608 0 28.632 0.48 ;
     END
   END cfg_enable
   PIN cfg_penalty[0]
@@ -78,7 +78,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  46.464 0 46.488 0.48 ;
+        RECT  37.824 0 37.848 0.48 ;
     END
   END cfg_penalty[0]
   PIN cfg_penalty[10]
@@ -86,7 +86,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  50.304 0 50.328 0.48 ;
+        RECT  41.664 0 41.688 0.48 ;
     END
   END cfg_penalty[10]
   PIN cfg_penalty[11]
@@ -94,7 +94,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  50.688 0 50.712 0.48 ;
+        RECT  42.048 0 42.072 0.48 ;
     END
   END cfg_penalty[11]
   PIN cfg_penalty[12]
@@ -102,7 +102,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  51.072 0 51.096 0.48 ;
+        RECT  42.432 0 42.456 0.48 ;
     END
   END cfg_penalty[12]
   PIN cfg_penalty[13]
@@ -110,7 +110,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  51.456 0 51.48 0.48 ;
+        RECT  42.816 0 42.84 0.48 ;
     END
   END cfg_penalty[13]
   PIN cfg_penalty[14]
@@ -118,7 +118,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  51.84 0 51.864 0.48 ;
+        RECT  43.2 0 43.224 0.48 ;
     END
   END cfg_penalty[14]
   PIN cfg_penalty[15]
@@ -126,7 +126,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  52.224 0 52.248 0.48 ;
+        RECT  43.584 0 43.608 0.48 ;
     END
   END cfg_penalty[15]
   PIN cfg_penalty[16]
@@ -134,7 +134,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  52.608 0 52.632 0.48 ;
+        RECT  43.968 0 43.992 0.48 ;
     END
   END cfg_penalty[16]
   PIN cfg_penalty[17]
@@ -142,7 +142,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  52.992 0 53.016 0.48 ;
+        RECT  44.352 0 44.376 0.48 ;
     END
   END cfg_penalty[17]
   PIN cfg_penalty[18]
@@ -150,7 +150,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  53.376 0 53.4 0.48 ;
+        RECT  44.736 0 44.76 0.48 ;
     END
   END cfg_penalty[18]
   PIN cfg_penalty[19]
@@ -158,7 +158,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  53.76 0 53.784 0.48 ;
+        RECT  45.12 0 45.144 0.48 ;
     END
   END cfg_penalty[19]
   PIN cfg_penalty[1]
@@ -166,7 +166,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  46.848 0 46.872 0.48 ;
+        RECT  38.208 0 38.232 0.48 ;
     END
   END cfg_penalty[1]
   PIN cfg_penalty[20]
@@ -174,7 +174,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  54.144 0 54.168 0.48 ;
+        RECT  45.504 0 45.528 0.48 ;
     END
   END cfg_penalty[20]
   PIN cfg_penalty[21]
@@ -182,7 +182,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  54.528 0 54.552 0.48 ;
+        RECT  45.888 0 45.912 0.48 ;
     END
   END cfg_penalty[21]
   PIN cfg_penalty[22]
@@ -190,7 +190,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  54.912 0 54.936 0.48 ;
+        RECT  46.272 0 46.296 0.48 ;
     END
   END cfg_penalty[22]
   PIN cfg_penalty[23]
@@ -198,7 +198,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  55.296 0 55.32 0.48 ;
+        RECT  46.656 0 46.68 0.48 ;
     END
   END cfg_penalty[23]
   PIN cfg_penalty[24]
@@ -206,7 +206,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  55.68 0 55.704 0.48 ;
+        RECT  47.04 0 47.064 0.48 ;
     END
   END cfg_penalty[24]
   PIN cfg_penalty[25]
@@ -214,7 +214,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  56.064 0 56.088 0.48 ;
+        RECT  47.424 0 47.448 0.48 ;
     END
   END cfg_penalty[25]
   PIN cfg_penalty[26]
@@ -222,7 +222,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  56.448 0 56.472 0.48 ;
+        RECT  47.808 0 47.832 0.48 ;
     END
   END cfg_penalty[26]
   PIN cfg_penalty[27]
@@ -230,7 +230,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  56.832 0 56.856 0.48 ;
+        RECT  48.192 0 48.216 0.48 ;
     END
   END cfg_penalty[27]
   PIN cfg_penalty[28]
@@ -238,7 +238,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.216 0 57.24 0.48 ;
+        RECT  48.576 0 48.6 0.48 ;
     END
   END cfg_penalty[28]
   PIN cfg_penalty[29]
@@ -246,7 +246,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.6 0 57.624 0.48 ;
+        RECT  48.96 0 48.984 0.48 ;
     END
   END cfg_penalty[29]
   PIN cfg_penalty[2]
@@ -254,7 +254,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  47.232 0 47.256 0.48 ;
+        RECT  38.592 0 38.616 0.48 ;
     END
   END cfg_penalty[2]
   PIN cfg_penalty[30]
@@ -262,7 +262,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.984 0 58.008 0.48 ;
+        RECT  49.344 0 49.368 0.48 ;
     END
   END cfg_penalty[30]
   PIN cfg_penalty[31]
@@ -270,7 +270,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.368 0 58.392 0.48 ;
+        RECT  49.728 0 49.752 0.48 ;
     END
   END cfg_penalty[31]
   PIN cfg_penalty[32]
@@ -278,7 +278,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.752 0 58.776 0.48 ;
+        RECT  50.112 0 50.136 0.48 ;
     END
   END cfg_penalty[32]
   PIN cfg_penalty[33]
@@ -286,7 +286,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.136 0 59.16 0.48 ;
+        RECT  50.496 0 50.52 0.48 ;
     END
   END cfg_penalty[33]
   PIN cfg_penalty[34]
@@ -294,7 +294,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.52 0 59.544 0.48 ;
+        RECT  50.88 0 50.904 0.48 ;
     END
   END cfg_penalty[34]
   PIN cfg_penalty[35]
@@ -302,7 +302,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.904 0 59.928 0.48 ;
+        RECT  51.264 0 51.288 0.48 ;
     END
   END cfg_penalty[35]
   PIN cfg_penalty[36]
@@ -310,7 +310,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.288 0 60.312 0.48 ;
+        RECT  51.648 0 51.672 0.48 ;
     END
   END cfg_penalty[36]
   PIN cfg_penalty[37]
@@ -318,7 +318,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.672 0 60.696 0.48 ;
+        RECT  52.032 0 52.056 0.48 ;
     END
   END cfg_penalty[37]
   PIN cfg_penalty[38]
@@ -326,7 +326,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  61.056 0 61.08 0.48 ;
+        RECT  52.416 0 52.44 0.48 ;
     END
   END cfg_penalty[38]
   PIN cfg_penalty[39]
@@ -334,7 +334,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  61.44 0 61.464 0.48 ;
+        RECT  52.8 0 52.824 0.48 ;
     END
   END cfg_penalty[39]
   PIN cfg_penalty[3]
@@ -342,7 +342,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  47.616 0 47.64 0.48 ;
+        RECT  38.976 0 39 0.48 ;
     END
   END cfg_penalty[3]
   PIN cfg_penalty[4]
@@ -350,7 +350,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  48 0 48.024 0.48 ;
+        RECT  39.36 0 39.384 0.48 ;
     END
   END cfg_penalty[4]
   PIN cfg_penalty[5]
@@ -358,7 +358,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  48.384 0 48.408 0.48 ;
+        RECT  39.744 0 39.768 0.48 ;
     END
   END cfg_penalty[5]
   PIN cfg_penalty[6]
@@ -366,7 +366,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  48.768 0 48.792 0.48 ;
+        RECT  40.128 0 40.152 0.48 ;
     END
   END cfg_penalty[6]
   PIN cfg_penalty[7]
@@ -374,7 +374,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  49.152 0 49.176 0.48 ;
+        RECT  40.512 0 40.536 0.48 ;
     END
   END cfg_penalty[7]
   PIN cfg_penalty[8]
@@ -382,7 +382,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  49.536 0 49.56 0.48 ;
+        RECT  40.896 0 40.92 0.48 ;
     END
   END cfg_penalty[8]
   PIN cfg_penalty[9]
@@ -390,7 +390,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  49.92 0 49.944 0.48 ;
+        RECT  41.28 0 41.304 0.48 ;
     END
   END cfg_penalty[9]
   PIN cfg_sin[0]
@@ -398,7 +398,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  34.176 0 34.2 0.48 ;
+        RECT  25.536 0 25.56 0.48 ;
     END
   END cfg_sin[0]
   PIN cfg_sin[1]
@@ -406,7 +406,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  34.56 0 34.584 0.48 ;
+        RECT  25.92 0 25.944 0.48 ;
     END
   END cfg_sin[1]
   PIN cfg_sin[2]
@@ -414,7 +414,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  34.944 0 34.968 0.48 ;
+        RECT  26.304 0 26.328 0.48 ;
     END
   END cfg_sin[2]
   PIN cfg_sin[3]
@@ -422,7 +422,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  35.328 0 35.352 0.48 ;
+        RECT  26.688 0 26.712 0.48 ;
     END
   END cfg_sin[3]
   PIN cfg_sin[4]
@@ -430,7 +430,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  35.712 0 35.736 0.48 ;
+        RECT  27.072 0 27.096 0.48 ;
     END
   END cfg_sin[4]
   PIN cfg_sin[5]
@@ -438,7 +438,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  36.096 0 36.12 0.48 ;
+        RECT  27.456 0 27.48 0.48 ;
     END
   END cfg_sin[5]
   PIN cfg_sin[6]
@@ -446,7 +446,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  36.48 0 36.504 0.48 ;
+        RECT  27.84 0 27.864 0.48 ;
     END
   END cfg_sin[6]
   PIN core_clk
@@ -454,7 +454,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  39.168 0 39.192 0.48 ;
+        RECT  30.528 0 30.552 0.48 ;
     END
   END core_clk
   PIN core_rst_n
@@ -462,7 +462,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  37.632 0 37.656 0.48 ;
+        RECT  28.992 0 29.016 0.48 ;
     END
   END core_rst_n
   PIN in_data[0]
@@ -470,7 +470,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  13.056 0 13.08 0.48 ;
+        RECT  4.416 0 4.44 0.48 ;
     END
   END in_data[0]
   PIN in_data[10]
@@ -478,7 +478,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  16.896 0 16.92 0.48 ;
+        RECT  8.256 0 8.28 0.48 ;
     END
   END in_data[10]
   PIN in_data[11]
@@ -486,7 +486,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  17.28 0 17.304 0.48 ;
+        RECT  8.64 0 8.664 0.48 ;
     END
   END in_data[11]
   PIN in_data[12]
@@ -494,7 +494,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  17.664 0 17.688 0.48 ;
+        RECT  9.024 0 9.048 0.48 ;
     END
   END in_data[12]
   PIN in_data[13]
@@ -502,7 +502,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  18.048 0 18.072 0.48 ;
+        RECT  9.408 0 9.432 0.48 ;
     END
   END in_data[13]
   PIN in_data[14]
@@ -510,7 +510,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  18.432 0 18.456 0.48 ;
+        RECT  9.792 0 9.816 0.48 ;
     END
   END in_data[14]
   PIN in_data[15]
@@ -518,7 +518,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  18.816 0 18.84 0.48 ;
+        RECT  10.176 0 10.2 0.48 ;
     END
   END in_data[15]
   PIN in_data[16]
@@ -526,7 +526,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  19.2 0 19.224 0.48 ;
+        RECT  10.56 0 10.584 0.48 ;
     END
   END in_data[16]
   PIN in_data[17]
@@ -534,7 +534,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  19.584 0 19.608 0.48 ;
+        RECT  10.944 0 10.968 0.48 ;
     END
   END in_data[17]
   PIN in_data[18]
@@ -542,7 +542,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  19.968 0 19.992 0.48 ;
+        RECT  11.328 0 11.352 0.48 ;
     END
   END in_data[18]
   PIN in_data[19]
@@ -550,7 +550,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  20.352 0 20.376 0.48 ;
+        RECT  11.712 0 11.736 0.48 ;
     END
   END in_data[19]
   PIN in_data[1]
@@ -558,7 +558,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  13.44 0 13.464 0.48 ;
+        RECT  4.8 0 4.824 0.48 ;
     END
   END in_data[1]
   PIN in_data[20]
@@ -566,7 +566,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  20.736 0 20.76 0.48 ;
+        RECT  12.096 0 12.12 0.48 ;
     END
   END in_data[20]
   PIN in_data[21]
@@ -574,7 +574,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  21.12 0 21.144 0.48 ;
+        RECT  12.48 0 12.504 0.48 ;
     END
   END in_data[21]
   PIN in_data[22]
@@ -582,7 +582,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  21.504 0 21.528 0.48 ;
+        RECT  12.864 0 12.888 0.48 ;
     END
   END in_data[22]
   PIN in_data[23]
@@ -590,7 +590,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  21.888 0 21.912 0.48 ;
+        RECT  13.248 0 13.272 0.48 ;
     END
   END in_data[23]
   PIN in_data[24]
@@ -598,7 +598,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  22.272 0 22.296 0.48 ;
+        RECT  13.632 0 13.656 0.48 ;
     END
   END in_data[24]
   PIN in_data[25]
@@ -606,7 +606,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  22.656 0 22.68 0.48 ;
+        RECT  14.016 0 14.04 0.48 ;
     END
   END in_data[25]
   PIN in_data[26]
@@ -614,7 +614,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  23.04 0 23.064 0.48 ;
+        RECT  14.4 0 14.424 0.48 ;
     END
   END in_data[26]
   PIN in_data[27]
@@ -622,7 +622,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  23.424 0 23.448 0.48 ;
+        RECT  14.784 0 14.808 0.48 ;
     END
   END in_data[27]
   PIN in_data[28]
@@ -630,7 +630,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  23.808 0 23.832 0.48 ;
+        RECT  15.168 0 15.192 0.48 ;
     END
   END in_data[28]
   PIN in_data[29]
@@ -638,7 +638,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  24.192 0 24.216 0.48 ;
+        RECT  15.552 0 15.576 0.48 ;
     END
   END in_data[29]
   PIN in_data[2]
@@ -646,7 +646,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  13.824 0 13.848 0.48 ;
+        RECT  5.184 0 5.208 0.48 ;
     END
   END in_data[2]
   PIN in_data[30]
@@ -654,7 +654,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  24.576 0 24.6 0.48 ;
+        RECT  15.936 0 15.96 0.48 ;
     END
   END in_data[30]
   PIN in_data[31]
@@ -662,7 +662,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  24.96 0 24.984 0.48 ;
+        RECT  16.32 0 16.344 0.48 ;
     END
   END in_data[31]
   PIN in_data[32]
@@ -670,7 +670,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.344 0 25.368 0.48 ;
+        RECT  16.704 0 16.728 0.48 ;
     END
   END in_data[32]
   PIN in_data[33]
@@ -678,7 +678,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.728 0 25.752 0.48 ;
+        RECT  17.088 0 17.112 0.48 ;
     END
   END in_data[33]
   PIN in_data[34]
@@ -686,7 +686,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  26.112 0 26.136 0.48 ;
+        RECT  17.472 0 17.496 0.48 ;
     END
   END in_data[34]
   PIN in_data[35]
@@ -694,7 +694,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  26.496 0 26.52 0.48 ;
+        RECT  17.856 0 17.88 0.48 ;
     END
   END in_data[35]
   PIN in_data[36]
@@ -702,7 +702,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  26.88 0 26.904 0.48 ;
+        RECT  18.24 0 18.264 0.48 ;
     END
   END in_data[36]
   PIN in_data[37]
@@ -710,7 +710,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.264 0 27.288 0.48 ;
+        RECT  18.624 0 18.648 0.48 ;
     END
   END in_data[37]
   PIN in_data[38]
@@ -718,7 +718,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.648 0 27.672 0.48 ;
+        RECT  19.008 0 19.032 0.48 ;
     END
   END in_data[38]
   PIN in_data[39]
@@ -726,7 +726,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.032 0 28.056 0.48 ;
+        RECT  19.392 0 19.416 0.48 ;
     END
   END in_data[39]
   PIN in_data[3]
@@ -734,7 +734,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  14.208 0 14.232 0.48 ;
+        RECT  5.568 0 5.592 0.48 ;
     END
   END in_data[3]
   PIN in_data[40]
@@ -742,7 +742,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.416 0 28.44 0.48 ;
+        RECT  19.776 0 19.8 0.48 ;
     END
   END in_data[40]
   PIN in_data[41]
@@ -750,7 +750,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.8 0 28.824 0.48 ;
+        RECT  20.16 0 20.184 0.48 ;
     END
   END in_data[41]
   PIN in_data[42]
@@ -758,7 +758,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  29.184 0 29.208 0.48 ;
+        RECT  20.544 0 20.568 0.48 ;
     END
   END in_data[42]
   PIN in_data[43]
@@ -766,7 +766,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  29.568 0 29.592 0.48 ;
+        RECT  20.928 0 20.952 0.48 ;
     END
   END in_data[43]
   PIN in_data[44]
@@ -774,7 +774,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  29.952 0 29.976 0.48 ;
+        RECT  21.312 0 21.336 0.48 ;
     END
   END in_data[44]
   PIN in_data[45]
@@ -782,7 +782,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  30.336 0 30.36 0.48 ;
+        RECT  21.696 0 21.72 0.48 ;
     END
   END in_data[45]
   PIN in_data[46]
@@ -790,7 +790,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  30.72 0 30.744 0.48 ;
+        RECT  22.08 0 22.104 0.48 ;
     END
   END in_data[46]
   PIN in_data[47]
@@ -798,7 +798,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.104 0 31.128 0.48 ;
+        RECT  22.464 0 22.488 0.48 ;
     END
   END in_data[47]
   PIN in_data[48]
@@ -806,7 +806,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  61.824 0 61.848 0.48 ;
+        RECT  53.184 0 53.208 0.48 ;
     END
   END in_data[48]
   PIN in_data[49]
@@ -814,7 +814,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  62.208 0 62.232 0.48 ;
+        RECT  53.568 0 53.592 0.48 ;
     END
   END in_data[49]
   PIN in_data[4]
@@ -822,7 +822,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  14.592 0 14.616 0.48 ;
+        RECT  5.952 0 5.976 0.48 ;
     END
   END in_data[4]
   PIN in_data[50]
@@ -830,7 +830,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  62.592 0 62.616 0.48 ;
+        RECT  53.952 0 53.976 0.48 ;
     END
   END in_data[50]
   PIN in_data[51]
@@ -838,7 +838,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  62.976 0 63 0.48 ;
+        RECT  54.336 0 54.36 0.48 ;
     END
   END in_data[51]
   PIN in_data[52]
@@ -846,7 +846,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.36 0 63.384 0.48 ;
+        RECT  54.72 0 54.744 0.48 ;
     END
   END in_data[52]
   PIN in_data[53]
@@ -854,7 +854,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.744 0 63.768 0.48 ;
+        RECT  55.104 0 55.128 0.48 ;
     END
   END in_data[53]
   PIN in_data[54]
@@ -862,7 +862,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.128 0 64.152 0.48 ;
+        RECT  55.488 0 55.512 0.48 ;
     END
   END in_data[54]
   PIN in_data[55]
@@ -870,7 +870,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.512 0 64.536 0.48 ;
+        RECT  55.872 0 55.896 0.48 ;
     END
   END in_data[55]
   PIN in_data[56]
@@ -878,7 +878,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.896 0 64.92 0.48 ;
+        RECT  56.256 0 56.28 0.48 ;
     END
   END in_data[56]
   PIN in_data[57]
@@ -886,7 +886,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.28 0 65.304 0.48 ;
+        RECT  56.64 0 56.664 0.48 ;
     END
   END in_data[57]
   PIN in_data[58]
@@ -894,7 +894,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.664 0 65.688 0.48 ;
+        RECT  57.024 0 57.048 0.48 ;
     END
   END in_data[58]
   PIN in_data[59]
@@ -902,7 +902,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.048 0 66.072 0.48 ;
+        RECT  57.408 0 57.432 0.48 ;
     END
   END in_data[59]
   PIN in_data[5]
@@ -910,7 +910,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  14.976 0 15 0.48 ;
+        RECT  6.336 0 6.36 0.48 ;
     END
   END in_data[5]
   PIN in_data[60]
@@ -918,7 +918,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.432 0 66.456 0.48 ;
+        RECT  57.792 0 57.816 0.48 ;
     END
   END in_data[60]
   PIN in_data[61]
@@ -926,7 +926,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.816 0 66.84 0.48 ;
+        RECT  58.176 0 58.2 0.48 ;
     END
   END in_data[61]
   PIN in_data[62]
@@ -934,7 +934,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.2 0 67.224 0.48 ;
+        RECT  58.56 0 58.584 0.48 ;
     END
   END in_data[62]
   PIN in_data[63]
@@ -942,7 +942,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.584 0 67.608 0.48 ;
+        RECT  58.944 0 58.968 0.48 ;
     END
   END in_data[63]
   PIN in_data[64]
@@ -950,7 +950,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.968 0 67.992 0.48 ;
+        RECT  59.328 0 59.352 0.48 ;
     END
   END in_data[64]
   PIN in_data[65]
@@ -958,7 +958,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.352 0 68.376 0.48 ;
+        RECT  59.712 0 59.736 0.48 ;
     END
   END in_data[65]
   PIN in_data[66]
@@ -966,7 +966,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.736 0 68.76 0.48 ;
+        RECT  60.096 0 60.12 0.48 ;
     END
   END in_data[66]
   PIN in_data[67]
@@ -974,7 +974,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.12 0 69.144 0.48 ;
+        RECT  60.48 0 60.504 0.48 ;
     END
   END in_data[67]
   PIN in_data[68]
@@ -982,7 +982,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.504 0 69.528 0.48 ;
+        RECT  60.864 0 60.888 0.48 ;
     END
   END in_data[68]
   PIN in_data[69]
@@ -990,7 +990,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.888 0 69.912 0.48 ;
+        RECT  61.248 0 61.272 0.48 ;
     END
   END in_data[69]
   PIN in_data[6]
@@ -998,7 +998,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  15.36 0 15.384 0.48 ;
+        RECT  6.72 0 6.744 0.48 ;
     END
   END in_data[6]
   PIN in_data[70]
@@ -1006,7 +1006,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  70.272 0 70.296 0.48 ;
+        RECT  61.632 0 61.656 0.48 ;
     END
   END in_data[70]
   PIN in_data[71]
@@ -1014,7 +1014,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  70.656 0 70.68 0.48 ;
+        RECT  62.016 0 62.04 0.48 ;
     END
   END in_data[71]
   PIN in_data[72]
@@ -1022,7 +1022,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  71.04 0 71.064 0.48 ;
+        RECT  62.4 0 62.424 0.48 ;
     END
   END in_data[72]
   PIN in_data[73]
@@ -1030,7 +1030,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  71.424 0 71.448 0.48 ;
+        RECT  62.784 0 62.808 0.48 ;
     END
   END in_data[73]
   PIN in_data[74]
@@ -1038,7 +1038,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  71.808 0 71.832 0.48 ;
+        RECT  63.168 0 63.192 0.48 ;
     END
   END in_data[74]
   PIN in_data[75]
@@ -1046,7 +1046,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  72.192 0 72.216 0.48 ;
+        RECT  63.552 0 63.576 0.48 ;
     END
   END in_data[75]
   PIN in_data[76]
@@ -1054,7 +1054,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  72.576 0 72.6 0.48 ;
+        RECT  63.936 0 63.96 0.48 ;
     END
   END in_data[76]
   PIN in_data[77]
@@ -1062,7 +1062,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  72.96 0 72.984 0.48 ;
+        RECT  64.32 0 64.344 0.48 ;
     END
   END in_data[77]
   PIN in_data[78]
@@ -1070,7 +1070,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  73.344 0 73.368 0.48 ;
+        RECT  64.704 0 64.728 0.48 ;
     END
   END in_data[78]
   PIN in_data[79]
@@ -1078,7 +1078,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  73.728 0 73.752 0.48 ;
+        RECT  65.088 0 65.112 0.48 ;
     END
   END in_data[79]
   PIN in_data[7]
@@ -1086,7 +1086,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  15.744 0 15.768 0.48 ;
+        RECT  7.104 0 7.128 0.48 ;
     END
   END in_data[7]
   PIN in_data[80]
@@ -1094,7 +1094,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  74.112 0 74.136 0.48 ;
+        RECT  65.472 0 65.496 0.48 ;
     END
   END in_data[80]
   PIN in_data[81]
@@ -1102,7 +1102,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  74.496 0 74.52 0.48 ;
+        RECT  65.856 0 65.88 0.48 ;
     END
   END in_data[81]
   PIN in_data[82]
@@ -1110,7 +1110,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  74.88 0 74.904 0.48 ;
+        RECT  66.24 0 66.264 0.48 ;
     END
   END in_data[82]
   PIN in_data[83]
@@ -1118,7 +1118,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  75.264 0 75.288 0.48 ;
+        RECT  66.624 0 66.648 0.48 ;
     END
   END in_data[83]
   PIN in_data[84]
@@ -1126,7 +1126,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  75.648 0 75.672 0.48 ;
+        RECT  67.008 0 67.032 0.48 ;
     END
   END in_data[84]
   PIN in_data[85]
@@ -1134,7 +1134,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  76.032 0 76.056 0.48 ;
+        RECT  67.392 0 67.416 0.48 ;
     END
   END in_data[85]
   PIN in_data[86]
@@ -1142,7 +1142,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  76.416 0 76.44 0.48 ;
+        RECT  67.776 0 67.8 0.48 ;
     END
   END in_data[86]
   PIN in_data[87]
@@ -1150,7 +1150,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  76.8 0 76.824 0.48 ;
+        RECT  68.16 0 68.184 0.48 ;
     END
   END in_data[87]
   PIN in_data[88]
@@ -1158,7 +1158,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  77.184 0 77.208 0.48 ;
+        RECT  68.544 0 68.568 0.48 ;
     END
   END in_data[88]
   PIN in_data[89]
@@ -1166,7 +1166,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  77.568 0 77.592 0.48 ;
+        RECT  68.928 0 68.952 0.48 ;
     END
   END in_data[89]
   PIN in_data[8]
@@ -1174,7 +1174,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  16.128 0 16.152 0.48 ;
+        RECT  7.488 0 7.512 0.48 ;
     END
   END in_data[8]
   PIN in_data[90]
@@ -1182,7 +1182,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  77.952 0 77.976 0.48 ;
+        RECT  69.312 0 69.336 0.48 ;
     END
   END in_data[90]
   PIN in_data[91]
@@ -1190,7 +1190,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  78.336 0 78.36 0.48 ;
+        RECT  69.696 0 69.72 0.48 ;
     END
   END in_data[91]
   PIN in_data[92]
@@ -1198,7 +1198,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  78.72 0 78.744 0.48 ;
+        RECT  70.08 0 70.104 0.48 ;
     END
   END in_data[92]
   PIN in_data[93]
@@ -1206,7 +1206,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.104 0 79.128 0.48 ;
+        RECT  70.464 0 70.488 0.48 ;
     END
   END in_data[93]
   PIN in_data[94]
@@ -1214,7 +1214,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.488 0 79.512 0.48 ;
+        RECT  70.848 0 70.872 0.48 ;
     END
   END in_data[94]
   PIN in_data[95]
@@ -1222,7 +1222,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.872 0 79.896 0.48 ;
+        RECT  71.232 0 71.256 0.48 ;
     END
   END in_data[95]
   PIN in_data[9]
@@ -1230,7 +1230,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  16.512 0 16.536 0.48 ;
+        RECT  7.872 0 7.896 0.48 ;
     END
   END in_data[9]
   PIN in_valid
@@ -1238,7 +1238,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  36.864 0 36.888 0.48 ;
+        RECT  28.224 0 28.248 0.48 ;
     END
   END in_valid
   PIN out_wsum[0]
@@ -1246,7 +1246,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  40.32 0 40.344 0.48 ;
+        RECT  31.68 0 31.704 0.48 ;
     END
   END out_wsum[0]
   PIN out_wsum[10]
@@ -1254,7 +1254,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  44.16 0 44.184 0.48 ;
+        RECT  35.52 0 35.544 0.48 ;
     END
   END out_wsum[10]
   PIN out_wsum[11]
@@ -1262,7 +1262,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  44.544 0 44.568 0.48 ;
+        RECT  35.904 0 35.928 0.48 ;
     END
   END out_wsum[11]
   PIN out_wsum[12]
@@ -1270,7 +1270,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  44.928 0 44.952 0.48 ;
+        RECT  36.288 0 36.312 0.48 ;
     END
   END out_wsum[12]
   PIN out_wsum[13]
@@ -1278,7 +1278,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  45.312 0 45.336 0.48 ;
+        RECT  36.672 0 36.696 0.48 ;
     END
   END out_wsum[13]
   PIN out_wsum[14]
@@ -1286,7 +1286,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  45.696 0 45.72 0.48 ;
+        RECT  37.056 0 37.08 0.48 ;
     END
   END out_wsum[14]
   PIN out_wsum[15]
@@ -1294,7 +1294,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  46.08 0 46.104 0.48 ;
+        RECT  37.44 0 37.464 0.48 ;
     END
   END out_wsum[15]
   PIN out_wsum[1]
@@ -1302,7 +1302,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  40.704 0 40.728 0.48 ;
+        RECT  32.064 0 32.088 0.48 ;
     END
   END out_wsum[1]
   PIN out_wsum[2]
@@ -1310,7 +1310,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  41.088 0 41.112 0.48 ;
+        RECT  32.448 0 32.472 0.48 ;
     END
   END out_wsum[2]
   PIN out_wsum[3]
@@ -1318,7 +1318,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  41.472 0 41.496 0.48 ;
+        RECT  32.832 0 32.856 0.48 ;
     END
   END out_wsum[3]
   PIN out_wsum[4]
@@ -1326,7 +1326,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  41.856 0 41.88 0.48 ;
+        RECT  33.216 0 33.24 0.48 ;
     END
   END out_wsum[4]
   PIN out_wsum[5]
@@ -1334,7 +1334,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  42.24 0 42.264 0.48 ;
+        RECT  33.6 0 33.624 0.48 ;
     END
   END out_wsum[5]
   PIN out_wsum[6]
@@ -1342,7 +1342,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  42.624 0 42.648 0.48 ;
+        RECT  33.984 0 34.008 0.48 ;
     END
   END out_wsum[6]
   PIN out_wsum[7]
@@ -1350,7 +1350,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  43.008 0 43.032 0.48 ;
+        RECT  34.368 0 34.392 0.48 ;
     END
   END out_wsum[7]
   PIN out_wsum[8]
@@ -1358,7 +1358,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  43.392 0 43.416 0.48 ;
+        RECT  34.752 0 34.776 0.48 ;
     END
   END out_wsum[8]
   PIN out_wsum[9]
@@ -1366,7 +1366,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  43.776 0 43.8 0.48 ;
+        RECT  35.136 0 35.16 0.48 ;
     END
   END out_wsum[9]
   PIN scan_en
@@ -1374,7 +1374,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  38.016 0 38.04 0.48 ;
+        RECT  29.376 0 29.4 0.48 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1382,7 +1382,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  38.4 0 38.424 0.48 ;
+        RECT  29.76 0 29.784 0.48 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1390,7 +1390,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  39.552 0 39.576 0.48 ;
+        RECT  30.912 0 30.936 0.48 ;
     END
   END scan_in[1]
   PIN scan_out[0]
@@ -1398,7 +1398,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  38.784 0 38.808 0.48 ;
+        RECT  30.144 0 30.168 0.48 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1406,7 +1406,7 @@ MACRO cpe_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  39.936 0 39.96 0.48 ;
+        RECT  31.296 0 31.32 0.48 ;
     END
   END scan_out[1]
   PIN VSS
@@ -1414,36 +1414,29 @@ MACRO cpe_tile
     USE GROUND ;
     PORT
       LAYER M5 ;
-        RECT  88.812 1.057 88.932 91.823 ;
-        RECT  85.836 1.057 85.956 91.823 ;
-        RECT  82.86 1.057 82.98 91.823 ;
-        RECT  79.884 1.057 80.004 91.823 ;
-        RECT  76.908 1.057 77.028 91.823 ;
-        RECT  73.932 1.057 74.052 91.823 ;
-        RECT  70.956 1.057 71.076 91.823 ;
-        RECT  67.98 1.057 68.1 91.823 ;
-        RECT  65.004 1.057 65.124 91.823 ;
-        RECT  62.028 1.057 62.148 91.823 ;
-        RECT  59.052 1.057 59.172 91.823 ;
-        RECT  56.076 1.057 56.196 91.823 ;
-        RECT  53.1 1.057 53.22 91.823 ;
-        RECT  50.124 1.057 50.244 91.823 ;
-        RECT  47.148 1.057 47.268 91.823 ;
-        RECT  44.172 1.057 44.292 91.823 ;
-        RECT  41.196 1.057 41.316 91.823 ;
-        RECT  38.22 1.057 38.34 91.823 ;
-        RECT  35.244 1.057 35.364 91.823 ;
-        RECT  32.268 1.057 32.388 91.823 ;
-        RECT  29.292 1.057 29.412 91.823 ;
-        RECT  26.316 1.057 26.436 91.823 ;
-        RECT  23.34 1.057 23.46 91.823 ;
-        RECT  20.364 1.057 20.484 91.823 ;
-        RECT  17.388 1.057 17.508 91.823 ;
-        RECT  14.412 1.057 14.532 91.823 ;
-        RECT  11.436 1.057 11.556 91.823 ;
-        RECT  8.46 1.057 8.58 91.823 ;
-        RECT  5.484 1.057 5.604 91.823 ;
-        RECT  2.508 1.057 2.628 91.823 ;
+        RECT  70.14 1.057 70.26 74.543 ;
+        RECT  67.164 1.057 67.284 74.543 ;
+        RECT  64.188 1.057 64.308 74.543 ;
+        RECT  61.212 1.057 61.332 74.543 ;
+        RECT  58.236 1.057 58.356 74.543 ;
+        RECT  55.26 1.057 55.38 74.543 ;
+        RECT  52.284 1.057 52.404 74.543 ;
+        RECT  49.308 1.057 49.428 74.543 ;
+        RECT  46.332 1.057 46.452 74.543 ;
+        RECT  43.356 1.057 43.476 74.543 ;
+        RECT  40.38 1.057 40.5 74.543 ;
+        RECT  37.404 1.057 37.524 74.543 ;
+        RECT  34.428 1.057 34.548 74.543 ;
+        RECT  31.452 1.057 31.572 74.543 ;
+        RECT  28.476 1.057 28.596 74.543 ;
+        RECT  25.5 1.057 25.62 74.543 ;
+        RECT  22.524 1.057 22.644 74.543 ;
+        RECT  19.548 1.057 19.668 74.543 ;
+        RECT  16.572 1.057 16.692 74.543 ;
+        RECT  13.596 1.057 13.716 74.543 ;
+        RECT  10.62 1.057 10.74 74.543 ;
+        RECT  7.644 1.057 7.764 74.543 ;
+        RECT  4.668 1.057 4.788 74.543 ;
     END
   END VSS
   PIN VDD
@@ -1451,61 +1444,54 @@ MACRO cpe_tile
     USE POWER ;
     PORT
       LAYER M5 ;
-        RECT  89.004 1.071 89.124 91.809 ;
-        RECT  86.028 1.071 86.148 91.809 ;
-        RECT  83.052 1.071 83.172 91.809 ;
-        RECT  80.076 1.071 80.196 91.809 ;
-        RECT  77.1 1.071 77.22 91.809 ;
-        RECT  74.124 1.071 74.244 91.809 ;
-        RECT  71.148 1.071 71.268 91.809 ;
-        RECT  68.172 1.071 68.292 91.809 ;
-        RECT  65.196 1.071 65.316 91.809 ;
-        RECT  62.22 1.071 62.34 91.809 ;
-        RECT  59.244 1.071 59.364 91.809 ;
-        RECT  56.268 1.071 56.388 91.809 ;
-        RECT  53.292 1.071 53.412 91.809 ;
-        RECT  50.316 1.071 50.436 91.809 ;
-        RECT  47.34 1.071 47.46 91.809 ;
-        RECT  44.364 1.071 44.484 91.809 ;
-        RECT  41.388 1.071 41.508 91.809 ;
-        RECT  38.412 1.071 38.532 91.809 ;
-        RECT  35.436 1.071 35.556 91.809 ;
-        RECT  32.46 1.071 32.58 91.809 ;
-        RECT  29.484 1.071 29.604 91.809 ;
-        RECT  26.508 1.071 26.628 91.809 ;
-        RECT  23.532 1.071 23.652 91.809 ;
-        RECT  20.556 1.071 20.676 91.809 ;
-        RECT  17.58 1.071 17.7 91.809 ;
-        RECT  14.604 1.071 14.724 91.809 ;
-        RECT  11.628 1.071 11.748 91.809 ;
-        RECT  8.652 1.071 8.772 91.809 ;
-        RECT  5.676 1.071 5.796 91.809 ;
-        RECT  2.7 1.071 2.82 91.809 ;
+        RECT  70.332 1.071 70.452 74.529 ;
+        RECT  67.356 1.071 67.476 74.529 ;
+        RECT  64.38 1.071 64.5 74.529 ;
+        RECT  61.404 1.071 61.524 74.529 ;
+        RECT  58.428 1.071 58.548 74.529 ;
+        RECT  55.452 1.071 55.572 74.529 ;
+        RECT  52.476 1.071 52.596 74.529 ;
+        RECT  49.5 1.071 49.62 74.529 ;
+        RECT  46.524 1.071 46.644 74.529 ;
+        RECT  43.548 1.071 43.668 74.529 ;
+        RECT  40.572 1.071 40.692 74.529 ;
+        RECT  37.596 1.071 37.716 74.529 ;
+        RECT  34.62 1.071 34.74 74.529 ;
+        RECT  31.644 1.071 31.764 74.529 ;
+        RECT  28.668 1.071 28.788 74.529 ;
+        RECT  25.692 1.071 25.812 74.529 ;
+        RECT  22.716 1.071 22.836 74.529 ;
+        RECT  19.74 1.071 19.86 74.529 ;
+        RECT  16.764 1.071 16.884 74.529 ;
+        RECT  13.788 1.071 13.908 74.529 ;
+        RECT  10.812 1.071 10.932 74.529 ;
+        RECT  7.836 1.071 7.956 74.529 ;
+        RECT  4.86 1.071 4.98 74.529 ;
     END
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  1.08 0 91.8 91.823 ;
+     RECT  3.24 0 72.414 74.651 ;
     LAYER LVTP ;
-     RECT  1.08 0 91.8 91.823 ;
+     RECT  3.24 0 72.414 74.651 ;
     LAYER RVTN ;
-     RECT  1.08 0 91.8 91.823 ;
+     RECT  3.24 0 72.414 74.651 ;
     LAYER RVTP ;
-     RECT  1.08 0 91.8 91.823 ;
+     RECT  3.24 0 72.414 74.651 ;
     LAYER SLVTN ;
-     RECT  1.08 0 91.8 91.823 ;
+     RECT  3.24 0 72.414 74.651 ;
     LAYER SLVTP ;
-     RECT  1.08 0 91.8 91.823 ;
+     RECT  3.24 0 72.414 74.651 ;
     LAYER M1 ;
-     RECT  1.08 0 91.8 91.823 ;
+     RECT  3.24 0 72.414 74.651 ;
     LAYER M2 ;
-     RECT  1.08 0 91.8 91.823 ;
+     RECT  3.24 0 72.414 74.651 ;
     LAYER M3 ;
-     RECT  1.08 0 91.8 91.823 ;
+     RECT  3.24 0 72.414 74.651 ;
     LAYER M4 ;
-     RECT  1.08 0 91.8 91.823 ;
+     RECT  3.24 0 72.414 74.651 ;
     LAYER M5 ;
-     RECT  1.08 0 91.8 91.823 ;
+     RECT  3.24 0 72.414 74.651 ;
   END
 END cpe_tile
 END LIBRARY
