@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 run_openroad = $(OPENROAD) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 .PHONY: all synth-tile synth-top floorplan pdn scan place ci-tile dead-cells-case early-tile early-top clean-tile \
-  model-check bench reset-x vectors-check ci FORCE
+  model-check bench reset-x crossing-bench vectors-check ci FORCE
 all: place
 
 # A stage reruns only when the content of its inputs changes. Its stamp holds
@@ -172,6 +172,12 @@ bench: model-check
 reset-x:
 	scripts/reset_x_check.sh
 
+# Resets in the middle of both clock-domain crossings, at clock ratios from 1/8 to 8
+CROSSING_JOBS ?= 4
+
+crossing-bench:
+	scripts/crossing_bench.sh --jobs $(CROSSING_JOBS)
+
 # The committed vectors made again from the generator and the model
 vectors-check:
 	scripts/vectors_check.sh
@@ -193,7 +199,7 @@ lane-equivalence-cases:
 	LANE_THREADS=$(LANE_THREADS) scripts/lane_equivalence_cases.sh
 
 # Everything that CI runs, as the README gives it
-ci: bench reset-x vectors-check dead-cells-case ci-tile early-tile early-top
+ci: bench reset-x crossing-bench vectors-check dead-cells-case ci-tile early-tile early-top
 	@echo "ci: all checks passed"
 
 clean-tile:

@@ -395,8 +395,8 @@ At power-on:
 After a fabric reset alone the registers show their defaults while the core
 keeps what it had, so software should apply again to bring them back into
 agreement. An apply written in the first few cycles after a fabric reset
-starts once the core has answered the reset notice, within 6 T_fab + 6 T_core
-of the reset.
+starts once the core has answered the reset notice, within 9 T_fab + 9 T_core
+of the reset's last cycle.
 
 Power
 =====

@@ -419,12 +419,11 @@ After a fabric reset neither crossing starts a new request until the core has
 seen every request low. The reset raises a notice to the core, which the core
 echoes back through a synchronizer on each side. The notice drops once the
 fabric sees the echo, and the crossings start again when the fabric sees the
-echo drop. The first new request rises at most 6 T_fab + 6 T_core after the
-first edge at which the fabric reset acts, or 4 T_fab + 3 T_core after the
-last, whichever is later. At the nominal clocks that is 17.3 ns after a reset
-of one cycle and about 5 ``fab_clk`` cycles after the end of a longer one. An
-apply written in that time waits as pending and starts when the notice is
-over.
+echo drop. A notice rises only once the echo of the one before has dropped,
+so a reset that comes while the last echo is still up waits for it. The first
+new request rises at most 9 T_fab + 9 T_core after the last edge at which the
+fabric reset acts (26.0 ns at the nominal clocks). An apply written in that
+time waits as pending and starts when the notice is over.
 
 Phase readout
 -------------
@@ -451,10 +450,9 @@ for at most the lag, and 0 after that until p changes again.
 
 A fabric reset clears PHASE to 0 and withdraws the readout's request. PHASE
 reads 0 until the first readout after the reset notice (see `Apply`_) crosses,
-at most 9 T_fab + 9 T_core after the first edge at which the fabric reset acts,
-or 7 T_fab + 6 T_core after the last, whichever is later (26 ns after a reset
-of one cycle at the nominal clocks). The first value to cross is as recent as
-any other, a value that p had within the bound above.
+at most 12 T_fab + 12 T_core after the last edge at which the fabric reset
+acts (34.7 ns at the nominal clocks). The first value to cross is as recent
+as any other, a value that p had within the bound above.
 
 Where requests meet
 -------------------
@@ -599,6 +597,13 @@ least 8 cycles of each clock with both clocks running. A shorter overlap may
 leave the working configuration as it was, or clear it. Either way every part
 of it is cleared together or none is, because the working registers, the lag
 timer and every delayed copy take one registered sample of the two resets.
+Resets that do not overlap at the pins, such as a fabric reset that begins as
+a core reset ends, behave as two resets alone for the crossings. An overlap
+at the pins that is shorter than the power-on rule is outside what the
+crossings are specified for. The core clears the reset notice's echo once it
+has seen both resets for four edges, and an overlap that ends just then can
+end the notice before the core has seen it, so a request could rise before
+the core has seen the last one low.
 
 Timing budgets
 ==============

@@ -755,7 +755,8 @@ is outstanding. The reset withdraws the request of each crossing, perhaps
 after the core has seen it, so it also raises a reset notice to the core
 (``cpe_reset_notice``). Neither crossing raises a new request until the core
 has echoed the notice and the echo has dropped again, by which time the core
-has seen every withdrawn request low.
+has seen every withdrawn request low. A notice rises only after the echo of
+the one before has dropped, so that it never drops on an old echo.
 
 Both resets together also return the working configuration to its defaults.
 The edges at which each reset acts, the minimum widths and the first cycle in

@@ -27,7 +27,8 @@ module cpe_config
   output logic [NUM_TILES-1:0]                mask_current,
   output logic [NUM_TILES-1:0]                mask_earlier,
   output logic [NUM_TILES-1:0][COEF_BITS-1:0] derotator_coef,
-  output logic                                estimator_enable
+  output logic                                estimator_enable,
+  output logic                                both_resets
 );
 
   // Lags behind the working registers, in core edges. A group sampled at edge t
@@ -218,6 +219,7 @@ module cpe_config
     end
   end
 
+  assign both_resets = use_defaults;
   assign tile_coef = work_coef;
   assign tile_enable = work_mask;
 

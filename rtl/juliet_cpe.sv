@@ -57,6 +57,7 @@ module juliet_cpe
   logic [3:0][COEF_BITS-1:0]           selected_coef;
   logic                                fab_reset_pin_n;
   logic                                fab_ready;
+  logic                                both_resets;
   logic [5:0]                          fab_phase;
   logic                                apply_request;
   logic                                apply_acknowledge;
@@ -166,7 +167,8 @@ module juliet_cpe
     .mask_current              (mask_current),
     .mask_earlier              (mask_earlier),
     .derotator_coef            (derotator_coef),
-    .estimator_enable          (estimator_enable)
+    .estimator_enable          (estimator_enable),
+    .both_resets               (both_resets)
   );
 
   cpe_phase_readout u_phase_readout (
@@ -182,6 +184,7 @@ module juliet_cpe
     .fab_clk     (fab_clk),
     .fab_reset_n (fab_reset_pin_n),
     .core_clk    (core_clk),
+    .both_resets (both_resets),
     .fab_ready   (fab_ready)
   );
 
