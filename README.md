@@ -118,7 +118,9 @@ It runs `make ci`: the reference model's worked examples, the vectors made
 again from the generator and the model and compared with the committed ones,
 the testbench with its coverage and mutants under `signoff` (the top's draw and
 the tile's own), a four-state
-reset simulation in Icarus, the tile through synthesis and global placement
+reset simulation in Icarus, the crossing bench in Icarus (resets of either
+side in the middle of both clock-domain crossings, 22 runs at clock ratios
+from 888.9/8000 to 16000/2000 ps), the tile through synthesis and global placement
 with its constraint, supply, floorplan and scan checks (the floorplan check
 also run on the placed tile given release 1.0's outline, where it must
 fail), and `signoff run --early` on both levels.
@@ -188,6 +190,7 @@ bad input ([Own checks seen to fail](runs/own_checks.rst)).
 | `scripts/vectors_check.sh` | every vector file in tests/cases made again by the generator and the model (in CI, `make vectors-check`), byte for byte, with no file missing on either side |
 | `scripts/power_ratios.sh` | standard-cell power at idle, half and full load from the testbench's runs `idle`, `half_load` and `workload` on the routed netlists and SPEF, at TT and SS: tables for the tile, the top and the whole block (internal, switching and leakage power, the clock network's share, the ungated port and return registers' share) in build/power/power_report.txt, with the share of cell pins annotated from each run (at least 95%); idle at most 15% and half load at most 60% of full load at TT |
 
+| `scripts/crossing_bench.sh` (`make crossing-bench`, in CI) | `tb/juliet_cpe_crossing_tb.sv` in Icarus: resets of either side during the apply and the phase readout, checking that the configuration copies never mix, that each load takes a request once, at least two edges after it rose and with a settled word, that no request rises before the core has seen the last one low, that PHASE never loads within a core period of the holding register changing, and the PHASE lag and time at 0 against the interface document's bounds; seen to fail on the RTL of 92584eb and 55397bc ([Crossing bench](runs/crossing_bench.rst)) |
 | `make port-branch` (`flow/cpe_tile/port_branch_check.tcl`) | the tile's port branch on the finished tile, extracted at SS: the spread of clock arrival over the registers that the branch clocks, at most 10 ps |
 | `make lane-equivalence` | release 2.0's lane against release 1.0's, in two steps: SAT of each lane against a reference of its own structure, then exhaustive simulation of the clipped D vectors over all 128^4 rotated inputs (outside CI) |
 
