@@ -545,19 +545,34 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "SLVT swaps for electrical limits: $electrical_swaps; pins left over their limit: [llength [electrical_violators]]"
 
 # Hold misses at FF, slowed the other way: logic on the path goes to RVT
-# while its setup at SS keeps 10 ps
-set hold_swaps 0
+# while its setup at SS keeps 10 ps and the worst setup slack of the block
+# stays as it was, since a cell can also sit on another endpoint's worst
+# path (unguarded, 25 swaps took setup from -9.0 to -35.8 ps). The paths' cells are listed before the
+# first swap, because a swap frees the timer's path ends and a later end of
+# the same search then crashes it.
+set hold_paths {}
 foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
     -endpoint_path_count 1 -slack_max 0] {
+  set insts {}
   foreach pin [lrange [[$end path] pins] 1 end] {
     if {[$pin is_top_level_port]} {
       break
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[[$inst getMaster] isBlock]} {
       break
     }
+    lappend insts $inst
+  }
+  lappend hold_paths [list [$end pin] $insts]
+}
+
+set hold_swaps 0
+set setup_before [sta::worst_slack -corner slow -max]
+foreach hold_path $hold_paths {
+  lassign $hold_path end_pin insts
+  foreach inst $insts {
+    set master [$inst getMaster]
     if {[dict exists $electrical_insts $inst]} {
       continue
     }
@@ -573,7 +588,7 @@ foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 20
       continue
     }
     $inst swapMaster $target
-    if {[get_property [$end pin] slack_max] < 10.0} {
+    if {[get_property $end_pin slack_max] < 10.0 || [sta::worst_slack -corner slow -max] < $setup_before} {
       $inst swapMaster $master
     } else {
       incr hold_swaps
