@@ -23,10 +23,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Distribution from the top's input registers. Their clock-to-output is about
-# 70 ps at SS, the buffered M6/M7 run of up to 524 um to the farthest tile
-# takes up to 293 ps there, and the derates of the data path and of the clock
-# paths that the two sides do not share add about 56 ps, so the top keeps 450
-# ps and the tile the rest of the cycle, 31 ps of it for the route's detour.
+# 70 ps at SS, the buffered M6/M7 run of up to 535.7 um to the farthest tile
+# takes up to 300 ps there, and the derates of the data path and of the clock
+# paths that the two sides do not share add about 57 ps, so the top keeps 450
+# ps and the tile the rest of the cycle, 23 ps of it for the route's detour.
 # The tile's side is a pin-to-register path with no logic. The hold budget of
 # 60 ps is taken from flat timing of release 1.0 at FF, where the earliest
 # distributed bit reached a tile 66.1 ps after that tile's mean clock arrival

@@ -472,3 +472,36 @@ and detailed routing.
      -
      -
      - *Lane equivalence of release 2.0*
+   * - crossing-bench-1
+     - juliet_cpe, both crossings
+     - 4025b29 (and the RTL of 92584eb and 55397bc)
+     - 22 Icarus runs of resets in both crossings, 300 extra seeds
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Crossing bench*
+   * - tile-2.0-pass-2
+     - cpe_tile
+     - 55397bc
+     - GDS and a whole sign-off run, SIGNOFF PASS
+     - +8.9
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 3,082
+     - *Release 2.0, second pass*
+   * - top-2.0-pass-2
+     - juliet_cpe
+     - 4025b29, ECO stage of d69cd21
+     - GDS and a whole sign-off run
+     - -9.0
+     - -50.3
+     - -2.1 (FF)
+     - 0
+     - 0
+     - 5,812 (own cells)
+     - *Release 2.0, second pass*

@@ -10,7 +10,7 @@ hardened test-phase tile `cpe_tile`, placed NUM_TILES = 16 times, and the top
 `juliet_cpe`. The function is specified in [juliet-cpe specification](doc/specification.rst)
 and the ports and registers in [juliet-cpe interface](doc/interface.rst).
 
-![Routed tile, release 2.0 first pass](runs/cpe_tile_route_2_0.png)
+![Routed top level, release 2.0 second pass](runs/juliet_cpe_route_2_0_pass2.png)
 
 The signed-off design is still release 1.0, at commit 52f3687, with 12 tiles:
 both levels ended their sign-off runs SIGNOFF PASS, and it was built from
@@ -25,36 +25,39 @@ files do not match the lock of today.
 Release 2.0 is being built ([Release 2.0 plan](doc/release_2_plan.rst)): the
 16 test phases of the requirements in a near-square four-by-four array, with
 a lane (`cpe_metric`) that computes each symbol's lowest candidate score in
-shell form from about two fifths of release 1.0's cells. The RTL, the
-vectors at 16 tiles and the flow of both levels have landed, and its first
-pass has gone through both levels to GDS and a whole sign-off run each
-([Release 2.0, first pass](runs/release_2_0_first_pass.rst)). It is not
-signed off: the misses stand in signoff/pending and under Status.
+shell form from about two fifths of release 1.0's cells. Its tile is signed
+off (SIGNOFF PASS). The top is not: its misses stand in signoff/pending and
+under Status.
 
-## Release 2.0, first pass
+## Release 2.0, second pass
 
-Both levels of release 2.0 were built to GDS from commit 9bb4c0e's flow (the
-tile's stages from c9ba506's) and run through `signoff` with every mode and
-corner, then through the own checks on the same netlists ([Release 2.0,
-first pass](runs/release_2_0_first_pass.rst)).
+The second pass carries the repaired crossings into the layout: requests
+loaded once across a core reset, one sample of both resets for the whole
+configuration, no core reset in the handshakes, and the fabric reset
+notice (`cpe_reset_notice`), all checked by the crossing bench ([Crossing
+bench](runs/crossing_bench.rst)). The tile was built from scratch at 55397bc
+(its RTL is the first pass's), the top from synthesis at 4025b29 with the
+ECO stage of d69cd21, and both ran through `signoff` and the own checks on
+the same netlists ([Release 2.0, second pass](runs/release_2_0_second_pass.rst);
+the first pass is in [Release 2.0, first pass](runs/release_2_0_first_pass.rst)).
 
-![Routed top level, release 2.0 first pass](runs/juliet_cpe_route_2_0.png)
-
-| Target | Specification | First pass of release 2.0 |
+| Target | Specification | Second pass of release 2.0 |
 |---|---|---|
-| Core clock | 1.125 GHz (888.9 ps) at SS | tile: setup +8.9 ps at SS, hold +4.9 ps at FF; top with the tiles' views: setup -26.0 ps at SS on 4 endpoints (cfg_penalty to tile 15), hold +2.7 ps at FF; flat: setup -24.5 ps at SS, +174.8 ps at TT, +288.2 ps at FF, hold +17.5, +10.1 and +2.7 ps |
+| Core clock | 1.125 GHz (888.9 ps) at SS | tile: setup +8.9 ps at SS, hold +4.9 ps at FF; top with the tiles' views: setup -9.0 ps at SS on 9 endpoints (cfg_penalty to tile 15), hold -2.1 ps at FF on 1 endpoint (the delay line); flat: setup -7.4 ps at SS, hold -2.1 ps at FF |
 | Throughput and latency | 4 symbols a cycle, at most 21 cycles | 4.0 and 20 cycles in every run of the bench at 16 tiles |
-| Size | about 435,000 placed cells | 409,840 routed (16 x 23,117 + 39,968), -5.8%; synthesis 22,108 and 24,698 against sign-off's 78,000 and 57,000 |
-| Tile outline | square, 58% at start | 75.60 x 75.60 um by the specification's rule (2,947.3 um2 with scan), 58.0% at the floorplan, 60.7% routed |
-| Top outline | at most 136,500 um2 and 1.10 | 354.24 x 384.48 um, 136,200 um2, aspect 1.085 (sign-off's goals pass) |
-| Scan chains | at most 2,000 flops | 35 chains: tile 1,005 and 1,006, top 1,647, 1,647 and 605, all flushed |
+| Crossings | whole words, the interface's rules across resets | crossing bench: 22 of 22 runs and 300 extra seeds pass at clock ratios from 888.9/8000 to 16000/2000 ps; `crossings` passes in both sign-off runs |
+| Size | about 435,000 placed cells | 409,470 routed (16 x 23,117 + 39,598), -5.9% |
+| Tile outline | square, 58% at start | 75.60 x 75.60 um (2,947.3 um2 with scan), 58.0% at the floorplan |
+| Top outline | at most 136,500 um2 and 1.10 | 354.24 x 384.48 um, 136,200 um2, aspect 1.085 |
+| Scan chains | at most 2,000 flops | 35 chains, all flushed (tile 1,005 and 1,006 flops, top 3,912 on its own chains) |
 | Static IR drop | top 2.25%, tile 0.75% | top 1.72% (VDD), tile 0.124% |
-| Skew | 100 ps, 40 ps at crossings | flat 84.7, 65.8 and 56.7 ps at SS, TT and FF; crossing 35.1 ps at SS |
-| Tile port branch | at most 10 ps | 12.4 ps at SS after the routed tile's Vt ECO (open) |
+| Skew | 100 ps, 40 ps at crossings | flat 97.4, 70.5 and 61.2 ps at SS, TT and FF; crossing 34.1 ps at SS; sign-off's port skew at the top's ports 48.7 ps against 44.4 ps (open) |
+| Clock slew | 60 ps | one clock pin of the top at 104.0 ps at TT (open) |
+| Tile port branch | at most 10 ps | 12.4 ps at SS (open) |
 | SLVT share | at most 28% | 17.2% |
-| Power | idle at most 15%, half load at most 60% | 266.9 mW at full load (TT), idle 9.4%, half load 57.2% |
-| Mutants and coverage | 26 of 30, 14 of 20; 90% | top 30 of 30 and 20 of 20; tile 28 of 30 and 20 of 20 (survivor 17 listed, 30 cannot change an output); coverage 381 of 381 lines and 130 of 130 branches |
-| Sign-off | SIGNOFF PASS at both levels | tile: FAIL on `rebuilt` alone (hand-off views still release 1.0's); top: FAIL on setup at SS, `rebuilt`, `levels` and `record`; each miss is in signoff/pending |
+| Power | idle at most 15%, half load at most 60% | 266.9 mW at full load (TT), idle 9.4%, half load 57.2% (SS: 13.1% and 58.4% of 225.7 mW) |
+| Mutants and coverage | 26 of 30, 14 of 20; 90% | top 30 of 30 and 20 of 20 with the gate bench; tile 28 of 30 and 20 of 20 (survivor 17 listed, 30 cannot change an output); coverage 100% of lines and branches |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks); top: SIGNOFF FAIL, 27 passed, failed slack (setup SS, hold FF), clocks (port skew SS, one clock slew at TT) and levels (the tile's run then predated the last RTL change; made again on that RTL, the tile's run passes and the level check alone passes); DRC, LVS, routing, IR, crossings and the goals pass |
 
 ## Release 1.0: the eighth pass, the tile's views against flat timing
 
@@ -221,25 +224,42 @@ Release 2.0 (16 tiles), closed so far:
 - The first pass: both levels to GDS, a whole sign-off run each and every
   own check on the same netlists ([Release 2.0, first
   pass](runs/release_2_0_first_pass.rst)).
+- The crossings across resets: requests loaded once, one sample of both
+  resets, no core reset in the handshakes, the fabric reset notice, and the
+  crossing bench in CI ([Crossing bench](runs/crossing_bench.rst)); the
+  interface and the specification state the behaviour, the clock range and
+  the bounds after a fabric reset.
+- The second pass: the tile signed off (SIGNOFF PASS) with its hand-off
+  views in handoff/, the top to GDS with its views in handoff/, a whole
+  sign-off run of each and the own checks ([Release 2.0, second
+  pass](runs/release_2_0_second_pass.rst)).
 
 Open, each in signoff/pending with its figure:
 
-- Setup at SS on the distribution to the far tiles: -26.0 ps with the
-  tiles' views, -24.5 ps flat.
+- Setup at SS on the penalty copy to the far tiles: -9.0 ps with the tiles'
+  views, -7.4 ps flat.
+- Hold at FF on one register of the delay line, -2.1 ps (sign-off and flat).
+- The top's port skew at SS (48.7 ps against 44.4 ps) and one clock pin's
+  slew at TT (104.0 ps against 60 ps), both new in the second pass.
 - The tile's port branch, 12.4 ps against 10 ps.
-- The hand-off views (`rebuilt`) and runs/signoff.csv (`record`) still hold
-  release 1.0's; the top's `levels` fails on the tile's `rebuilt`.
 - Mutant 17 of the tile's own draw survives (28 of 30 against the bar of 26);
   the generator change that catches it is given in the testbench's notes.
 
 Open, not yet in a pending row:
 
 - The input registers' own clock branch and the delay line's leaf order are
-  not built (626 and 682 hold buffers on their paths at global route).
+  not built; the delay line holds the hold miss above.
 - The top's own views are not compared with flat timing pin by pin, as
   `scripts/view_vs_flat.sh` does for the tile's.
 - The lane equivalence check runs outside CI (`make lane-equivalence`,
   about 5 minutes); it was run on the RTL, not on the synthesized netlists.
+- An overlap of both resets at the pins that is shorter than the power-on
+  rule is outside what the crossings are specified for (interface, Both
+  resets).
+- The 300 extra seeds of the crossing bench were run by hand, not by make.
+- The comment on the tile's input budget in constraints/cpe_tile_func.sdc
+  was brought in line with the specification after the second pass's
+  build; the build read the same constraints with the old comment.
 
 ## Layout of the repository
 
