@@ -405,7 +405,15 @@ own synchronizer and drops the request, the core drops the acknowledge when it
 sees the request low, and the apply ends when the fabric sees the acknowledge
 low. The apply ends between 2 T_fab and 7 T_fab + 4 T_core after edge L + 18,
 and a pending apply starts then. APPLY_BUSY is 1 from the write of APPLY until
-that end, 15 or 16 ``fab_clk`` cycles at the nominal clocks.
+that end. At the nominal clocks it reads 0 again 14 to 16 ``fab_clk`` cycles
+after the write takes effect (the edge that ends the write's data phase), 15
+to 17 cycles after its address phase: the request rises one ``fab_clk`` edge
+after the write, L is the third core edge after that, the acknowledge rises at
+L + 18, the fabric drops the request at its second edge after the first one
+that sees the acknowledge, the core drops the acknowledge at its third edge
+after the request falls, and APPLY_BUSY falls when the fabric's second
+synchronizer flop takes that: 27.6 to 33.3 ns after the write in all, so at
+the 14th to the 16th ``fab_clk`` edge after it.
 
 The core loads each request once. It marks a request as taken when it loads it
 and clears the mark only when it sees the request low, so it never loads the
