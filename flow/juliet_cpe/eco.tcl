@@ -6,20 +6,36 @@
 # the paths still failing, the drivers of tile pins over their transition
 # limit, and the drivers of every other pin over its transition or
 # capacitance limit, go to SLVT. A Vt flavour keeps the footprint and pins,
-# so no wire changes and the extracted parasitics still hold. This second
-# session of the finishing stage reads its database and SPEF and writes the
-# database, DEF and netlist again.
+# so no wire changes and the extracted parasitics still hold.
+#
+# It runs twice. ECO_STAGE=eco reads the finishing stage's database and SPEF
+# and writes 6_eco.odb, which the closing stage (close.tcl) takes on; that
+# stage adds cells and routes every net again. ECO_STAGE=final then reads the
+# closing stage's database and SPEF and writes the final database, DEF and
+# netlist.
 
 source flow/common/stage.tcl
 source flow/common/corners.tcl
 source flow/common/timed_liberty.tcl
 
-read_db build/juliet_cpe/6_final.odb
+set eco_stage $::env(ECO_STAGE)
+if {$eco_stage eq "eco"} {
+  set eco_input build/juliet_cpe/6_finish
+  set eco_reports build/juliet_cpe/reports/6_eco
+} elseif {$eco_stage eq "final"} {
+  set eco_input build/juliet_cpe/6_close
+  set eco_reports build/juliet_cpe/reports/6_final_eco
+} else {
+  error "ECO_STAGE is '$eco_stage', not eco or final"
+}
+file mkdir build/juliet_cpe/reports
+
+read_db $eco_input.odb
 read_timed_corner_libraries
 read_liberty -corner slow build/juliet_cpe/tile/cpe_tile_slow.lib
 read_liberty -corner fast build/juliet_cpe/tile/cpe_tile_fast.lib
-read_spef -corner slow build/juliet_cpe/6_final.spef
-read_spef -corner fast build/juliet_cpe/6_final.spef
+read_spef -corner slow $eco_input.spef
+read_spef -corner fast $eco_input.spef
 set ::clock_tree_built 1
 read_sdc constraints/juliet_cpe_func.sdc
 set_propagated_clock [all_clocks]
@@ -495,7 +511,8 @@ puts "SLVT swaps: $swaps, of which $slew_swaps at tile pins"
 # Rounds end when no violator is left or none of their drivers can swap;
 # what is left stays in the stage's report for sign-off to judge.
 proc electrical_violators {} {
-  set path build/juliet_cpe/reports/6_eco_electrical_scan.rpt
+  global eco_reports
+  set path ${eco_reports}_electrical_scan.rpt
   report_check_types -max_slew -max_capacitance -violators > $path
   set channel [open $path]
   set pins {}
@@ -600,8 +617,12 @@ foreach hold_path $hold_paths {
 }
 puts "RVT swaps for hold: $hold_swaps"
 report_corners "After the swaps"
-report_check_types -max_slew -violators > build/juliet_cpe/reports/6_eco_slew.rpt
+report_check_types -max_slew -violators > ${eco_reports}_slew.rpt
 
-save_stage build/juliet_cpe/6_final.odb
-write_def build/juliet_cpe/6_final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} build/juliet_cpe/6_final.v
+if {$eco_stage eq "eco"} {
+  save_stage build/juliet_cpe/6_eco.odb
+} else {
+  save_stage build/juliet_cpe/6_final.odb
+  write_def build/juliet_cpe/6_final.def
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} build/juliet_cpe/6_final.v
+}

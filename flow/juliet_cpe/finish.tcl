@@ -1,4 +1,5 @@
-# juliet_cpe finishing: fill, supplies, final database, DEF, netlist and SPEF
+# juliet_cpe finishing: fill, supplies, the filled database and its SPEF,
+# which the ECO stages (eco.tcl, close.tcl) read
 
 source flow/common/stage.tcl
 source flow/common/extraction.tcl
@@ -30,11 +31,9 @@ if {$unconnected} {
 report_design_area
 check_dead_cells $block "the final database"
 
-save_stage build/juliet_cpe/6_final.odb
-write_def build/juliet_cpe/6_final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} build/juliet_cpe/6_final.v
+save_stage build/juliet_cpe/6_finish.odb
 
 # Parasitics of the top's own nets
 # Extraction drops the router's patches from the database, so it comes after
-# the database and DEF are written.
-extract_routed build/juliet_cpe/6_final.spef
+# the database is written.
+extract_routed build/juliet_cpe/6_finish.spef

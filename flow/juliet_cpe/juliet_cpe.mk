@@ -98,12 +98,14 @@ $(TOP)/4_place.odb: $(TOP)/place.stamp
 # ------------------------------------------------------------------------------
 # Top stages after placement: clock trees, routing, finishing
 
-.PHONY: cts-top grt-top route-top fix-top finish-top
+.PHONY: cts-top grt-top route-top fix-top finish-top eco-top close-top
 cts-top: $(TOP)/5_cts.odb
 grt-top: $(TOP)/6_1_grt.odb
 route-top: $(TOP)/6_route.odb
 fix-top: $(TOP)/6_fix.odb
 finish-top: $(TOP)/6_final.gds
+eco-top: $(TOP)/6_eco.odb
+close-top: $(TOP)/6_close.odb
 
 TOP_TILE_LIBS := $(TILE_VIEWS)/cpe_tile_slow.lib $(TILE_VIEWS)/cpe_tile_fast.lib
 
@@ -159,15 +161,42 @@ $(TOP)/6_fix.odb: $(TOP)/fix.stamp
 	$(call run_top_openroad,flow/juliet_cpe/route_extract.tcl,$(TOP)/logs/6_route_extract.log)
 	$(call run_top_openroad,flow/juliet_cpe/fix.tcl,$(TOP)/logs/6_fix.log)
 
-$(TOP)/finish.stamp: $(TOP)/6_fix.odb $(TOP_TILE_LIBS) constraints/juliet_cpe_func.sdc \
-    flow/juliet_cpe/finish.tcl flow/juliet_cpe/eco.tcl flow/common/extraction.tcl \
-    flow/common/corners.tcl flow/common/timed_liberty.tcl flow/common/stage.tcl FORCE
+$(TOP)/finish.stamp: $(TOP)/6_fix.odb flow/juliet_cpe/finish.tcl flow/common/extraction.tcl \
+    flow/common/stage.tcl FORCE
 	$(hash-inputs)
 
-# Fill and extraction, then Vt swaps on the extracted database
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/finish.stamp
+# Fill and extraction
+$(TOP)/6_finish.odb $(TOP)/6_finish.spef &: $(TOP)/finish.stamp
 	$(call run_top_openroad,flow/juliet_cpe/finish.tcl,$(TOP)/logs/6_finish.log)
-	$(call run_top_openroad,flow/juliet_cpe/eco.tcl,$(TOP)/logs/6_eco.log)
+
+$(TOP)/eco.stamp: $(TOP)/6_finish.odb $(TOP)/6_finish.spef $(TOP_TILE_LIBS) $(TILE_PORT_LATENCY) \
+    constraints/juliet_cpe_func.sdc flow/juliet_cpe/eco.tcl flow/common/corners.tcl \
+    flow/common/timed_liberty.tcl flow/common/stage.tcl FORCE
+	$(hash-inputs)
+
+# Vt swaps on the extracted database
+$(TOP)/6_eco.odb: $(TOP)/eco.stamp
+	ECO_STAGE=eco $(call run_top_openroad,flow/juliet_cpe/eco.tcl,$(TOP)/logs/6_eco.log)
+
+$(TOP)/close.stamp: $(TOP)/6_eco.odb $(TOP)/6_finish.spef $(TOP_TILE_LIBS) constraints/juliet_cpe_func.sdc \
+    flow/juliet_cpe/close.tcl flow/common/extraction.tcl flow/common/reroute.tcl flow/common/corners.tcl \
+    flow/common/timed_liberty.tcl flow/common/stage.tcl FORCE
+	$(hash-inputs)
+
+# Closing ECO with new cells and a new route: clock pins over their slew,
+# port registers' clocks, hold at FF; then fill and extraction
+$(TOP)/6_close.odb $(TOP)/6_close.spef &: $(TOP)/close.stamp
+	$(call run_top_openroad,flow/juliet_cpe/close.tcl,$(TOP)/logs/6_close.log)
+
+$(TOP)/final.stamp: $(TOP)/6_close.odb $(TOP)/6_close.spef $(TOP_TILE_LIBS) $(TILE_PORT_LATENCY) \
+    constraints/juliet_cpe_func.sdc flow/juliet_cpe/eco.tcl flow/common/corners.tcl \
+    flow/common/timed_liberty.tcl flow/common/stage.tcl FORCE
+	$(hash-inputs)
+
+# The Vt swaps again on the new route, which keeps its wires and so its SPEF
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/final.stamp
+	ECO_STAGE=final $(call run_top_openroad,flow/juliet_cpe/eco.tcl,$(TOP)/logs/6_final_eco.log)
+	cp $(TOP)/6_close.spef $(TOP)/6_final.spef
 
 # The tile's GDS goes in by cell name, beside the standard cells'. Wires
 # are read as joined paths, as for the tile (flow/cpe_tile/backend.mk).
