@@ -11,30 +11,29 @@ resets, the AHB-Lite register port and scan come in on the west edge. The chip
 places 16 instances for each carrier.
 
 This note gives the block as *juliet-cpe specification* and the constraints
-define it, for release 2.0. Release 2.0's RTL is built and its tile is
-synthesized and floorplanned at 75.60 um. The top's layout is being built, so
-its outline, pin positions, chain lengths and bump grid below are planned.
-They follow the built tile by the rules of *juliet-cpe specification*, section
-Floorplan, and were read off a trial floorplan of the top. No routed layout
-of release 2.0 exists yet.
-Measured figures come from release 1.0 at commit 52f3687, with 12 tiles on a
-die of 416.88 x 343.44 um: the build of both levels in a fresh clone with an
-empty build folder, their sign-off runs and the project's own checks on their
-routed netlists (*Release 1.0*), unless a table names another run. Where a
-table names the seventh pass, the release build gave the same figure: it
-differs from the seventh pass only in the top's route (up to 20 router
-passes). The hand-off views in ``handoff/`` are release 1.0's and come from
-the eighth pass's build at commit 3bb3ed0 (*Eighth pass: the tile's views
-against flat timing*): the same databases, netlists and SPEF as release 1.0's,
-with the tile's and the top's Liberty views written again with the earliest
-clock-to-output arcs; both levels' sign-off runs pass on it with release
-1.0's figures.
+define it, for release 2.0. Both levels of release 2.0 are routed and signed
+off as *Release 2.0, closing pass* records. The outline, pin positions and
+bump grid below follow the built tile by the rules of *juliet-cpe
+specification*, section Floorplan, and the routed top has them.
+
+The hand-off views in ``handoff/`` are release 2.0's, of both levels, built
+at commit 987ec4d (``handoff/commit.txt``), from the layout of the closing
+pass.
+
+Measured figures in these notes are release 1.0's, with 12 tiles on a die of
+416.88 x 343.44 um, unless a table names a release 2.0 run: the build of both
+levels at commit 52f3687 in a fresh clone with an empty build folder, their
+sign-off runs and the project's own checks on their routed netlists
+(*Release 1.0*). Where a table names the seventh pass, the release build gave
+the same figure: it differs from the seventh pass only in the top's route (up
+to 20 router passes). Release 2.0's own figures are in the run records of
+its passes.
 
 Outline and placement
 =====================
 
 ================ ===================== ================= =====================
-Level            Outline (um, planned) Routing           Supply pins
+Level            Outline (um)          Routing           Supply pins
 ================ ===================== ================= =====================
 juliet_cpe       354.24 x 384.48       M1 to M7 signals  M9, under the bumps
 cpe_tile         75.60 x 75.60         M1 to M5          M5 straps
@@ -84,8 +83,10 @@ All signal pins of the top are placed by ``flow/juliet_cpe/pins.tcl`` on the
 die edge, on the track grid (0.012 um + k x 0.048 um). A south pin is a 0.024
 x 0.24 um M5 shape, and a west pin a 0.24 x 0.024 um M4 shape. The positions
 below are measured from the die's south-west corner and give pin centers.
-They were read off the trial floorplan and are planned until the top is
-built, and the abstract LEF of the built block will be the authority on them.
+They were read off the trial floorplan, and the routed top's abstract LEF
+(``handoff/juliet_cpe.lef``), which is the authority on them, places the pins
+that were compared with this table (the ends of each south group, the first
+and last west pins of the band and ``core_clk``) at these positions.
 The north and east edges have no pins.
 
 .. list-table::
@@ -96,7 +97,7 @@ The north and east edges have no pins.
      - Pins, in order
      - Layer
      - Pitch
-     - Span (um, planned)
+     - Span (um)
      - Faces
    * - south
      - ``in_valid``, ``in_data[0]`` to ``in_data[95]``, west to east (97)
@@ -442,8 +443,9 @@ idle and half load it is 7.5% and 55.7% of that at TT (seventh pass, on the
 routed netlists and SPEF of both levels with the testbench's activity, every
 cell pin annotated). The tiles take 260.7 mW of the full load at TT and the
 top's own cells 30.5 mW. These are release 1.0's figures with 12 tiles.
-Release 2.0 is estimated at about 250 mW at TT, 216 mW of it in the 16 tiles
-(*Release 2.0 plan*, section Power).
+Release 2.0's closing pass measured 267.0 mW at full load at TT (225.8 mW at
+SS), with idle at 9.4% and half load at 57.2% of it, in the same way
+(*Release 2.0, closing pass*).
 
 Scan
 ====
@@ -456,16 +458,17 @@ clocks, and no chain passes between the top's clock tree and a tile's, so
 there are no lockup latches.
 
 ================ ==================================== ========= =====================
-Scan bits        Chain                                Clock     Flops (first pass)
+Scan bits        Chain                                Clock     Flops (closing pass)
 ================ ==================================== ========= =====================
 2k, 2k + 1       the two chains of tile k (0 to 31)   core_clk  1,005 and 1,006
-32, 33           the top's core chains, west and east core_clk  1,647 each
-34               the top's fabric chain               fab_clk   605
+32, 33           the top's core chains, west and east core_clk  1,651 and 1,652
+34               the top's fabric chain               fab_clk   609
 ================ ==================================== ========= =====================
 
-The 35 chains are planned from the lane draft's flops and the top's estimate
-(*juliet-cpe specification*, section Scan), and the flow stitches them by
-length. Release 1.0 had 27 chains of up to 1,544 flops.
+The 35 chains were planned from the lane draft's flops and the top's
+estimate (*juliet-cpe specification*, section Scan), and the flow stitches
+them by length; the counts above are the routed netlists' of the closing
+pass, as the scan flush read them. Release 1.0 had 27 chains of up to 1,544 flops.
 
 Both clocks shift at up to 100 MHz (10 ns), and capture runs at speed in func.
 ``scan_en`` is held by case analysis in each mode and is not timed as a
@@ -574,14 +577,12 @@ What is open
   ``scripts/view_vs_flat.sh`` does for the tile, and their scan ports keep
   the model's own figures, since the functional mode bounds them without
   clock latency.
-* Release 2.0's top is being built. Its outline (354.24 x 384.48 um, 1.085 to
-  1), pins, chain lengths and bump grid above are planned, and the views in
-  ``handoff/`` are release 1.0's, with 12 tiles on a die of 416.88 x 343.44
-  um (1.21 to 1), until release 2.0's replace them.
-* Release 1.0's tile port registers spread 19.4 ps on the routed tile,
-  against their budget of 10 ps; the crossing skew is met regardless.
-  Release 2.0 balances the branch again after global route and on the routed
-  tile, and its spread is still to be measured.
+* Most measured figures in these notes are still release 1.0's, with 12
+  tiles (see the opening); release 2.0's are in the run records of its
+  passes.
+* The tile's port registers spread 12.4 ps at SS on release 2.0's routed
+  tile (19.4 ps on release 1.0's), against their budget of 10 ps; the
+  crossing skew is met regardless.
 * The SDC files take their reference for the budgets from the ``signoff``
   tool's ``at_mean_arrival``, so a chip flow without that tool must put the
   block's mean core_clk and fab_clk arrival in its place.

@@ -505,3 +505,25 @@ and detailed routing.
      - 0
      - 5,812 (own cells)
      - *Release 2.0, second pass*
+   * - tile-2.0-closing
+     - cpe_tile
+     - 987ec4d (built again by make)
+     - GDS and a whole sign-off run, SIGNOFF PASS
+     - +8.9
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 3,082
+     - *Release 2.0, closing pass*
+   * - top-2.0-closing
+     - juliet_cpe
+     - 987ec4d (closing stage on the second pass's route)
+     - GDS and a whole sign-off run
+     - -8.8
+     - -16.2
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 5,814 (own cells)
+     - *Release 2.0, closing pass*

@@ -16,17 +16,17 @@ cpe_tile,timed_endpoints,8218
 cpe_tile,wire_length_um,72491.2
 juliet_cpe,bench_latency_cycles,20
 juliet_cpe,bench_symbols_per_cycle,4
-juliet_cpe,cell_area_um2,5812.08
+juliet_cpe,cell_area_um2,5814.2
 juliet_cpe,core_area_um2,134607
 juliet_cpe,die_area_um2,136198
 juliet_cpe,die_aspect,1.08537
 juliet_cpe,excepted_endpoints,1324
 juliet_cpe,exceptions,14
-juliet_cpe,hold_slack_ns,-0.002061
+juliet_cpe,hold_slack_ns,0.000917
 juliet_cpe,max_delays_ns,2.6667
 juliet_cpe,period_ns,0.8889
-juliet_cpe,power_mw,239.749
-juliet_cpe,setup_slack_ns,-0.009042
+juliet_cpe,power_mw,239.791
+juliet_cpe,setup_slack_ns,-0.008835
 juliet_cpe,synth_cells,24454
 juliet_cpe,timed_endpoints,21232
-juliet_cpe,wire_length_um,833080
+juliet_cpe,wire_length_um,833021

@@ -10,7 +10,7 @@ hardened test-phase tile `cpe_tile`, placed NUM_TILES = 16 times, and the top
 `juliet_cpe`. The function is specified in [juliet-cpe specification](doc/specification.rst)
 and the ports and registers in [juliet-cpe interface](doc/interface.rst).
 
-![Routed top level, release 2.0 second pass](runs/juliet_cpe_route_2_0_pass2.png)
+![Routed top level, release 2.0 closing pass](runs/juliet_cpe_route_2_0_closing.png)
 
 The signed-off design is still release 1.0, at commit 52f3687, with 12 tiles:
 both levels ended their sign-off runs SIGNOFF PASS, and it was built from
@@ -26,38 +26,42 @@ Release 2.0 is being built ([Release 2.0 plan](doc/release_2_plan.rst)): the
 16 test phases of the requirements in a near-square four-by-four array, with
 a lane (`cpe_metric`) that computes each symbol's lowest candidate score in
 shell form from about two fifths of release 1.0's cells. Its tile is signed
-off (SIGNOFF PASS). The top is not: its misses stand in signoff/pending and
-under Status.
+off (SIGNOFF PASS). The top is not: its sign-off run fails on setup at SS
+alone (-8.8 ps on 2 endpoints), which stands in signoff/pending and under
+Status. The figures below are the closing pass's, built by `make` at 987ec4d.
 
-## Release 2.0, second pass
+## Release 2.0, closing pass
 
-The second pass carries the repaired crossings into the layout: requests
-loaded once across a core reset, one sample of both resets for the whole
-configuration, no core reset in the handshakes, and the fabric reset
-notice (`cpe_reset_notice`), all checked by the crossing bench ([Crossing
-bench](runs/crossing_bench.rst)). The tile was built from scratch at 55397bc
-(its RTL is the first pass's), the top from synthesis at 4025b29 with the
-ECO stage of d69cd21, and both ran through `signoff` and the own checks on
-the same netlists ([Release 2.0, second pass](runs/release_2_0_second_pass.rst);
-the first pass is in [Release 2.0, first pass](runs/release_2_0_first_pass.rst)).
+The closing pass mends the second pass's hold miss at FF, the port skew of
+the out_phase registers and one clock pin's slew at their causes, with a
+closing stage on the routed top (`flow/juliet_cpe/close.tcl`): the register
+that the clock tree had hung 117 um from its driver moves to a leaf beside
+it, the out_phase gate gets two clock buffers, 27 delay-line endpoints under
+4 ps of hold get a buffer each, the whole top is routed again, and the Vt
+swaps of `flow/juliet_cpe/eco.tcl` run again on that route. The tile is the
+second pass's, built again by `make` with the same figures. Both levels ran
+through `signoff` and the own checks on the same netlists ([Release 2.0,
+closing pass](runs/release_2_0_closing_pass.rst); the earlier passes are in
+[Release 2.0, second pass](runs/release_2_0_second_pass.rst) and [Release
+2.0, first pass](runs/release_2_0_first_pass.rst)).
 
-| Target | Specification | Second pass of release 2.0 |
+| Target | Specification | Closing pass of release 2.0 |
 |---|---|---|
-| Core clock | 1.125 GHz (888.9 ps) at SS | tile: setup +8.9 ps at SS, hold +4.9 ps at FF; top with the tiles' views: setup -9.0 ps at SS on 9 endpoints (cfg_penalty to tile 15), hold -2.1 ps at FF on 1 endpoint (the delay line); flat: setup -7.4 ps at SS, hold -2.1 ps at FF |
+| Core clock | 1.125 GHz (888.9 ps) at SS | tile: setup +8.9 ps at SS, hold +4.9 ps at FF; top with the tiles' views: setup -8.8 ps at SS on 2 endpoints (cfg_penalty to tile 15), hold +0.9 ps at FF in both modes; flat: setup -7.2 ps at SS, hold +0.9 ps at FF |
 | Throughput and latency | 4 symbols a cycle, at most 21 cycles | 4.0 and 20 cycles in every run of the bench at 16 tiles |
-| Crossings | whole words, the interface's rules across resets | crossing bench: 22 of 22 runs and 300 extra seeds pass at clock ratios from 888.9/8000 to 16000/2000 ps; `crossings` passes in both sign-off runs |
-| Size | about 435,000 placed cells | 409,470 routed (16 x 23,117 + 39,598), -5.9% |
+| Crossings | whole words, the interface's rules across resets | crossing bench: 22 of 22 runs and 300 extra seeds pass at clock ratios from 888.9/8000 to 16000/2000 ps (RTL of 4025b29); `crossings` passes in both sign-off runs |
+| Size | about 435,000 placed cells | 409,499 routed (16 x 23,117 + 39,627), -5.9% |
 | Tile outline | square, 58% at start | 75.60 x 75.60 um (2,947.3 um2 with scan), 58.0% at the floorplan |
 | Top outline | at most 136,500 um2 and 1.10 | 354.24 x 384.48 um, 136,200 um2, aspect 1.085 |
 | Scan chains | at most 2,000 flops | 35 chains, all flushed (tile 1,005 and 1,006 flops, top 3,912 on its own chains) |
 | Static IR drop | top 2.25%, tile 0.75% | top 1.72% (VDD), tile 0.124% |
-| Skew | 100 ps, 40 ps at crossings | flat 97.4, 70.5 and 61.2 ps at SS, TT and FF; crossing 34.1 ps at SS; sign-off's port skew at the top's ports 48.7 ps against 44.4 ps (open) |
-| Clock slew | 60 ps | one clock pin of the top at 104.0 ps at TT (open) |
+| Skew | 100 ps, 40 ps at crossings | flat 94.6, 70.5 and 56.0 ps at SS, TT and FF; crossing 34.0 ps at SS; sign-off's port skew at the top's ports 27.1 ps against 44.4 ps |
+| Clock slew | 60 ps | worst clock pin of the top 43.0 ps at TT |
 | Tile port branch | at most 10 ps | 12.4 ps at SS (open) |
 | SLVT share | at most 28% | 17.2% |
-| Power | idle at most 15%, half load at most 60% | 266.9 mW at full load (TT), idle 9.4%, half load 57.2% (SS: 13.1% and 58.4% of 225.7 mW) |
+| Power | idle at most 15%, half load at most 60% | 267.0 mW at full load (TT), idle 9.4%, half load 57.2% (SS: 13.1% and 58.4% of 225.8 mW) |
 | Mutants and coverage | 26 of 30, 14 of 20; 90% | top 30 of 30 and 20 of 20 with the gate bench; tile 28 of 30 and 20 of 20 (survivor 17 listed, 30 cannot change an output); coverage 100% of lines and branches |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks); top: SIGNOFF FAIL, 27 passed, failed slack (setup SS, hold FF), clocks (port skew SS, one clock slew at TT) and levels (the tile's run then predated the last RTL change; made again on that RTL, the tile's run passes and the level check alone passes); DRC, LVS, routing, IR, crossings and the goals pass |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks); top: SIGNOFF FAIL on setup at SS alone, every other check passed (DRC, LVS, routing, IR, crossings, levels, the clock checks and the goals among them) |
 
 ## Release 1.0: the eighth pass, the tile's views against flat timing
 
@@ -230,17 +234,19 @@ Release 2.0 (16 tiles), closed so far:
   interface and the specification state the behaviour, the clock range and
   the bounds after a fabric reset.
 - The second pass: the tile signed off (SIGNOFF PASS) with its hand-off
-  views in handoff/, the top to GDS with its views in handoff/, a whole
-  sign-off run of each and the own checks ([Release 2.0, second
-  pass](runs/release_2_0_second_pass.rst)).
+  views in handoff/, the top to GDS, a whole sign-off run of each and the
+  own checks ([Release 2.0, second pass](runs/release_2_0_second_pass.rst)).
+- The closing pass (987ec4d): the top's hold at FF in both modes, its port
+  skew and its clock pin slew met by the closing stage, both levels built by
+  `make`, a whole sign-off run of each on the final RTL and constraints, the
+  own checks on the same netlists, and the views of both levels in handoff/
+  from that build ([Release 2.0, closing
+  pass](runs/release_2_0_closing_pass.rst)).
 
 Open, each in signoff/pending with its figure:
 
-- Setup at SS on the penalty copy to the far tiles: -9.0 ps with the tiles'
-  views, -7.4 ps flat.
-- Hold at FF on one register of the delay line, -2.1 ps (sign-off and flat).
-- The top's port skew at SS (48.7 ps against 44.4 ps) and one clock pin's
-  slew at TT (104.0 ps against 60 ps), both new in the second pass.
+- Setup at SS on the penalty copy to tile 15: -8.8 ps on 2 endpoints with
+  the tiles' views, -7.2 ps flat (closing pass).
 - The tile's port branch, 12.4 ps against 10 ps.
 - Mutant 17 of the tile's own draw survives (28 of 30 against the bar of 26);
   the generator change that catches it is given in the testbench's notes.
@@ -248,7 +254,13 @@ Open, each in signoff/pending with its figure:
 Open, not yet in a pending row:
 
 - The input registers' own clock branch and the delay line's leaf order are
-  not built; the delay line holds the hold miss above.
+  not built; hold at FF is met with 0.9 ps, on the delay line, after the
+  closing stage's 27 hold buffers.
+- The clock tree stage's crossing balance moves a late register up a level
+  without regard to the distance to the new driver, and the band's stock
+  tree can cluster far registers; the closing stage mends what that leaves
+  on the routed top (one register in this build), and the clock tree stage
+  itself was not changed.
 - The top's own views are not compared with flat timing pin by pin, as
   `scripts/view_vs_flat.sh` does for the tile's.
 - The lane equivalence check runs outside CI (`make lane-equivalence`,
@@ -257,9 +269,6 @@ Open, not yet in a pending row:
   rule is outside what the crossings are specified for (interface, Both
   resets).
 - The 300 extra seeds of the crossing bench were run by hand, not by make.
-- The comment on the tile's input budget in constraints/cpe_tile_func.sdc
-  was brought in line with the specification after the second pass's
-  build; the build read the same constraints with the old comment.
 
 ## Layout of the repository
 
